@@ -1,0 +1,57 @@
+# posm_top, scan shift mode with four staggered shift clocks. Times in ps, loads in fF.
+source /opt/signoff/sdc.tcl
+
+# CLOCKS
+create_clock -name shift_clk0 -period 5000 -waveform {0 2500} [get_ports {shift_clk[0]}]
+create_clock -name shift_clk1 -period 5000 -waveform {1250 3750} [get_ports {shift_clk[1]}]
+create_clock -name shift_clk2 -period 5000 -waveform {2500 5000} [get_ports {shift_clk[2]}]
+create_clock -name shift_clk3 -period 5000 -waveform {3750 6250} [get_ports {shift_clk[3]}]
+create_clock -name core_clk -period 909 [get_ports core_clk]
+create_clock -name apb_clk -period 10000 [get_ports apb_clk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# MODE
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# SCAN CHAINS
+# Chains start in group 0 and end in group 3, so scan_in is timed on shift_clk0 and scan_out on
+# shift_clk3.
+set shift_in [at_mean_arrival shift_clk0]
+set_input_delay {*}$shift_in -max 1500 [get_ports {scan_in[*]}]
+set_input_delay {*}$shift_in -min 0 [get_ports {scan_in[*]}]
+set shift_out [at_mean_arrival shift_clk3]
+set_output_delay {*}$shift_out -max 1500 [get_ports {scan_out[*]}]
+set_output_delay {*}$shift_out -min 0 [get_ports {scan_out[*]}]
+
+# FUNCTIONAL PORTS DURING SHIFT
+set data_inputs [get_ports {rx*_data[*] rx*_valid apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay {*}$shift_in -max 1000 $data_inputs
+set_input_delay {*}$shift_in -min 0 $data_inputs
+set data_outputs [get_ports {tx*_data[*] tx*_valid apb_prdata[*] apb_pready apb_pslverr}]
+set_output_delay {*}$shift_out -max 1000 $data_outputs
+set_output_delay {*}$shift_out -min 0 $data_outputs
+
+# RESETS
+# Both resets assert asynchronously and are released through a two-flop synchronizer.
+set_max_delay 909 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
+
+# CLOCK DOMAIN CROSSINGS
+# The reset synchronizers and the capture pulse controller stay on core_clk and apb_clk while the
+# scanned flops shift; their outputs are static during shift, and the bound is one core period.
+set_max_delay 909 -ignore_clock_latency -from [get_clocks {core_clk apb_clk}] -to [get_clocks {shift_clk*}]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks {shift_clk*}] -to [get_clocks {core_clk apb_clk}]
+set_false_path -hold -from [get_clocks {core_clk apb_clk}] -to [get_clocks {shift_clk*}]
+set_false_path -hold -from [get_clocks {shift_clk*}] -to [get_clocks {core_clk apb_clk}]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
