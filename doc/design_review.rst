@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work. Each finding below was
+shown with a concrete failing case, and each fix is part of the specification. Findings R9 to R13
+are covered by runs on a routed netlist, which are planned and not yet run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 35 12
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - The CRC loop advanced by 96 bits per cycle while the destuffer passed 0 to 12 bytes. A
+       64-byte frame with one 0x7E in its payload has an 11-byte middle word, so a good frame was
+       counted as an FCS error.
+     - ``posm_align`` folds each frame into full 12-byte words ahead of the checker and the
+       regenerator. Only the last word is partial, and the tail step handles it.
+     - frames, workload
+   * - R2
+     - high
+     - One word of look-ahead could not deliver a new FCS in time. The frame end is known only at
+       the closing flag, and a gap between the FCS word and the flag word hid it altogether.
+     - The lane stream waits for the regenerator's whole path plus one gap cycle (stage 16). The
+       accepted gap pattern is stated.
+     - recover
+   * - R3
+     - high
+     - Back-to-back frames at a full backlog with FCS recovery: a regenerated FCS that needs escapes
+       overflowed the 36-byte packer and made the latency 25. An unescaped 0x7E in the FCS ended
+       the frame early.
+     - Regenerated FCS bytes are escaped like any changed byte. The hold-back adds 4 bytes for a
+       frame with recovery, and ``B`` is chosen with ``L`` for a latency of 24.
+     - backlog, recover
+   * - R4
+     - high
+     - A bit flip on a byte that arrived escaped shrank the word to 11 bytes, and at an empty
+       backlog the packer had nothing to fill the 12th lane.
+     - A changed byte that arrived escaped stays escaped. The one exception, an FCS byte of 0x5E
+       (see S2), is covered by the packer's reserve.
+     - workload (throughput 100)
+   * - R5
+     - high
+     - The regenerator ran on the payload without the injection, so a recovered frame left with
+       the old FCS and failed at the far end.
+     - The injector passes its masks, lined up by payload index, and the CRC runs on payload XOR
+       mask.
+     - recover
+   * - R6
+     - medium
+     - A per-slot record of the last injection could not time-stamp each error. A slot with
+       interval 1 fires about 16 times during one 48-bit APB read.
+     - An event FIFO per tile (slot, ingress time, egress lane, cycle offset), drained over APB,
+       with a count of lost events.
+     - events
+   * - R7
+     - medium
+     - A snapshot on a cycle with a pending carry copied the counter one carry short, and a sweep
+       over the tiles could not tell whether it mixed two snapshots.
+     - The snapshot copies the high part plus the pending carry, and each tile also records
+       ``time_count``.
+     - snapshot
+   * - R8
+     - high
+     - After an odd number of accesses, a reset of one domain alone left the two toggles apart. A
+       core reset replayed the last access, and an APB reset started one that nobody issued.
+     - Reset handshake in the bridge (see S4 for the final form).
+     - resets
+   * - R9
+     - medium
+     - Nine controllers, each with a separate ``scan_en`` synchronizer, could start capture one
+       cycle apart, so the top's register beside a tile captured on the tile's launch edge.
+     - The top synchronizes ``scan_en`` once and sends ``capture_start`` through equal register
+       stages to all controllers.
+     - capture simulation (planned)
+   * - R10
+     - medium
+     - Rotating the shift clocks from tile to tile wrapped the group order in six tiles, so a
+       lockup latch let one bit through twice and the chains grew by one bit.
+     - No rotation: group ``g`` of each tile runs on ``shift_clk[g]``.
+     - shift simulation (planned)
+   * - R11
+     - high
+     - A 20 um strip had 728 usable vertical tracks for 776 trunk wires and more, and a
+       cross-connect along all eight rows used about 860 of the 909 ps.
+     - A 35 um strip, trunks of at most 400 um to a cross-connect at mid-height, egress pins beside
+       it.
+     - top global route (planned)
+   * - R12
+     - high
+     - The pulse controller was clocked through the gate it opens, so no pulse ever came. APB flops
+       had no path to a shift clock.
+     - The controller runs on ``core_clk`` ahead of its gate and is not scanned. APB flops shift
+       through separate root muxes.
+     - capture and shift simulations (planned)
+   * - R13
+     - medium
+     - Sized from the scan netlist, an 89 um core reached 57 to 65% utilization once the tree,
+       hold buffers and repair were added.
+     - Sized from 1.15 times the scan netlist's area, about 95 um on a side.
+     - utilization script on the routed tile (planned)
+
+The budgets were checked as well and held: lockup-latch hold of at least 1.25 ns at each group
+boundary, hold buffers near 3% of area, the IR split, pin counts against edge lengths, and the
+base latency count.
+
+Second review
+-------------
+
+The changes that came out of the first review were reviewed the same way. All four cases are fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 35 12
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix (outcome: fixed)
+     - Covered by
+   * - S1
+     - high
+     - Short back-to-back frames (49 destuffed bytes, one shared flag) needed more than one aligned
+       word per cycle.
+     - The aligner issues a full word and the frame's last word in one cycle. Runts are counted
+       without the CRC.
+     - frames
+   * - S2
+     - high
+     - An escaped byte changed to 0x5E would be sent as 7D 7E, an abort.
+     - Injections that would do it are held back and counted. A regenerated FCS byte of 0x5E is
+       sent raw, and the packer's reserve of 4 bytes covers the shrink.
+     - recover
+   * - S3
+     - high
+     - A gap with a nearly full backlog raised the longest latency to 25.
+     - The latency count includes one gap cycle, and ``B = 12`` with ``L = 20`` gives
+       20 + 2 + 1 + 1 = 24.
+     - workload, backlog (latency figure)
+   * - S4
+     - high
+     - An APB reset alone during an access made the core repeat it.
+     - Reset handshake: both toggles are cleared, and no request is issued until both sides report
+       cleared.
+     - resets

@@ -1,0 +1,643 @@
+POS monitor and error injector
+==============================
+
+The POS monitor and error injector (``nebo-posm``) sits behind the OTU4 gearbox of an 8-port 100G
+transport tester. Each of its eight identical tiles serves one tester port. A tile takes one 96-bit
+word of the POS byte stream per core cycle, checks each frame, counts what it sees, injects errors
+at exact bytes under software control, and sends the changed stream on towards the gearbox at the
+same rate. The top level holds the eight tiles, an 8x8 egress cross-connect, the APB decode and the
+timebase that time-stamps each injected error.
+
+The block is built in ASAP7. The core runs at 1.1 GHz, APB runs at 100 MHz on a separate clock, and
+all flops except those listed under `Scan`_ is on a scan chain. The tile is hardened once and
+placed eight times.
+
+This document is the plan and the specification. The ports, registers and their behaviour are in
+the interface specification. The RTL is not yet frozen, so the tile port budgets and the constants
+that the RTL fixes (marked below) are still open.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module and sign-off name
+     - Planned size
+     - Signal layers
+     - Supply layers
+   * - Tile
+     - ``posm_tile``
+     - 25,000 cells
+     - M1 to M6
+     - M1, M2, M5, M6 (pins on M6)
+   * - Top
+     - ``posm_top``
+     - 16,000 cells, plus 8 tiles
+     - M1 to M7
+     - M7 to M9 over the tiles, bumps on M9
+
+- ``posm_top`` instantiates the tiles as ``u_tile0`` to ``u_tile7`` without a generate block, so
+  that physical names carry no brackets.
+- The locked limits are ``signoff/posm_tile.limits.toml`` and ``signoff/posm_top.limits.toml``.
+- ``NUM_SLOTS`` (default 8, allowed 4 to 16) is set once after the first synthesis, to the value
+  that brings the tile nearest 25,000 cells.
+- One module per file. All storage is flops, and no array exceeds 2,000 bits.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Waveform (ns)
+     - Used in
+   * - ``core_clk``
+     - ``core_clk``
+     - 909 ps
+     - 0, 0.4545
+     - ``func``, ``capture``
+   * - ``apb_clk``
+     - ``apb_clk``
+     - 10 ns
+     - 0, 5
+     - ``func``, ``capture``
+   * - ``shift_clk0``
+     - ``shift_clk[0]``
+     - 5 ns
+     - 0, 2.5
+     - ``shift``
+   * - ``shift_clk1``
+     - ``shift_clk[1]``
+     - 5 ns
+     - 1.25, 3.75
+     - ``shift``
+   * - ``shift_clk2``
+     - ``shift_clk[2]``
+     - 5 ns
+     - 2.5, 5.0
+     - ``shift``
+   * - ``shift_clk3``
+     - ``shift_clk[3]``
+     - 5 ns
+     - 3.75, 6.25
+     - ``shift``
+
+The core period comes from the OPU4 payload: 104.36 Gb/s over 96 bits is 1.087 GHz, which we round
+up to 1.1 GHz (909 ps). At that rate the words carry 105.6 Gb/s, so ``rx_valid`` is low in about
+1.2% of cycles. ``apb_clk`` is asynchronous to ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks at the group roots
+   * - ``func`` (main mode)
+     - 0
+     - 0
+     - ``core_clk`` and ``apb_clk``
+   * - ``shift``
+     - 1
+     - 1
+     - ``shift_clk[g]`` on group ``g``
+   * - ``capture``
+     - 1
+     - 0
+     - two ``core_clk`` pulses after ``scan_en`` falls
+
+The mode names are also the names of the SDC files and of the sign-off modes. All clocks that the
+``shift`` SDC creates have names that start with ``shift_``.
+
+Tile pipeline
+-------------
+
+The tile is one pipeline with no backpressure. One word enters and one word leaves in each cycle,
+valid or not. Stage ``k`` holds the word that was on ``rx_data`` in cycle ``c`` during cycle
+``c + k``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - Work
+   * - 1
+     - ingress register
+     - ``rx_valid``, ``rx_data``
+   * - 2
+     - ``posm_destuff``
+     - lane classes, escape carry, frame state, payload index, segments, tags, droppable flags
+   * - 3 to 4
+     - ``posm_injector``
+     - slot match, priority, hold-back, masks (the lane stream leaves at stage 4)
+   * - 5 to 13
+     - ``posm_compact``, ``posm_align``, ``posm_checker``, ``posm_fcs_regen``
+     - compaction, alignment, CRC, tail step, FCS delta, regenerator table
+   * - 4 to 16
+     - ``posm_lane_delay``
+     - lane stream delay line, one register per stage
+   * - 16 to 17
+     - ``posm_restuff``
+     - 0, 1 or 2 output bytes per lane, FCS replacement, abort fill
+   * - 17 to 19
+     - ``posm_packer``
+     - backlog loop, drop and double decisions, prefix sums, scatter, 36-byte buffer
+   * - 20
+     - egress register
+     - ``tx_valid``, ``tx_data``
+
+The split inside stages 5 to 13 and 17 to 19 belongs to the RTL. The timing rules under `Latency
+and backlog`_ bind it. Around the datapath sit ``posm_apb_bridge`` and ``posm_tile_regs`` (the APB
+slave and the core-clock register file), ``posm_clock_ctrl``, ``posm_procmon_count`` with the
+``posm_procmon`` black box, and the wrappers ``posm_clock_gate``, ``posm_clock_mux``, ``posm_sync``
+and ``posm_reset_sync``.
+
+Destuffer
+~~~~~~~~~
+
+The destuffer puts each lane in one of four classes:
+
+- FLAG, a 0x7E byte.
+- ESC, an active escape character. An escape is active when it is not itself the escaped byte of
+  the escape before it.
+- DATA, a raw data byte.
+- EDATA, the byte after an active escape. Its value is the wire byte XOR 0x20.
+
+The escape state carries across words in a one-bit loop. An ESC followed by a flag is an abort. The
+flag lane stays a FLAG, closes the aborted frame and may open the next one. After a core reset the
+destuffer hunts, and bytes before the first flag belong to no frame.
+
+A word is cut into segments. Seg0 holds the bytes of the frame that is open at the start of the
+word, and that frame may end in the word. Inner frames start and end inside the word, so they hold
+at most 10 bytes and are only counted. Seg2 is the frame that starts in the word and is still open
+at its end. An ESC lane belongs to the segment of the byte that it escapes, and an ESC in lane 11
+belongs to the frame it is in.
+
+- Each data byte carries its payload index (its 0-based position among the destuffed bytes of its
+  frame, 16 bits, saturating at 0xFFFF). An ESC lane carries the index of the byte it escapes.
+- A 4-bit frame tag counts seg2 frames. All bytes of a frame that crosses a word boundary carry
+  it, and inner frames have no tag.
+- A FLAG lane is droppable when the wire byte before it (across words, valid words only) is also a
+  flag, which makes it an idle flag. Any FLAG lane can be doubled.
+
+Injector
+~~~~~~~~
+
+The injector holds ``NUM_SLOTS`` slots. Each slot has enable, type, recover, interval, offset and
+mask registers (see the interface specification, section Slot registers).
+
+- A slot counts seg2 frames while it is enabled, and its count restarts at 0 when it is disabled.
+  On the interval-th counted frame (an interval of 0 acts as 1) the slot is armed for that frame
+  and the count restarts. Inner frames are never counted or injected.
+- An armed slot hits the DATA or EDATA byte of its frame whose payload index equals its offset. It
+  disarms when it hits, when it is held back, when it collides and when the frame ends.
+- When two slots hit the same byte, the lowest slot number wins. Each other slot counts a collision
+  and disarms. The winner is an injection candidate.
+- The new value is ``v' = v XOR mask``, where ``v`` is the destuffed value. An abort replaces the
+  byte with the abort sequence and ignores the mask.
+- A slot can hit an FCS byte, because the injector does not know ``N`` yet. The byte is injected
+  like any other unless the frame's FCS is regenerated, in which case the regenerated value is
+  sent (see `Restuffer`_).
+
+Each candidate may add bytes at the restuffer (its expansion):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - On a DATA byte
+     - On an EDATA byte
+   * - bit flip (type 0 or 3)
+     - +1 if ``v' != v`` and ``v'`` is 0x7E or 0x7D, else 0
+     - 0
+   * - abort (type 1)
+     - +1 (7D 7E)
+     - 0 (its escape character, then 7E)
+   * - bad escape (type 2)
+     - +1 (7D, ``v'``)
+     - 0
+
+A candidate is held back in two cases, and each hold-back counts one in the slot's HELD counter.
+
+- A bit flip on an EDATA byte with ``v' = 0x5E`` is held back alone. Sent escaped it would be 7D 7E,
+  an abort, and sent raw it would shrink the frame by one byte.
+- Word hold-back. Let ``X`` be the sum of the expansions of the word's candidates, plus 4 if a
+  candidate with recover set (bit flip or bad escape) hits a frame that holds no recovery reserve
+  yet. If ``b_bound + X > B``, all candidates of the word are held back. Otherwise all of them are
+  accepted (each counts in FIRES), and a frame hit by an accepted candidate with recover set now
+  holds the recovery reserve. The 4 bytes cover the regenerated FCS, whose four bytes may each need
+  an escape.
+
+``b_bound`` is the injector's upper bound on the packer backlog. It is reset to ``R`` and follows
+each valid word as ``b_bound' = G(b_bound, 12 + X, F, D)``, where ``X`` counts only accepted
+candidates, ``F`` is the number of FLAG lanes and ``D`` the number of droppable lanes. The packer
+uses the same function:
+
+.. code-block:: text
+
+   G(b, n, F, D):  u = b + n - 12
+                   k = clamp(u - R, -F, D)
+                   return u - k
+
+A frame is a recovery frame when an accepted bit flip or bad escape of a slot with recover set hit
+it, and no accepted abort hit it. The lane stream leaves the injector at stage 4 with, for each
+lane, the wire byte, class, droppable flag, segment, payload index, frame tag, the accepted
+injection (slot, type, ``v'``) and, for each word, the recovery bit of its open and new frames. An
+accepted bit flip or bad escape also sends its mask ``v XOR v'`` to the compaction, lined up with
+its byte.
+
+Aligner and checker
+~~~~~~~~~~~~~~~~~~~
+
+The compaction gives the seg0 bytes with their masks, the seg2 bytes, the seg0 end event (normal
+end or abort) and the counts of inner runts and aborts. The aligner folds the bytes of each frame
+into 12-byte aligned words with the first byte of the frame in aligned lane 0, and keeps a residue
+of up to 11 bytes. Only one frame of 12 bytes or more can end in one ingress word, so the aligner
+issues at most one full word and the last word of that frame (1 to 12 bytes) per cycle. Aborted
+frames and runts are counted and dropped here, with no CRC.
+
+The CRC loop holds only the state term: ``state' = state * x^96 mod P XOR data``, where the data
+term is computed a stage earlier. The tail step, ``final = state * x^(8n) XOR term(last n bytes)``,
+sits outside the loop. The FCS is that of RFC 1662 (interface specification, section Stream
+format).
+
+The five counters are 48 bits wide, split into a 12-bit low part and a 36-bit high part with a
+registered carry. The small low part lets the testbench time a snapshot on a carry cycle. On
+``time_snap`` the shadow registers take the high part plus the pending carry, the low part and the
+``time_count`` of that cycle, so a snapshot cannot tear. Each counter takes a word's contribution a
+fixed number of cycles after the word was on ``rx_data``. Byte, abort and runt counts come earlier
+than frame and FCS error counts, which wait for the CRC. These depths are constants of the RTL and
+are stated here at RTL freeze.
+
+FCS regenerator
+~~~~~~~~~~~~~~~
+
+For each recovery frame that ends with a flag and holds 12 bytes or more, the regenerator runs the
+CRC over the frame's bytes XOR their masks. The new FCS is the RFC 1662 FCS of the first ``N - 4``
+bytes after the masks. The datapath gets it as a delta, ``Fn = Ftx XOR Linv(R' XOR 0xDEBB20E3)``,
+where ``R'`` is the CRC register over all ``N`` masked bytes, ``Ftx`` is the frame's last four
+bytes after the masks, and ``Linv`` inverts the zero-preset CRC of four bytes. Both forms give the
+same bytes.
+
+The result goes into a table of 4 entries indexed by ``tag[1:0]``. An entry holds valid, the 4-bit
+tag, recover, the length ``N`` (16 bits) and the FCS (32 bits), 216 bits in all. Each tagged frame
+writes its entry when it ends. Recover is 0 when the frame is not a recovery frame, is a runt or was
+aborted.
+
+Four entries are enough. A frame with tag ``t`` that closes in word ``F`` is read by the restuffer
+no later than ``c_F + 16``. The frame with tag ``t + 4`` must cross four more word boundaries before
+it can end, so its entry is written no earlier than ``c_F + 4 + 14``. The full 4-bit tag in each
+entry catches a stale entry when a read comes too early.
+
+Restuffer
+~~~~~~~~~
+
+For each lane, in order, the restuffer sends 0, 1 or 2 bytes.
+
+- FLAG lanes send 7E. ESC lanes send 7D, except in the FCS shrink case below. A byte whose value did
+  not change keeps its wire encoding, including an escape that was not needed.
+- A changed byte (new value differs from the decoded value, by injection or FCS replacement) that
+  arrived as EDATA stays escaped: its ESC lane is kept and the lane sends ``v' XOR 0x20``.
+- A changed byte that arrived as DATA is sent as 7D, ``v' XOR 0x20`` when ``v'`` is 0x7E or 0x7D,
+  and as ``v'`` otherwise.
+- Abort: a DATA lane sends 7D 7E, and an EDATA lane sends 7E after its escape character. All later
+  wire bytes of that frame up to its closing flag are then sent as 0x7E, one byte for one. These
+  fill flags can neither be dropped nor doubled.
+- Bad escape: a DATA lane sends 7D, ``v'``, and an EDATA lane sends ``v'`` raw after its escape.
+
+FCS replacement. The restuffer reads entry ``tag[1:0]`` at the first lane of a tagged frame whose
+payload index is ``N - 4`` or more (an ESC lane counts with the index it carries). If that entry is
+valid, has the frame's tag and has recover set, the four FCS bytes (indexes ``N - 4 + k``,
+``k = 0..3``) get the new values ``Fn[k]``. Otherwise the frame keeps its bytes, and a recovery
+frame counts one in REGEN_LATE. The decision is taken once per frame, when the first FCS byte or its
+escape passes. A regenerated byte is encoded like any changed byte, with one exception: a new value
+of 0x5E on a byte that arrived as EDATA is sent raw and its ESC lane sends nothing, a shrink of one
+byte. The packer's reserve covers it. FCS replacement wins over an injection on an FCS byte, and the
+injection still counts and has its event.
+
+Packer
+~~~~~~
+
+The packer holds a backlog of ``b`` bytes (0 to ``B``) in a 36-byte buffer. A core reset sets
+``b = R`` with ``R`` flags in the buffer. For each valid word with ``n`` bytes from the restuffer,
+``F`` FLAG lanes and ``D`` droppable lanes:
+
+- ``u = b + n - 12`` and ``k = clamp(u - R, -F, D)``.
+- Drop: for ``k > 0`` the ``k`` lowest-numbered droppable lanes send nothing.
+- Double: for ``k < 0`` the ``-k`` lowest-numbered FLAG lanes send two flags.
+- Reserve: ``b' = u - k``, so the backlog returns towards ``R`` whenever flags allow.
+- The output word is the first 12 bytes of the buffer's ``b`` bytes followed by the new bytes.
+
+The word is never short: ``b + n - k >= 12`` holds for all valid words, and the RTL asserts it.
+The reserve exists for the FCS shrink, and four bytes cover the four FCS bytes of a frame. Only idle
+flags are dropped, so each frame keeps a closing flag, which may also open the next frame. At most
+``B + 24 = 36`` bytes are held before a word leaves, which sets the buffer size. Invalid words hold
+the state and leave as ``tx_valid = 0`` with ``tx_data = 0``.
+
+In steady traffic the backlog sits at ``R``. A byte therefore normally leaves 4 lanes later than it
+arrived, and lanes 8 to 11 move into the next output word.
+
+Events
+~~~~~~
+
+The packer turns each accepted injection into an event. ``p`` is the backlog ahead of the word plus
+the position of the injected byte's first output byte among the bytes that the word sends after the
+drop and double decisions. The event holds the slot, the ingress lane, the egress lane ``p mod 12``,
+the cycle offset ``p div 12``, and the ingress time, which is the ``time_count`` of the cycle in
+which the word was on ``rx_data``. The tile gets it by subtracting its fixed delay to the packer.
+
+Each slot has one pending-event register. An event that finds its slot's register full is lost and
+counts in EVENTS_LOST. Each cycle the lowest-numbered full pending register moves into the event
+FIFO (16 entries of 64 bits, 1,024 bits) unless the FIFO is full. A pending register that moves in
+a cycle can take a new event of its slot in the same cycle.
+
+The FIFO takes one event per cycle and keeps a burst of ``16 + NUM_SLOTS`` events. Software drains
+it with three reads per event. With the access time given in the interface specification (section
+APB access), the bus drains about one event every 165 ns, near 6 million events per second shared by
+the eight tiles. A slot with an interval of 1 on short frames fires far faster than that, and the
+surplus is counted as lost.
+
+Latency and backlog
+-------------------
+
+We fix the tile latency ``L = 20``, the packer reserve ``R = 4`` and the backlog bound ``B = 12``
+(``R`` included).
+
+- A word on ``rx_data`` in cycle ``c`` has its bytes on ``tx_data`` in cycle ``c + 20``, in the
+  same lanes, when the backlog ahead of them is 0.
+- A byte in lane ``i`` with a backlog ``b`` ahead of it leaves in lane ``(i + b) mod 12``, and
+  ``floor((i + b) / 12)`` output words after its nominal word (0, 1 or 2). An invalid cycle between
+  the two words adds one cycle.
+- Invalid words pass at latency ``L`` and leave as ``tx_valid = 0`` with ``tx_data = 0``.
+- The top adds 2 cycles: the register beside the tile and the output register after the 8:1 mux.
+
+Accepted gap pattern. ``rx_valid`` is low in at most one of any 8 consecutive cycles, and not in
+two cycles in a row. The gearbox needs about one in 85. Beyond this pattern all words still
+pass, but a recovered frame may leave with its old FCS (counted in REGEN_LATE), and a byte carried
+into the next output word waits for the next valid word.
+
+Longest latency. The injector keeps the backlog plus the word's own expansion at or below ``B``,
+so a byte in lane 11 has at most ``11 + B`` bytes ahead of it in its nominal output word and leaves
+at most one output word late. The longest latency at the top is therefore
+
+.. code-block:: text
+
+   L + 2 + floor((11 + B) / 12) + 1 gap cycle = 20 + 2 + 1 + 1 = 24 cycles
+
+which meets the requirement of 24 cycles. A bound of 13 or more would add a second word of offset
+and break it.
+
+Regenerator timing. Let the closing flag of a recovery frame arrive in word ``F``, on ``rx_data``
+in cycle ``c_F``. The end of the frame is known at the destuffer, and the result then needs the
+compaction, the aligner, the data term, the CRC loop, the tail step, the FCS delta and the table
+write. We give that path stages 5 to 13, so the entry is readable from cycle ``c_F + 14``.
+
+The restuffer must decide at the first FCS byte of the frame, in word ``X``. The four FCS bytes take
+at most 8 wire bytes when all four are escaped, and those fit in the word before ``F`` even when the
+flag is in lane 0. So ``X`` is ``F`` or the valid word before it, and with at most one invalid cycle
+between them ``c_X >= c_F - 2``. If the restuffer reads the table for word ``X`` in cycle
+``c_X + d``, the read is never early when ``c_F - 2 + d >= c_F + 14``, which gives ``d = 16``. The
+lane stream is therefore delayed to stage 16, and the restuffer, the packer and the egress register
+take stages 17 to 20, which makes the tile latency 20.
+
+Resets and the APB crossing
+---------------------------
+
+``core_rst_n`` and ``apb_rst_n`` assert asynchronously and are released in their domain through
+``posm_reset_sync`` (two flops, not scanned). All other flops have a synchronous reset or none,
+because ASAP7 scan flops have no asynchronous reset.
+
+Each tile and the top have one ``posm_apb_bridge``. It forwards each access to the core-clock
+register file with a request toggle (APB to core) and an acknowledge toggle (core to APB), each
+through ``posm_sync``. Address, direction and write data are held stable while the request crosses,
+and read data and the error flag are held stable by the core side until the acknowledge is seen.
+``apb_pready`` stays low until the acknowledge arrives.
+
+Reset handshake. Each side of the bridge has a cleared flag. After a reset of either side, the core
+side finishes an access that it has already started, both toggles are cleared to 0, and each side
+reports cleared to the other through a synchronizer. No new request is issued until both sides
+report cleared. So no access runs twice, none runs from stale address or data, and none runs
+without a request.
+
+Reset of the core domain alone.
+
+- ``tx_valid`` and ``tx_data`` are 0 and ``rx_data`` is ignored while the reset is asserted.
+- The APB side sees the core reset through a synchronizer and completes each access at once with
+  PSLVERR, without a request. An access in flight when the reset asserts completes either normally
+  or with PSLVERR, and the order is free. In both cases the core registers then hold their reset
+  values.
+- After the release the destuffer hunts, the packer holds ``R`` flags, ``b_bound = R``, the counters
+  and the event FIFO are empty, and all registers hold their reset values.
+
+Reset of the APB domain alone.
+
+- The bridge accepts no access, and ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0.
+- A core-side access in flight completes and its result is dropped. A write takes effect, and a
+  read of EVENT0 still pops its event.
+- The datapath, counters and registers are untouched.
+
+First access after a reset. Once the reset of either domain is released, the first access waits
+with ``apb_pready`` low until both sides report cleared, and then runs normally.
+
+Test
+----
+
+Clock structure. ``posm_clock_ctrl`` passes ``core_clk`` through ``posm_clock_gate`` with the enable
+``~test_mode | pulse_en`` and the test enable tied to 0. This is the pulse clock. Each group root is
+``clk_grp[g] = posm_clock_mux(test_mode & scan_en, shift_clk[g], pulse clock)``, and each APB root
+is ``apb_grp[g] = posm_clock_mux(test_mode & scan_en, shift_clk[g], apb_clk)``. In ``func`` the gate
+is always open and all four roots carry the same clock, which the tree balances together. Register
+banks are gated functionally by ``posm_clock_gate`` with its test enable on ``scan_en``.
+
+Capture
+~~~~~~~
+
+This is the simplest form of the launch and capture clocking of *Enhanced LCCG: A Novel Test Clock
+Generation Scheme for Faster-than-at-Speed Delay Testing* (section II.A): when scan enable falls,
+one launch and one capture edge follow, here at the core clock rate.
+
+- The top synchronizes ``scan_en`` into ``core_clk`` once (``posm_sync``) and sends the result, as
+  ``capture_start``, through the same number of register stages to each tile and to the top's pulse
+  controller. So all nine controllers see the fall in the same cycle.
+- The pulse controller runs on ``core_clk`` ahead of its gate, because it must count while the gate
+  is closed. It is reset with the core and is not scanned.
+- ``capture_start`` is a level. Four cycles after the controller sees it fall, the controller raises
+  ``pulse_en`` for two cycles, so two ``core_clk`` pulses reach the groups. ``pulse_en`` then stays
+  low until ``capture_start`` has been 1 again.
+- The tester holds the shift clocks low across each ``scan_en`` edge, so the root muxes switch
+  between two low inputs.
+
+``scan_en`` settles at all scan enable pins within the two synchronizer cycles and the four-cycle
+wait, at least 5.4 ns, before the launch pulse.
+
+Scan
+~~~~
+
+The tester drives the four shift clocks of the table under `Clocks and modes`_, each a quarter
+period after the one before, so that the current of a shift cycle is spread over four quarters.
+
+- Each flop of a tile belongs to one of four groups. Group ``g`` is clocked from ``shift_clk[g]``
+  in all tiles and in the top. The groups hold flop counts within 5% of each other, and each group
+  is spread over the whole tile.
+- Each tile has 8 chains. Each chain passes groups 0, 1, 2 and 3 in that order, so each boundary
+  steps a quarter period later. With about 6,000 flops a chain is about 750 flops long.
+- A lockup latch (DLLx1, open while the launching group's clock is low) sits at each group
+  boundary. The next group captures 1.25 ns after the launch, before the latch opens, so the hold
+  margin at each boundary is at least 1.25 ns.
+- The clocks are not rotated from tile to tile. A tile whose group order wrapped from
+  ``shift_clk3`` to ``shift_clk0`` would read one bit twice at the start of each shift burst.
+- Tile ``k`` chain ``c`` is top chain ``8k + c``. The top's flops form four groups and the
+  chains 64 to 67.
+- Not scanned: the reset synchronizer flops and the capture pulse controller's flops. No chain ends
+  on the first stage of a synchronizer.
+- APB flops shift on ``shift_clk[g]`` through separate root muxes.
+
+The scan ports stand in the RTL (``scan_in`` unused, ``scan_out`` tied 0). The scan script swaps
+the flops for SDFH cells after the floorplan and stitches the chains by location after the first
+global placement. SDFH has only a QN output, so chains invert, and the chain map records each
+inversion.
+
+Top
+---
+
+- ``posm_apb_decode`` works on ``apb_clk``. ``apb_paddr[15:12]`` 0 to 7 selects tile ``k`` (which
+  sees ``apb_paddr[11:0]``), 8 selects the top registers behind the top's bridge, and other
+  values complete at once with PSLVERR.
+- The timebase is a 48-bit counter of core cycles. ``time_count`` and ``time_snap`` reach each tile
+  through one register stage beside the tile. That stage is fed with the timebase's next value, so
+  a tile's ``time_count`` equals the timebase in the same cycle.
+- Each tile's ``tx`` (97 bits) is registered beside the tile. Output port ``p`` then takes the
+  source tile selected by ``XC_SEL_p`` through an 8:1 mux into its output register.
+- ``posm_clock_ctrl`` at the top is the same as in the tile.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+Size. The first synthesis is expected near 6,000 scan flops at 0.36 um2 and 19,000 other cells at
+about 0.10 um2, 4,060 um2 in the scan netlist. The clock tree, hold buffers and repair add 8 to 24%
+on ASAP7, so we size from 1.15 times that, 4,670 um2. At 52% utilization this needs 8,980 um2, and
+with the keep-out a square of about 95.5 um. Utilization counts placed standard cells with taps
+(fill and decap excluded) over the core area less the keep-out. The first routed run corrects the
+size.
+
+Keep-out. The 12 x 12 um keep-out at the north-east corner holds ``posm_procmon``. It is rounded up
+to whole rows (0.27 um) and sites (0.054 um), which gives 223 sites by 45 rows, 12.04 x 12.15 um.
+The monitor's LEF obstructs M1 to M6 over its body, so the tile places no cell, routes no wire and
+lays no grid there. Its supply pins are on M6 along its west edge, where the tile's M6 straps end.
+
+Placement follows the data flow from west to east: the destuffer and checker in the west third,
+the injector in the middle, and the regenerator, restuffer and packer in the east third. The
+register file, bridge and clock controller sit along the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+   * - West
+     - ``rx_valid``, ``rx_data`` in lane order
+     - 97
+   * - East, south of the keep-out
+     - ``tx_valid``, ``tx_data`` in lane order
+     - 97
+   * - South
+     - APB, ``core_clk`` and ``core_rst_n`` near the middle, timebase, test
+     - 157
+
+Lane 0 is the north end of each bus, with the valid bit ahead of it. The west and east pins are on
+M4 and the south pins on M5. The east edge below the keep-out is about 83 um long, so 97 pins sit
+about 0.85 um apart.
+
+Top
+~~~
+
+- The eight tiles stand in one column, tile 0 at the north, all in R0, with channels of at most
+  10 um between them. Each tile's ingress pins face the west edge of the die at the tile's row.
+- A strip about 35 um wide east of the column holds the cross-connect, the APB decode, the
+  timebase, the top registers and the top clock controller.
+- The egress pins of all eight ports are on the east edge at mid-height, beside the cross-connect.
+  APB, test, clock and reset pins are on the south edge.
+- Each tile's south pins are reached through the channel below it. Vertical trunks run on M3 and M5
+  in the strip, with a counted share on M7 over the tiles.
+
+The strip width comes from the trunks. Each tile's egress bus (97 bits) runs as a trunk of at most
+about 400 um to the cross-connect at mid-height. A 35 um strip has 972 M3 and 729 M5 tracks, about
+1,270 at 75% use, against 776 trunk wires plus the APB, timebase and control nets. A 20 um strip
+gave 728 tracks, which did not fit. A 10 um channel has about 480 usable horizontal tracks on M2, M4
+and M6 against the 157 south nets of a tile.
+
+The die is about 145 x 870 um. The column takes 8 tiles of about 97 um and 7 channels, about
+850 um, plus the south pin margin. The width is a tile, the strip and the edge margins.
+
+Power
+-----
+
+Bump sites lie on a 45 um square grid over the die, VDD and VSS alternating as on a checkerboard,
+about 3 columns by 19 rows. Each bump is given to sign-off as feed points on the M9 straps under
+it.
+
+- Tile grid: M1 and M2 rails, M5 vertical and M6 horizontal straps. The M6 straps are the tile's
+  supply pins.
+- Top grid: M9 vertical and M8 horizontal straps through the bump sites, and M7 straps over each
+  tile that join M8 to the tile's M6 pins.
+
+IR budget. Static IR drop may be 3% per rail in total, and the drops of the two levels add.
+Functional IR must hold at 1.25 times the power of the virus workload (every byte escaped, every
+slot firing). Drop is linear in current, so we judge it at the virus workload's power against
+3% / 1.25 = 2.4%, split as 0.6% for the tile and 1.8% for the top. The top gets the larger share
+because the current of all eight tiles crosses its M7 to M9 straps from bumps 45 um apart. The
+limits files hold these two figures.
+
+Shift IR is judged at the power of the busiest quarter of the shift cycle, taken from the shift
+simulation's activity, against the same figures. That is stricter than the requirement (2.4% where
+3% is allowed). With four balanced groups the busiest quarter carries the energy of one shift cycle
+spread over 5 ns, about a fifth to a third of the functional power, so we expect no cost. If shift
+IR ever binds, it is listed as pending with its figure against 3%.
+
+Timing budgets
+--------------
+
+Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, with uncertainty of 27 ps for setup
+and 8 ps for hold and a 5% OCV derate. A register-to-register path at the core clock has
+909 - 27 = 882 ps before derate.
+
+Top port budgets count from the mean clock arrival. The functional ports are timed in ``func`` and
+``capture``, the scan ports in ``shift``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside
+     - Left inside (setup, before derate)
+   * - ``rx*``
+     - input delay 455 ps max, 0 min
+     - 427 ps to the tile's ingress register
+   * - ``tx*``
+     - output delay 410 ps max, 0 min
+     - 472 ps from the output register
+   * - ``apb_*``
+     - 40% of 10 ns, input and output
+     - 6 ns less the decode
+   * - ``scan_in``, ``scan_out`` in ``shift``
+     - 1.5 ns (30% of 5 ns), on ``shift_clk0`` in and ``shift_clk3`` out
+     - 3.5 ns less uncertainty
+
+The trunk path from the register beside a tile to an output port's register is the top's longest:
+about 100 ps clock to output, 280 ps of buffered wire, 135 ps of mux and 30 ps of setup, 545 ps in
+all, or 572 ps with the 5% derate. That leaves about 310 ps of the 882 ps.
+
+Tile port budgets are provisional until RTL freeze, and will be set then from the top's placed
+layout. ``rx`` enters the tile with no top register, so the tile's ``rx`` budget is the top's
+455 ps plus the wire from the top's pin to the tile's pin. The tile's ``tx``, ``time_count``,
+``time_snap`` and ``capture_start`` meet registers placed beside the tile.
