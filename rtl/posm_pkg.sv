@@ -68,6 +68,38 @@ package posm_pkg;
     lane_t [LANES-1:0]     lane;
   } lane_word_t;
 
+  // BACK-END LANE STREAM, ONE LANE
+  typedef struct packed {
+    logic [7:0]  send_byte;   // preceded by 7D when escaped is set
+    logic        escaped;
+    lane_class_t cls;
+    logic        droppable;
+    lane_seg_t   seg;         // SEG_NONE on abort fill lanes
+    logic [3:0]  offs;
+    logic        inj;
+    logic [3:0]  slot;
+  } back_lane_t;
+
+  // BACK-END LANE STREAM, ONE WORD
+  typedef struct packed {
+    logic                   valid;
+    logic [INDEX_BITS-1:0]  open_base;
+    logic [TAG_BITS-1:0]    open_tag;
+    logic [TAG_BITS-1:0]    new_tag;
+    logic                   close_recover; // open frame ends here as a recovery frame
+    back_lane_t [LANES-1:0] lane;
+  } back_word_t;
+
+  // RESTUFFED LANE INTO THE PACKER
+  typedef struct packed {
+    logic [7:0] data;         // a two-byte lane sends 7D first
+    logic [1:0] count;
+    logic       droppable;
+    logic       doublable;
+    logic       inj;
+    logic [3:0] slot;
+  } pack_lane_t;
+
   // REGENERATED FCS, ONE TABLE ENTRY
   typedef struct packed {
     logic                  valid;
