@@ -23,7 +23,9 @@ module posm_event_queue
 );
 
   localparam int DEPTH       = 16;
-  localparam int EVENT_STAGE = 19;
+  // Events leave the packer in stage 19, and the tile registers time_count once at its input, so
+  // the ingress cycle lies 18 counts back from the time seen here.
+  localparam int EVENT_STAGE = 18;
 
   // Pending registers hold an event without its slot number, which is their index.
   typedef struct packed {
