@@ -1,0 +1,6 @@
+#!/bin/bash
+set -euo pipefail
+file_list=$1
+top=$2
+seed=${3:-1}
+exec poppy sim -nospecify -f "$file_list" --top "$top" --seed "$seed"
