@@ -1,7 +1,5 @@
 // Top level of the POS monitor block with eight tiles, the cross-connect, the APB decode and the timebase.
-module posm_top #(
-  parameter int NUM_SLOTS = 8
-) (
+module posm_top (
   // INGRESS
   input  logic [95:0] rx0_data,
   input  logic        rx0_valid,
@@ -249,9 +247,7 @@ module posm_top #(
   logic [7:0][95:0] tile_data;
   logic [7:0]       tile_valid;
 
-  posm_tile #(
-    .NUM_SLOTS (NUM_SLOTS)
-  ) u_tile0 (
+  posm_tile u_tile0 (
     .rx_data       (rx0_data),
     .rx_valid      (rx0_valid),
     .tx_data       (tile_data[0]),
@@ -278,9 +274,7 @@ module posm_top #(
     .scan_out      (scan_out[7:0])
   );
 
-  posm_tile #(
-    .NUM_SLOTS (NUM_SLOTS)
-  ) u_tile1 (
+  posm_tile u_tile1 (
     .rx_data       (rx1_data),
     .rx_valid      (rx1_valid),
     .tx_data       (tile_data[1]),
@@ -307,9 +301,7 @@ module posm_top #(
     .scan_out      (scan_out[15:8])
   );
 
-  posm_tile #(
-    .NUM_SLOTS (NUM_SLOTS)
-  ) u_tile2 (
+  posm_tile u_tile2 (
     .rx_data       (rx2_data),
     .rx_valid      (rx2_valid),
     .tx_data       (tile_data[2]),
@@ -336,9 +328,7 @@ module posm_top #(
     .scan_out      (scan_out[23:16])
   );
 
-  posm_tile #(
-    .NUM_SLOTS (NUM_SLOTS)
-  ) u_tile3 (
+  posm_tile u_tile3 (
     .rx_data       (rx3_data),
     .rx_valid      (rx3_valid),
     .tx_data       (tile_data[3]),
@@ -365,9 +355,7 @@ module posm_top #(
     .scan_out      (scan_out[31:24])
   );
 
-  posm_tile #(
-    .NUM_SLOTS (NUM_SLOTS)
-  ) u_tile4 (
+  posm_tile u_tile4 (
     .rx_data       (rx4_data),
     .rx_valid      (rx4_valid),
     .tx_data       (tile_data[4]),
@@ -394,9 +382,7 @@ module posm_top #(
     .scan_out      (scan_out[39:32])
   );
 
-  posm_tile #(
-    .NUM_SLOTS (NUM_SLOTS)
-  ) u_tile5 (
+  posm_tile u_tile5 (
     .rx_data       (rx5_data),
     .rx_valid      (rx5_valid),
     .tx_data       (tile_data[5]),
@@ -423,9 +409,7 @@ module posm_top #(
     .scan_out      (scan_out[47:40])
   );
 
-  posm_tile #(
-    .NUM_SLOTS (NUM_SLOTS)
-  ) u_tile6 (
+  posm_tile u_tile6 (
     .rx_data       (rx6_data),
     .rx_valid      (rx6_valid),
     .tx_data       (tile_data[6]),
@@ -452,9 +436,7 @@ module posm_top #(
     .scan_out      (scan_out[55:48])
   );
 
-  posm_tile #(
-    .NUM_SLOTS (NUM_SLOTS)
-  ) u_tile7 (
+  posm_tile u_tile7 (
     .rx_data       (rx7_data),
     .rx_valid      (rx7_valid),
     .tx_data       (tile_data[7]),
