@@ -191,6 +191,8 @@ class Case:
             if callable(item):
                 item = item(self)
             op, address, data, mask = item
+            if op == OP_WRITE and address == TOP + 0x00C:
+                self.top.write(address, data)
             self.lines_during.append((op, address, data, mask))
 
         self.lines_after = []
@@ -562,8 +564,8 @@ def case_recover():
         start, fcs_start = port.frame(payload)
         late_frames.append(fcs_start)
         port.flags(LANES * 4)
-    port.gap_before_byte(late_frames[1] + 4, 2)
-    port.gap_before_byte(late_frames[2] + 4, 2)
+    port.gap_before_byte(late_frames[1] + 4, 3)
+    port.gap_before_byte(late_frames[2] + 4, 3)
     traffic(case, port, rng, 3450, lengths=(14, 90), escapes=0.05, idle=(2, 4))
     port.flags(40 * LANES)
     port.add_regular_gaps(rng, spacing=90, start=300)

@@ -31,20 +31,20 @@ TOP_ID = 0x504F5354
 # reading of the rules and must be checked against the RTL once.
 START_CYCLES = 3000           # stimulus cycle 0, core cycles after core_rst_n rises
 RESET_RELEASE_CYCLES = 2      # internal reset still active this many cycles after core_rst_n rises
-REGEN_READY = 14              # regen entry readable from closing-flag cycle + this
+REGEN_READY = 13              # regen entry readable from closing-flag cycle + this
 RESTUFF_READ = 16             # restuffer reads the regen table in rx cycle + this
 EVENT_WRITE = 19              # pending register loaded at the end of rx cycle + this
 PENDING_FREES_SAME_CYCLE = True
 COUNTER_DELAY = {             # counter includes a word from rx cycle + this
-    "FRAMES": 14,
-    "BYTES": 6,
-    "FCS_ERRORS": 14,
-    "ABORTS": 6,
-    "RUNTS": 6,
+    "FRAMES": 11,
+    "BYTES": 11,
+    "FCS_ERRORS": 11,
+    "ABORTS": 11,
+    "RUNTS": 11,
 }
-SNAP_NOW_DELAY = 15           # stimulus cycle of the SNAP_NOW setup edge to time_snap at the tiles
+SNAP_NOW_DELAY = 27           # stimulus cycle of the SNAP_NOW setup edge to time_snap at the tiles
 APB_WRITE_DELAY = 14          # stimulus cycle of a write's setup edge to the new value in use
-OUTPUT_GATED_IN_RESET = True
+OUTPUT_GATED_IN_RESET = False
 APB_PERIOD_CORE = 11          # APB period in core cycles assumed by the vector files
 
 COUNTER_NAMES = ["FRAMES", "BYTES", "FCS_ERRORS", "ABORTS", "RUNTS"]
@@ -742,6 +742,7 @@ class Tile:
             return (value & 0xFFFFFFFF, 0) if position % 2 == 0 else ((value >> 32) & 0xFFFF, 0)
         if address == 0x080:
             if not self.fifo:
+                self.holding = (0, 0, 0, 0, 0)
                 return 0, 0
             self.holding = self.fifo.pop(0)
             self.settle_events()
@@ -837,7 +838,7 @@ class Top:
         selects = list(self.xc_sel)
         xc_writes = sorted(xc_writes)
         for cycle in range(cycles):
-            if self.reset[cycle]:
+            if cycle > 0 and self.reset[cycle - 1]:
                 selects = list(range(8))
             while xc_writes and xc_writes[0][0] <= cycle:
                 _, port, source = xc_writes.pop(0)
@@ -846,7 +847,7 @@ class Top:
             source_cycle = cycle - TOP_EXTRA
             if source_cycle < 0:
                 continue
-            if any(self.reset[c] for c in range(source_cycle, cycle + 1)):
+            if any(self.reset[c] for c in range(source_cycle, cycle + (1 if OUTPUT_GATED_IN_RESET else 0))):
                 continue
             for port in range(8):
                 self.ports[port][cycle] = outputs[selects[port]][source_cycle]
