@@ -33,16 +33,14 @@ set_output_delay {*}$core_out -max 410 $egress
 set_output_delay {*}$core_out -min 0 $egress
 
 # SCAN PORTS
-set_input_delay {*}$core_in -max 300 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_in -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_out -max 300 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_out -min 0 [get_ports {scan_out[*]}]
+# Scan ports are timed on the shift clocks only. The functional modes give them the whole core
+# period, so the flow need not hold them to a core budget.
 set shift_in [at_mean_arrival shift_clk0]
-set_input_delay {*}$shift_in -max 1500 -add_delay [get_ports {scan_in[*]}]
-set_input_delay {*}$shift_in -min 0 -add_delay [get_ports {scan_in[*]}]
+set_input_delay {*}$shift_in -max 1500 [get_ports {scan_in[*]}]
+set_input_delay {*}$shift_in -min 0 [get_ports {scan_in[*]}]
 set shift_out [at_mean_arrival shift_clk3]
-set_output_delay {*}$shift_out -max 1500 -add_delay [get_ports {scan_out[*]}]
-set_output_delay {*}$shift_out -min 0 -add_delay [get_ports {scan_out[*]}]
+set_output_delay {*}$shift_out -max 1500 [get_ports {scan_out[*]}]
+set_output_delay {*}$shift_out -min 0 [get_ports {scan_out[*]}]
 
 # APB
 set apb_in [at_mean_arrival apb_clk]

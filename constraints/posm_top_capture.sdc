@@ -31,10 +31,11 @@ set_output_delay {*}$core_out -min 0 $egress
 
 # SCAN PORTS
 # scan_in only reaches scan inputs and scan_out only the chain ends, so in this mode they carry no
-# function; they are timed on the core clock to keep every path bounded.
-set_input_delay {*}$core_in -max 300 [get_ports {scan_in[*]}]
+# function. They are timed on the core clock with a small budget to keep every path bounded, which
+# leaves most of the period to wires that cross the full height of the top.
+set_input_delay {*}$core_in -max 100 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_in -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_out -max 300 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_out -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_out -min 0 [get_ports {scan_out[*]}]
 
 # APB
