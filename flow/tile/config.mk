@@ -1,0 +1,63 @@
+TILE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+# DESIGN
+export DESIGN_NAME     = posm_tile
+export DESIGN_NICKNAME = posm_tile
+export PLATFORM        = asap7
+export VERILOG_FILES   = $(sort $(wildcard $(TILE_ROOT)/rtl/*_pkg.sv)) $(filter-out %_pkg.sv %/posm_top.sv %/posm_top_regs.sv,$(sort $(wildcard $(TILE_ROOT)/rtl/*.sv)))
+export SDC_FILE        = $(TILE_ROOT)/constraints/posm_tile.sdc
+# The clock tree hook reads the constraints again, after the flow has dropped SDC_FILE.
+export TILE_SDC_FILE   = $(SDC_FILE)
+
+# PROCESS MONITOR VIEWS
+PROCMON_DIR            ?= $(TILE_ROOT)/build/procmon
+export PROCMON_LEF      = $(PROCMON_DIR)/posm_procmon.lef
+export PROCMON_LIB_SLOW = $(PROCMON_DIR)/posm_procmon_ss.lib
+export PROCMON_LIB_FAST = $(PROCMON_DIR)/posm_procmon_ff.lib
+export ADDITIONAL_LEFS  = $(PROCMON_LEF)
+export ADDITIONAL_LIBS  = $(PROCMON_LIB_SLOW)
+
+# LIBRARIES AND CORNERS
+# LVT comes first, so flops, taps and clock buffers are LVT. SLVT is only offered to repair.
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(PROCMON_LIB_SLOW)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PROCMON_LIB_FAST)
+# DFFHQx4 and DFFLQx4 have no scan twin. The platform sets this list itself, so it is overridden.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+export LAYER_PARASITICS_FILE = $(TILE_ROOT)/scripts/tile_rc.tcl
+
+# FLOORPLAN
+# Sized for 52% after the tree and repair add 15%: the scan netlist is about 8,400 um2 (7,518 um2
+# synthesized with eight slots, plus 0.073 um2 for each of 12,050 flops made scan flops), and
+# 8,400 x 1.15 / 0.52 plus the 146 um2 keep-out gives 18,700 um2. The core is 507 rows by 2535
+# sites (136.89 um square), with four rows of margin to the die.
+export DIE_AREA        = 0 0 139.05 139.05
+export CORE_AREA       = 1.08 1.08 137.97 137.97
+export FOOTPRINT_TCL   = $(TILE_ROOT)/scripts/tile_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(TILE_ROOT)/scripts/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL         = $(TILE_ROOT)/scripts/tile_pdn.tcl
+export POST_PDN_TCL    = $(TILE_ROOT)/scripts/tile_pdn_procmon.tcl
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M6
+
+# PLACEMENT
+export PLACE_DENSITY         = 0.58
+export GPL_TIMING_DRIVEN     = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(TILE_ROOT)/scripts/scan_stitch.tcl
+export TNS_END_PERCENT       = 100
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL          = $(TILE_ROOT)/scripts/tile_cts.tcl
+export HOLD_SLACK_MARGIN     = 10
+export SETUP_SLACK_MARGIN    = 0
+
+# FINISHING
+# The process monitor is a black box with no layout of its own.
+export GDS_ALLOW_EMPTY = posm_procmon
