@@ -375,13 +375,13 @@ def case_workload():
     slots = [
         (m.INJ_FLIP, 0, 3, 0x01),
         (m.INJ_FLIP, 1, 10, 0x02),
-        (m.INJ_BADESC, 0, 17, 0x10),
+        (m.INJ_BADESC, 1, 17, 0x10),
+        (m.INJ_ABORT, 0, 60, 0x00),
         (m.INJ_FLIP, 0, 24, 0x20),
         (m.INJ_FLIP, 1, 31, 0x80),
-        (m.INJ_ABORT, 0, 60, 0x00),
         (m.INJ_FLIP, 0, 3, 0x04),
         (m.INJ_BADESC, 1, 45, 0x40),
-    ]
+    ][:m.NUM_SLOTS]
     for slot, (itype, recover, offset, mask) in enumerate(slots):
         case.before.append((OP_WRITE, slot_address(0, slot, 0x00), slot_cfg(itype, recover), 0))
         case.before.append((OP_WRITE, slot_address(0, slot, 0x08), offset, 0))
@@ -393,7 +393,7 @@ def case_workload():
 
     snap_after(case)
     counter_reads(case, 0)
-    slot_reads(case, 0, range(8))
+    slot_reads(case, 0, range(m.NUM_SLOTS))
     for tile in range(8):
         case.after.append((OP_READ, tile_address(tile, 0x014), 0, 0xFFFFFFFF))
         case.after.append((OP_READ, tile_address(tile, 0x010), 0, 0xFFFFFFFF))
@@ -646,7 +646,7 @@ def case_backlog():
         (m.INJ_FLIP, 1, 3, 0x01),
         (m.INJ_ABORT, 0, 60, 0),
         (m.INJ_FLIP, 0, 6, 0x03),
-    ]
+    ][:m.NUM_SLOTS]
     for tile in (0, 1):
         for slot, (itype, recover, offset, mask) in enumerate(slots):
             case.before.append((OP_WRITE, slot_address(tile, slot, 0x00), slot_cfg(itype, recover), 0))
@@ -689,7 +689,7 @@ def case_events():
         port.flags(40 * LANES)
         port.add_regular_gaps(rng, spacing=80, start=3 + 5 * index)
 
-    for slot in range(8):
+    for slot in range(m.NUM_SLOTS):
         itype = [m.INJ_FLIP, m.INJ_FLIP, m.INJ_BADESC, m.INJ_FLIP][slot % 4]
         case.before.append((OP_WRITE, slot_address(0, slot, 0x00), slot_cfg(itype), 0))
         case.before.append((OP_WRITE, slot_address(0, slot, 0x08), 2 * slot + (slot % 3), 0))
@@ -710,7 +710,7 @@ def case_events():
             case.after.append((OP_READ, tile_address(tile, 0x084), 0, 0xFFFFFFFF))
             case.after.append((OP_READ, tile_address(tile, 0x088), 0, 0xFFFFFFFF))
         case.after.append((OP_READ, tile_address(tile, 0x008), 0, 0xFFFFFFFF))
-    slot_reads(case, 0, range(8))
+    slot_reads(case, 0, range(m.NUM_SLOTS))
     slot_reads(case, 1, range(2))
 
     def verify(case):

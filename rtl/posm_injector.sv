@@ -3,7 +3,7 @@ module posm_injector
   import posm_pkg::*;
   import posm_front_pkg::*;
 #(
-  parameter int NUM_SLOTS = 8
+  parameter int NUM_SLOTS = 4
 ) (
   input  logic                          clk,
   input  logic                          rst_n,

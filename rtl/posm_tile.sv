@@ -3,7 +3,7 @@ module posm_tile
   import posm_pkg::*;
   import posm_front_pkg::*;
 #(
-  parameter int NUM_SLOTS = 8
+  parameter int NUM_SLOTS = 4
 ) (
   // INGRESS
   input  logic [95:0] rx_data,

@@ -2,7 +2,7 @@
 module posm_tile_regs
   import posm_pkg::*;
 #(
-  parameter int NUM_SLOTS = 8
+  parameter int NUM_SLOTS = 4
 ) (
   input  logic                       clk,
   input  logic                       reset_n,
