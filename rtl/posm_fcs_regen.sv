@@ -66,6 +66,8 @@ module posm_fcs_regen
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       recent_tail[k] = full_valid ? full_bytes[LANES-4+k] : full_tail[k];
+    end
+    for (int k = 0; k < 4; k++) begin
       sent_fcs[k] = '0;
       for (int n = 0; n < LANES; n++) begin
         if (last_count == 4'(n)) begin
