@@ -40,7 +40,8 @@ read_sdc -read_dir $sdc_helper $sdc_file
 # WIRES
 set_wire_rc -signal -layers {M2 M3 M4 M5}
 
-synthesize -effort high
+# The inner stages guide the equivalence check of the placed netlist.
+synthesize -effort high -stages $out_dir/stages
 report_results
 report_estimate -path_count 5
 report_cell_usage
