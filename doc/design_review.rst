@@ -88,8 +88,8 @@ are covered by runs on a routed netlist, which are planned and not yet run.
      - high
      - A 20 um strip had 728 usable vertical tracks for 776 trunk wires and more, and a
        cross-connect along all eight rows used about 860 of the 909 ps.
-     - A 35 um strip, trunks of at most 400 um to a cross-connect at mid-height, egress pins beside
-       it.
+     - A strip of at least 35 um (37.8 um as built), trunks to a cross-connect at mid-height,
+       egress pins beside it.
      - top global route (planned)
    * - R12
      - high
@@ -102,7 +102,9 @@ are covered by runs on a routed netlist, which are planned and not yet run.
      - medium
      - Sized from the scan netlist, an 89 um core reached 57 to 65% utilization once the tree,
        hold buffers and repair were added.
-     - Sized from 1.15 times the scan netlist's area, about 95 um on a side.
+     - Sized from 1.15 times the scan netlist's area, about 95 um on a side. The synthesized tile
+       proved far larger, and the core is now sized from the routed tile (specification, section
+       Floorplan).
      - utilization script on the routed tile (planned)
 
 The budgets were checked as well and held: lockup-latch hold of at least 1.25 ns at each group
@@ -112,7 +114,8 @@ base latency count.
 Second review
 -------------
 
-The changes that came out of the first review were reviewed the same way. All four cases are fixed.
+The changes that came out of the first review were reviewed the same way. S5 was found later,
+while the specification was written. All five cases are fixed.
 
 .. list-table::
    :header-rows: 1
@@ -129,12 +132,14 @@ The changes that came out of the first review were reviewed the same way. All fo
        word per cycle.
      - The aligner issues a full word and the frame's last word in one cycle. Runts are counted
        without the CRC.
-     - frames
+     - frames (49-byte frames back to back)
    * - S2
      - high
      - An escaped byte changed to 0x5E would be sent as 7D 7E, an abort.
-     - Injections that would do it are held back and counted. A regenerated FCS byte of 0x5E is
-       sent raw, and the packer's reserve of 4 bytes covers the shrink.
+     - Bit flips that would do it are held back and counted in HELD. A regenerated FCS byte of
+       0x5E is sent raw, and the packer's reserve of 4 bytes covers the shrink. Known limitation:
+       back-to-back recovered frames in which two FCS bytes each shrink can drain the reserve, since
+       one shared flag restores one byte (about one recovered frame in 10^8, no test reaches it).
      - recover
    * - S3
      - high
@@ -148,3 +153,11 @@ The changes that came out of the first review were reviewed the same way. All fo
      - Reset handshake: both toggles are cleared, and no request is issued until both sides report
        cleared.
      - resets
+   * - S5
+     - high
+     - A bad escape to 0x7E was sent as 7D 7E, an abort. A recovered frame with a bad escape left
+       with a bad FCS, because the regenerator used ``v'`` where the far end decodes
+       ``v' XOR 0x20``.
+     - A bad escape to 0x7E is held back. The regenerator's mask for a bad escape is
+       ``v XOR v' XOR 0x20``, so the recovered frame arrives with a good FCS.
+     - workload, events

@@ -338,12 +338,13 @@ Offsets are ``apb_paddr[11:0]``. All counters read here are 0 after a core reset
 Control and process monitor
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-PROCMON_EN drives the monitor's ``enable`` input. Writing CTRL with PROCMON_START set, while
-PROCMON_EN is 1 in the written value, starts a window: PROCMON_BUSY rises, and the tile counts the
-synchronized rising edges of ``osc_div`` for PROCMON_WINDOW core cycles. At the end of the window
-PROCMON_COUNT takes the count and PROCMON_BUSY falls. PROCMON_COUNT keeps its value until the next
-window ends. A start while PROCMON_BUSY is 1 is ignored. The behavioural model toggles ``osc_div``
-every 3.7 ns, so a window of ``W`` cycles counts ``W * 0.909 / 7.4`` edges, within one.
+PROCMON_EN drives the monitor's ``enable`` input. A CTRL write that sets both PROCMON_EN and
+PROCMON_START starts a window, and a write with PROCMON_EN clear starts nothing. PROCMON_BUSY rises,
+and the tile counts the synchronized rising edges of ``osc_div`` for PROCMON_WINDOW core cycles. At
+the end of the window PROCMON_COUNT takes the count and PROCMON_BUSY falls. PROCMON_COUNT keeps its
+value until the next window ends, and a window of 0 sets it to 0 at once. A start while
+PROCMON_BUSY is 1 abandons the running window and starts a new one. The behavioural model toggles ``osc_div`` every 3.7 ns, so a window of
+``W`` cycles counts ``W * 0.909 / 7.4`` edges, within one.
 
 Counters and snapshots
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -374,17 +375,17 @@ tiles saw one snapshot when all eight SNAP_TIME values agree. Each counter inclu
 number of cycles after the word was on ``rx_data``, and these depths are given in the specification
 (section Aligner and checker).
 
-REGEN_LATE counts recovery frames that left with their old FCS. EVENTS_LOST counts events that
-found their slot's pending register full. Both are read live, saturate at 0xFFFFFFFF and clear only
-on a core reset.
+REGEN_LATE counts recovery frames whose FCS was not replaced (specification, section Restuffer).
+EVENTS_LOST counts events that found their slot's pending register full. Both are read live,
+saturate at 0xFFFFFFFF and clear only on a core reset.
 
 Events
 ~~~~~~
 
 Each accepted injection makes one event record. Reading EVENT0 pops the head of the event FIFO
 into a holding register and returns its first word. EVENT1 and EVENT2 then return the held event's
-time. A read of EVENT0 on an empty FIFO returns 0 (valid 0), pops nothing and leaves the held event
-as it was. STATUS[4:0] gives the FIFO level, 0 to 16.
+time. A read of EVENT0 on an empty FIFO returns 0 (valid 0), pops nothing and clears the held
+event, so EVENT1 and EVENT2 then read 0. STATUS[4:0] gives the FIFO level, 0 to 16.
 
 .. list-table::
    :header-rows: 1
@@ -528,16 +529,17 @@ described in the specification (section Resets and the APB crossing).
    * - Case
      - Seen at the ports
    * - ``core_rst_n`` asserted
-     - ``tx_valid`` and ``tx_data`` 0 at the tile and the top, ``rx`` ignored. Each APB access
-       completes at once with PSLVERR and reads 0. An access in flight completes normally or with
-       PSLVERR (the order is free).
+     - ``tx_valid`` and ``tx_data`` 0 at the tile and the top from the first core clock edge after
+       ``core_rst_n`` falls (the cycle in which it falls still shows the old word), XC_SEL_p back to
+       ``p`` at that edge, ``rx`` ignored. Each APB access completes at once with PSLVERR and reads
+       0. An access that overlaps the reset also ends with PSLVERR and does not run.
    * - after ``core_rst_n`` releases
      - all registers, counters, shadows and slots at their reset values, event FIFO empty, timebase
-       0, XC_SEL_p = ``p``, the tile hunting for a flag
+       0, the tile hunting for a flag
    * - ``apb_rst_n`` asserted
-     - no access is accepted, ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0. A core-side
-       access in flight completes and its result is dropped (a write takes effect, an EVENT0 read
-       pops). Traffic, counters and registers carry on.
+     - no access is accepted, ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0. An access
+       cut by the reset may still run once on the core side, and its result is dropped (a write may
+       take effect, an EVENT0 read may pop). Traffic, counters and registers carry on.
    * - first access after either reset
      - waits with ``apb_pready`` low until the bridge's two sides have both cleared, then runs
        normally
@@ -574,6 +576,7 @@ Requests that meet
    * - reading TIME_LO and TIME_HI
      - TIME_HI returns the high part captured by the last TIME_LO read, so the pair is one value.
    * - EVENT1 or EVENT2 read before any EVENT0 read
-     - Returns the held event's time, 0 after a core reset.
+     - Returns the held event's time, 0 after a core reset or after an EVENT0 read of an empty
+       FIFO.
    * - PROCMON_START while PROCMON_BUSY
-     - Ignored. The running window continues.
+     - The running window is abandoned without a result, and a new window starts.

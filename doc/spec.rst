@@ -9,12 +9,13 @@ same rate. The top level holds the eight tiles, an 8x8 egress cross-connect, the
 timebase that time-stamps each injected error.
 
 The block is built in ASAP7. The core runs at 1.1 GHz, APB runs at 100 MHz on a separate clock, and
-all flops except those listed under `Scan`_ is on a scan chain. The tile is hardened once and
+all flops except those listed under `Scan`_ are on a scan chain. The tile is hardened once and
 placed eight times.
 
 This document is the plan and the specification. The ports, registers and their behaviour are in
-the interface specification. The RTL is not yet frozen, so the tile port budgets and the constants
-that the RTL fixes (marked below) are still open.
+the interface specification. The RTL is not yet frozen. The pipeline depths below are those of the
+current RTL, and the tile port budgets are still open. The test cases, their runs and what each one
+covers are listed in the test vectors document (``tests/cases/README.rst``, section Cases).
 
 Levels and names
 ----------------
@@ -41,9 +42,32 @@ Levels and names
 - ``posm_top`` instantiates the tiles as ``u_tile0`` to ``u_tile7`` without a generate block, so
   that physical names carry no brackets.
 - The locked limits are ``signoff/posm_tile.limits.toml`` and ``signoff/posm_top.limits.toml``.
-- ``NUM_SLOTS`` (default 8, allowed 4 to 16) is set once after the first synthesis, to the value
-  that brings the tile nearest 25,000 cells.
 - One module per file. All storage is flops, and no array exceeds 2,000 bits.
+
+``NUM_SLOTS`` (allowed 4 to 16) is 4. It was set after the first synthesis to the allowed value that
+brings the tile nearest 25,000 cells, and even at 4 the tile stays far above that estimate. The
+figures below are from synthesis at SS with LVT and RVT cells, before scan. At four slots 11,118 of
+the cells are flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_SLOTS``
+     - Cells
+     - Area (um2)
+     - Setup at placement, 909 ps
+   * - 8
+     - 49,642
+     - 7,546
+     - missed by 215 ps
+   * - 4
+     - 42,458
+     - 6,668
+     - met
+
+At eight slots three deep paths missed: from the packer's event fields into the event queue's lost
+count, from the destuffer into the injector's growth count, and from the restuffer into the
+compares of the packer's backlog steps.
 
 Clocks and modes
 ----------------
@@ -119,7 +143,7 @@ Tile pipeline
 
 The tile is one pipeline with no backpressure. One word enters and one word leaves in each cycle,
 valid or not. Stage ``k`` holds the word that was on ``rx_data`` in cycle ``c`` during cycle
-``c + k``.
+``c + k``, and each row below gives the stages of the registers that a unit holds.
 
 .. list-table::
    :header-rows: 1
@@ -130,33 +154,45 @@ valid or not. Stage ``k`` holds the word that was on ``rx_data`` in cycle ``c`` 
    * - 1
      - ingress register
      - ``rx_valid``, ``rx_data``
-   * - 2
+   * - 2 to 3
      - ``posm_destuff``
      - lane classes, escape carry, frame state, payload index, segments, tags, droppable flags
-   * - 3 to 4
+   * - 4 to 5
      - ``posm_injector``
-     - slot match, priority, hold-back, masks (the lane stream leaves at stage 4)
-   * - 5 to 13
-     - ``posm_compact``, ``posm_align``, ``posm_checker``, ``posm_fcs_regen``
-     - compaction, alignment, CRC, tail step, FCS delta, regenerator table
-   * - 4 to 16
+     - slot match, priority, hold-back, masks (the lane stream leaves at stage 5)
+   * - 6
+     - ``posm_compact``
+     - seg0 and seg2 bytes with their masks, frame end events
+   * - 7
+     - ``posm_align``
+     - full word and last word of each frame
+   * - 8 to 12
+     - ``posm_checker``, ``posm_crc_loop``
+     - data term, CRC loop, tail step, counters
+   * - 8 to 13
+     - ``posm_fcs_regen``
+     - CRC of the masked bytes, FCS delta, regenerator table (stage 13)
+   * - 6
+     - ``posm_lane_encode``
+     - lane stream reduced to the fields of the back end
+   * - 7 to 15
      - ``posm_lane_delay``
      - lane stream delay line, one register per stage
    * - 16 to 17
      - ``posm_restuff``
      - 0, 1 or 2 output bytes per lane, FCS replacement, abort fill
-   * - 17 to 19
+   * - 18 to 19
      - ``posm_packer``
      - backlog loop, drop and double decisions, prefix sums, scatter, 36-byte buffer
    * - 20
      - egress register
      - ``tx_valid``, ``tx_data``
 
-The split inside stages 5 to 13 and 17 to 19 belongs to the RTL. The timing rules under `Latency
-and backlog`_ bind it. Around the datapath sit ``posm_apb_bridge`` and ``posm_tile_regs`` (the APB
-slave and the core-clock register file), ``posm_clock_ctrl``, ``posm_procmon_count`` with the
-``posm_procmon`` black box, and the wrappers ``posm_clock_gate``, ``posm_clock_mux``, ``posm_sync``
-and ``posm_reset_sync``.
+The restuffer reads the regenerator table in cycle ``c + 16``. The rules under `Latency and
+backlog`_ bind the split of the stages. Around the datapath sit ``posm_apb_bridge`` and
+``posm_tile_regs`` (the APB slave and the core-clock register file), ``posm_clock_ctrl``,
+``posm_procmon_count`` with the ``posm_procmon`` black box, and the wrappers ``posm_clock_gate``,
+``posm_clock_mux``, ``posm_sync`` and ``posm_reset_sync``.
 
 Destuffer
 ~~~~~~~~~
@@ -223,16 +259,18 @@ Each candidate may add bytes at the restuffer (its expansion):
      - +1 (7D, ``v'``)
      - 0
 
-A candidate is held back in two cases, and each hold-back counts one in the slot's HELD counter.
+A candidate is held back in the cases below, and each hold-back counts one in the slot's HELD
+counter.
 
 - A bit flip on an EDATA byte with ``v' = 0x5E`` is held back alone. Sent escaped it would be 7D 7E,
   an abort, and sent raw it would shrink the frame by one byte.
-- Word hold-back. Let ``X`` be the sum of the expansions of the word's candidates, plus 4 if a
-  candidate with recover set (bit flip or bad escape) hits a frame that holds no recovery reserve
-  yet. If ``b_bound + X > B``, all candidates of the word are held back. Otherwise all of them are
-  accepted (each counts in FIRES), and a frame hit by an accepted candidate with recover set now
-  holds the recovery reserve. The 4 bytes cover the regenerated FCS, whose four bytes may each need
-  an escape.
+- A bad escape with ``v' = 0x7E`` is held back alone, because 7D 7E would be an abort.
+- Word hold-back. Let ``X`` be the sum of the expansions of the word's candidates, plus 4 for each
+  frame that gets its first candidate with recover set (bit flip or bad escape) in this word. The
+  open frame and the new frame of a word count separately. If ``b_bound + X > B``, all candidates
+  of the word are held back. Otherwise all of them are accepted (each counts in FIRES), and a frame
+  hit by an accepted candidate with recover set now holds its recovery reserve. The 4 bytes cover
+  the regenerated FCS, whose four bytes may each need an escape.
 
 ``b_bound`` is the injector's upper bound on the packer backlog. It is reset to ``R`` and follows
 each valid word as ``b_bound' = G(b_bound, 12 + X, F, D)``, where ``X`` counts only accepted
@@ -246,11 +284,13 @@ uses the same function:
                    return u - k
 
 A frame is a recovery frame when an accepted bit flip or bad escape of a slot with recover set hit
-it, and no accepted abort hit it. The lane stream leaves the injector at stage 4 with, for each
+it, and no accepted abort hit it. The lane stream leaves the injector at stage 5 with, for each
 lane, the wire byte, class, droppable flag, segment, payload index, frame tag, the accepted
 injection (slot, type, ``v'``) and, for each word, the recovery bit of its open and new frames. An
-accepted bit flip or bad escape also sends its mask ``v XOR v'`` to the compaction, lined up with
-its byte.
+accepted bit flip or bad escape also sends a mask to the compaction, lined up with its byte. It is
+``v XOR v'`` for a bit flip and ``v XOR v' XOR 0x20`` for a bad escape, because the far end decodes
+the byte after the escape as ``v' XOR 0x20``. A recovered frame with a bad escape therefore arrives
+with a good FCS and one changed byte.
 
 Aligner and checker
 ~~~~~~~~~~~~~~~~~~~
@@ -270,10 +310,14 @@ format).
 The five counters are 48 bits wide, split into a 12-bit low part and a 36-bit high part with a
 registered carry. The small low part lets the testbench time a snapshot on a carry cycle. On
 ``time_snap`` the shadow registers take the high part plus the pending carry, the low part and the
-``time_count`` of that cycle, so a snapshot cannot tear. Each counter takes a word's contribution a
-fixed number of cycles after the word was on ``rx_data``. Byte, abort and runt counts come earlier
-than frame and FCS error counts, which wait for the CRC. These depths are constants of the RTL and
-are stated here at RTL freeze.
+``time_count`` of that cycle, so a snapshot cannot tear.
+
+Every counter includes a word 11 cycles after the word was on ``rx_data``. A frame, FCS error,
+abort or runt counts with the word that holds the frame's closing flag. The byte, abort and runt
+counts are delayed to the CRC verdict, so all five counters agree. The tile registers ``time_snap``
+and ``time_count`` once at its input, and a snapshot for which ``time_snap`` is 1 at the tile's port
+in cycle ``s`` therefore covers the words received up to cycle ``s - 11`` and records the
+``time_count`` of cycle ``s``.
 
 FCS regenerator
 ~~~~~~~~~~~~~~~
@@ -292,7 +336,7 @@ aborted.
 
 Four entries are enough. A frame with tag ``t`` that closes in word ``F`` is read by the restuffer
 no later than ``c_F + 16``. The frame with tag ``t + 4`` must cross four more word boundaries before
-it can end, so its entry is written no earlier than ``c_F + 4 + 14``. The full 4-bit tag in each
+it can end, so its entry is written no earlier than ``c_F + 4 + 13``. The full 4-bit tag in each
 entry catches a stale entry when a read comes too early.
 
 Restuffer
@@ -314,12 +358,15 @@ For each lane, in order, the restuffer sends 0, 1 or 2 bytes.
 FCS replacement. The restuffer reads entry ``tag[1:0]`` at the first lane of a tagged frame whose
 payload index is ``N - 4`` or more (an ESC lane counts with the index it carries). If that entry is
 valid, has the frame's tag and has recover set, the four FCS bytes (indexes ``N - 4 + k``,
-``k = 0..3``) get the new values ``Fn[k]``. Otherwise the frame keeps its bytes, and a recovery
-frame counts one in REGEN_LATE. The decision is taken once per frame, when the first FCS byte or its
-escape passes. A regenerated byte is encoded like any changed byte, with one exception: a new value
-of 0x5E on a byte that arrived as EDATA is sent raw and its ESC lane sends nothing, a shrink of one
-byte. The packer's reserve covers it. FCS replacement wins over an injection on an FCS byte, and the
-injection still counts and has its event.
+``k = 0..3``) get the new values ``Fn[k]``. Otherwise the frame keeps its bytes. The decision is
+taken once per frame, when the first FCS byte or its escape passes. A regenerated byte is encoded
+like any changed byte, with one exception: a new value of 0x5E on a byte that arrived as EDATA is
+sent raw and its ESC lane sends nothing, a shrink of one byte. The packer's reserve covers it. FCS
+replacement wins over an injection on an FCS byte, and the injection still counts and has its event.
+
+REGEN_LATE counts each recovery frame whose FCS was not replaced, once, at its closing flag. Read
+literally, this also counts a recovery frame that ends as a runt or with an abort, since such a
+frame has no regenerated FCS.
 
 Packer
 ~~~~~~
@@ -334,14 +381,20 @@ The packer holds a backlog of ``b`` bytes (0 to ``B``) in a 36-byte buffer. A co
 - Reserve: ``b' = u - k``, so the backlog returns towards ``R`` whenever flags allow.
 - The output word is the first 12 bytes of the buffer's ``b`` bytes followed by the new bytes.
 
-The word is never short: ``b + n - k >= 12`` holds for all valid words, and the RTL asserts it.
-The reserve exists for the FCS shrink, and four bytes cover the four FCS bytes of a frame. Only idle
-flags are dropped, so each frame keeps a closing flag, which may also open the next frame. At most
-``B + 24 = 36`` bytes are held before a word leaves, which sets the buffer size. Invalid words hold
-the state and leave as ``tx_valid = 0`` with ``tx_data = 0``.
+The word is not short as long as ``b + n - k >= 12``, which the RTL asserts. The reserve exists for
+the FCS shrink, and four bytes cover the four FCS bytes of a frame. Only idle flags are dropped, so
+each frame keeps a closing flag, which may also open the next frame. At most ``B + 24 = 36`` bytes
+are held before a word leaves, which sets the buffer size. Invalid words hold the state and leave as
+``tx_valid = 0`` with ``tx_data = 0``.
 
 In steady traffic the backlog sits at ``R``. A byte therefore normally leaves 4 lanes later than it
 arrived, and lanes 8 to 11 move into the next output word.
+
+Known limitation. The reserve can in principle be drained. A recovered frame whose FCS bytes
+arrived escaped and regenerate as 0x5E shrinks by up to four bytes, and between back-to-back frames
+one shared flag can be doubled to restore only one byte. A frame loses ground only when two of its
+FCS bytes both do this, which happens in about one recovered frame in 10^8, and a run of such frames
+back to back would empty the reserve and make a word short. No test case reaches this.
 
 Events
 ~~~~~~
@@ -350,7 +403,8 @@ The packer turns each accepted injection into an event. ``p`` is the backlog ahe
 the position of the injected byte's first output byte among the bytes that the word sends after the
 drop and double decisions. The event holds the slot, the ingress lane, the egress lane ``p mod 12``,
 the cycle offset ``p div 12``, and the ingress time, which is the ``time_count`` of the cycle in
-which the word was on ``rx_data``. The tile gets it by subtracting its fixed delay to the packer.
+which the word was on ``rx_data``. The event leaves the packer at stage 19, where the registered
+``time_count`` holds the value of cycle ``c + 18``, so the event queue counts back 18 cycles.
 
 Each slot has one pending-event register. An event that finds its slot's register full is lost and
 counts in EVENTS_LOST. Each cycle the lowest-numbered full pending register moves into the event
@@ -396,15 +450,17 @@ and break it.
 Regenerator timing. Let the closing flag of a recovery frame arrive in word ``F``, on ``rx_data``
 in cycle ``c_F``. The end of the frame is known at the destuffer, and the result then needs the
 compaction, the aligner, the data term, the CRC loop, the tail step, the FCS delta and the table
-write. We give that path stages 5 to 13, so the entry is readable from cycle ``c_F + 14``.
+write. The plan allowed that path to make the entry readable from cycle ``c_F + 14``. As built
+it takes stages 6 to 13, so the entry is readable from ``c_F + 13``, one cycle earlier than the
+rule below needs.
 
 The restuffer must decide at the first FCS byte of the frame, in word ``X``. The four FCS bytes take
 at most 8 wire bytes when all four are escaped, and those fit in the word before ``F`` even when the
 flag is in lane 0. So ``X`` is ``F`` or the valid word before it, and with at most one invalid cycle
 between them ``c_X >= c_F - 2``. If the restuffer reads the table for word ``X`` in cycle
 ``c_X + d``, the read is never early when ``c_F - 2 + d >= c_F + 14``, which gives ``d = 16``. The
-lane stream is therefore delayed to stage 16, and the restuffer, the packer and the egress register
-take stages 17 to 20, which makes the tile latency 20.
+restuffer therefore reads the table in cycle ``c + 16``, and the restuffer's output register, the
+packer and the egress register take stages 17 to 20, which makes the tile latency 20.
 
 Resets and the APB crossing
 ---------------------------
@@ -427,19 +483,21 @@ without a request.
 
 Reset of the core domain alone.
 
-- ``tx_valid`` and ``tx_data`` are 0 and ``rx_data`` is ignored while the reset is asserted.
+- The output registers have synchronous resets. ``tx_valid`` and ``tx_data`` read 0 from the
+  first core clock edge after ``core_rst_n`` is asserted, so the cycle in which ``core_rst_n``
+  falls still shows the old word. The cross-connect select registers return to their reset values
+  at the same edge. ``rx_data`` is ignored while the reset is asserted.
 - The APB side sees the core reset through a synchronizer and completes each access at once with
-  PSLVERR, without a request. An access in flight when the reset asserts completes either normally
-  or with PSLVERR, and the order is free. In both cases the core registers then hold their reset
-  values.
+  PSLVERR, without a request. An access that overlaps the reset also ends with PSLVERR and does
+  not run.
 - After the release the destuffer hunts, the packer holds ``R`` flags, ``b_bound = R``, the counters
   and the event FIFO are empty, and all registers hold their reset values.
 
 Reset of the APB domain alone.
 
 - The bridge accepts no access, and ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0.
-- A core-side access in flight completes and its result is dropped. A write takes effect, and a
-  read of EVENT0 still pops its event.
+- An access cut by the reset may still run once on the core side, and its result is dropped. A
+  write may then take effect, and a read of EVENT0 may pop its event.
 - The datapath, counters and registers are untouched.
 
 First access after a reset. Once the reset of either domain is released, the first access waits
@@ -454,6 +512,10 @@ Clock structure. ``posm_clock_ctrl`` passes ``core_clk`` through ``posm_clock_ga
 is ``apb_grp[g] = posm_clock_mux(test_mode & scan_en, shift_clk[g], apb_clk)``. In ``func`` the gate
 is always open and all four roots carry the same clock, which the tree balances together. Register
 banks are gated functionally by ``posm_clock_gate`` with its test enable on ``scan_en``.
+
+The kit has no clock mux cell, so ``posm_clock_mux`` is an INVx1 and an AO22x2. This form is not
+glitch free, and its select (``test_mode & scan_en``) may only change while both clock inputs are
+low, which the tester guarantees.
 
 Capture
 ~~~~~~~
@@ -486,7 +548,8 @@ period after the one before, so that the current of a shift cycle is spread over
   in all tiles and in the top. The groups hold flop counts within 5% of each other, and each group
   is spread over the whole tile.
 - Each tile has 8 chains. Each chain passes groups 0, 1, 2 and 3 in that order, so each boundary
-  steps a quarter period later. With about 6,000 flops a chain is about 750 flops long.
+  steps a quarter period later. With the tile's flop count (see `Levels and names`_) a chain is
+  about 1,390 flops long.
 - A lockup latch (DLLx1, open while the launching group's clock is low) sits at each group
   boundary. The next group captures 1.25 ns after the launch, before the latch opens, so the hold
   margin at each boundary is at least 1.25 ns.
@@ -522,12 +585,18 @@ Floorplan
 Tile
 ~~~~
 
-Size. The first synthesis is expected near 6,000 scan flops at 0.36 um2 and 19,000 other cells at
-about 0.10 um2, 4,060 um2 in the scan netlist. The clock tree, hold buffers and repair add 8 to 24%
-on ASAP7, so we size from 1.15 times that, 4,670 um2. At 52% utilization this needs 8,980 um2, and
-with the keep-out a square of about 95.5 um. Utilization counts placed standard cells with taps
-(fill and decap excluded) over the core area less the keep-out. The first routed run corrects the
-size.
+Size. The plan started from an estimate of the first synthesis: about 6,000 scan flops at 0.36 um2
+and 19,000 other cells at about 0.10 um2, 4,060 um2 in the scan netlist. The clock tree, hold
+buffers and repair add 8 to 24% on ASAP7, so we sized from 1.15 times that, 4,670 um2. At 52%
+utilization this needed 8,980 um2, and with the keep-out a core of about 95.5 um square.
+
+The synthesized tile is much larger than that estimate, with nearly twice the flops and 1.6 times
+the other cells (see `Levels and names`_). We therefore size from the routed four-slot tile, which
+has 7,918 um2 of placed cells. At 52% this needs 15,227 um2, and with the 146 um2 keep-out
+15,373 um2. The core is 459 rows by 2,295 sites, 123.93 um square, which puts the routed cells at
+52.0%. With four rows (1.08 um) of margin on each side the tile is 126.09 um square. Utilization
+counts placed standard cells with taps (fill and decap excluded) over the core area less the
+keep-out.
 
 Keep-out. The 12 x 12 um keep-out at the north-east corner holds ``posm_procmon``. It is rounded up
 to whole rows (0.27 um) and sites (0.054 um), which gives 223 sites by 45 rows, 12.04 x 12.15 um.
@@ -555,35 +624,67 @@ register file, bridge and clock controller sit along the south edge.
      - 157
 
 Lane 0 is the north end of each bus, with the valid bit ahead of it. The west and east pins are on
-M4 and the south pins on M5. The east edge below the keep-out is about 83 um long, so 97 pins sit
-about 0.85 um apart.
+M4 and the south pins on M5. The east edge below the keep-out is about 112 um long, so 97 pins sit
+about 1.15 um apart.
 
 Top
 ~~~
 
 - The eight tiles stand in one column, tile 0 at the north, all in R0, with channels of at most
   10 um between them. Each tile's ingress pins face the west edge of the die at the tile's row.
-- A strip about 35 um wide east of the column holds the cross-connect, the APB decode, the
-  timebase, the top registers and the top clock controller.
+- The channels hold no rows and carry wires only. With rows in them the placer filled the channel
+  nearest the middle of the strip with logic and hold buffers, and global routing overflowed there.
+- A strip 37.8 um wide east of the column holds the cross-connect, the APB decode, the timebase,
+  the top registers and the top clock controller.
 - The egress pins of all eight ports are on the east edge at mid-height, beside the cross-connect.
   APB, test, clock and reset pins are on the south edge.
 - Each tile's south pins are reached through the channel below it. Vertical trunks run on M3 and M5
   in the strip, with a counted share on M7 over the tiles.
 
-The strip width comes from the trunks. Each tile's egress bus (97 bits) runs as a trunk of at most
-about 400 um to the cross-connect at mid-height. A 35 um strip has 972 M3 and 729 M5 tracks, about
-1,270 at 75% use, against 776 trunk wires plus the APB, timebase and control nets. A 20 um strip
-gave 728 tracks, which did not fit. A 10 um channel has about 480 usable horizontal tracks on M2, M4
-and M6 against the 157 south nets of a tile.
+The strip width comes from the trunks. Each tile's egress bus (97 bits) runs as a trunk to the
+cross-connect at mid-height, about 3.5 tile pitches (470 um) from the end tiles. A 37.8 um strip
+has 1,050 M3 and 787 M5 tracks, about 1,380 at 75% use, against 776 trunk wires plus the APB,
+timebase and control nets. A 20 um strip gave 728 tracks, which did not fit. A 7.83 um channel has
+about 375 usable horizontal tracks on M2, M4 and M6 against the 157 south nets of a tile.
 
-The die is about 145 x 870 um. The column takes 8 tiles of about 97 um and 7 channels, about
-850 um, plus the south pin margin. The width is a tile, the strip and the edge margins.
+Tile corners sit on multiples of 1.728 um in x and 2.16 um in y, the common multiples of the site,
+row and M3 to M7 track pitches, so that the tile's pins stay on the top's tracks. The tile pitch is
+the smallest multiple of 2.16 um that leaves a channel of at least 7.8 um. The die follows from
+the tile's abstract:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - x (um)
+     - y (um)
+   * - core margin
+     - 1.08
+     - 1.08
+   * - west rows for the hold buffers of the ``rx`` inputs, and south pin margin
+     - 9.288
+     - 9.72
+   * - tile column (1 tile in x, 8 tiles at a pitch of 133.92 um in y)
+     - 126.09
+     - 1,063.53
+   * - strip, and north gap
+     - 37.8
+     - 3.24
+   * - core margin
+     - 1.08
+     - 1.08
+   * - die
+     - 175.338
+     - 1,078.65
+
+The channels are 133.92 - 126.09 = 7.83 um. Against the plan's die of about 145 x 870 um, which
+assumed 97 um tiles, the die is now about 175 x 1,079 um.
 
 Power
 -----
 
 Bump sites lie on a 45 um square grid over the die, VDD and VSS alternating as on a checkerboard,
-about 3 columns by 19 rows. Each bump is given to sign-off as feed points on the M9 straps under
+4 columns by 24 rows. Each bump is given to sign-off as feed points on the M9 straps under
 it.
 
 - Tile grid: M1 and M2 rails, M5 vertical and M6 horizontal straps. The M6 straps are the tile's
