@@ -24,7 +24,7 @@ model-check:
 # FUNCTIONAL SIGN-OFF CHECKS ON THE SOURCES
 bench:
 	signoff run signoff/posm_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench-tile
-	signoff run signoff/posm_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench-top
+	signoff run signoff/posm_top.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out build/signoff/bench-top
 
 # TEST-MODE CHECKS
 xcheck:

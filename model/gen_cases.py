@@ -133,16 +133,28 @@ class Case:
         self.verify = None
         self.prepare = None
         self.interval_running = False
+        self.captures = []         # cycles whose line and the next are taken by the two capture pulses
 
     def stim_cycles(self):
         rx = []
+        idle = (1, m.word_to_int([FLAG] * LANES))
         for index, port in enumerate(self.ports):
             cycles = port.cycles()
             if len(cycles) > self.length:
                 raise m.ModelError("%s port %d needs %d cycles" % (self.name, index, len(cycles)))
-            cycles += [(1, m.word_to_int([FLAG] * LANES))] * (self.length - len(cycles))
+            cycles += [idle] * (self.length - len(cycles))
             if index not in self.allow_gap_break and not gap_pattern_ok(cycles):
                 raise m.ModelError("%s port %d breaks the gap pattern" % (self.name, index))
+
+            # A capture window takes two invalid lines on every port, so both pulses see the same
+            # input. They come out of the idle end of the port.
+            for cycle in sorted(self.captures):
+                if any(self.control[max(cycle - 40, 0):cycle + 40]):
+                    raise m.ModelError("%s has a capture window next to a core reset" % self.name)
+                if cycles[-2:] != [idle, idle]:
+                    raise m.ModelError("%s port %d has no idle end for a capture window" % (self.name, index))
+                cycles[cycle:cycle] = [(0, 0), (0, 0)]
+                del cycles[-2:]
             rx.append(cycles)
         return rx
 
@@ -239,7 +251,7 @@ class Case:
         with open(os.path.join(folder, "stim.hex"), "w") as stream:
             stream.write(HEADER + "\n")
             for cycle in range(self.length):
-                text = "%x" % (1 if self.control[cycle] else 0)
+                text = "%x" % ((1 if self.control[cycle] else 0) | (2 if cycle in self.captures else 0))
                 for port in range(7, -1, -1):
                     valid, data = self.rx[port][cycle]
                     text += "%025x" % ((valid << 96) | data)
@@ -468,6 +480,7 @@ def case_frames():
         traffic(case, port, rng, 3100, lengths=(1, 300), escapes=0.08, idle=(1, 12))
         port.flags(40 * LANES)
         port.add_regular_gaps(rng, spacing=85, start=25 + 7 * index)
+    case.captures.append(2090)
 
     snap_after(case)
     for tile in range(8):
@@ -486,6 +499,72 @@ def fcs_change(length, masks):
         if index < length:
             masked[index] ^= mask
     return [a ^ b for a, b in zip(m.fcs_bytes(zeros), m.fcs_bytes(masked))]
+
+
+def solve_bits(columns, target):
+    """Bit set x whose columns XOR to target over GF(2), or None."""
+    basis = {}
+    for index, image in enumerate(columns):
+        source = 1 << index
+        for pivot in sorted(basis, reverse=True):
+            if image >> pivot & 1:
+                image ^= basis[pivot][0]
+                source ^= basis[pivot][1]
+        if image:
+            basis[image.bit_length() - 1] = (image, source)
+    result = 0
+    for pivot in sorted(basis, reverse=True):
+        if target >> pivot & 1:
+            target ^= basis[pivot][0]
+            result ^= basis[pivot][1]
+    return None if target else result
+
+
+def fcs_value(data):
+    return int.from_bytes(bytes(data), "little")
+
+
+def byte_columns(length, positions):
+    """FCS change of each single bit at the given payload positions, as 32-bit values."""
+    return [fcs_value(fcs_change(length, {position: 1 << bit})) for position in positions for bit in range(8)]
+
+
+def shrink_masks(length, offsets):
+    """Masks at four offsets that change every FCS byte by 0x20 or 0x23.
+
+    A byte that arrives as 7D 5E or 7D 5D then gets the new value 0x5E and loses its escape.
+    """
+    columns = byte_columns(length, offsets)
+    for pattern in range(16):
+        target = 0
+        for k in range(4):
+            target |= (0x23 if pattern >> k & 1 else 0x20) << (8 * k)
+        solution = solve_bits(columns, target)
+        if solution is None:
+            continue
+        masks = [(solution >> (8 * slot)) & 0xFF for slot in range(len(offsets))]
+        if all(masks):
+            return dict(zip(offsets, masks))
+    raise m.ModelError("no shrink masks for length %d" % length)
+
+
+def payload_with_fcs(rng, length, fcs, masks):
+    """Payload without flag or escape bytes whose FCS is fcs; injected bytes stay plain after masks."""
+    free = list(range(length - 4, length))
+    columns = byte_columns(length, free)
+    for _ in range(1000):
+        payload = [rng.choice(PLAIN) for _ in range(length)]
+        for offset, mask in masks.items():
+            while payload[offset] ^ mask not in PLAIN:
+                payload[offset] = rng.choice(PLAIN)
+        for position in free:
+            payload[position] = 0
+        solution = solve_bits(columns, fcs_value(m.fcs_bytes(payload)) ^ fcs_value(fcs))
+        for slot, position in enumerate(free):
+            payload[position] = (solution >> (8 * slot)) & 0xFF
+        if all(payload[position] in PLAIN for position in free):
+            return payload
+    raise m.ModelError("no payload for FCS %s" % bytes(fcs).hex())
 
 
 def search_payload(rng, lengths, masks, want, possible, tries=3000):
@@ -572,13 +651,41 @@ def case_recover():
     case.allow_gap_break.add(1)
     slots1 = [(0, m.INJ_FLIP, 1, 2, 8, 0x5A), (1, m.INJ_FLIP, 0, 1, 45, 0x0F)]
 
-    for index in range(2, 8):
+    # tile 2: two back-to-back recovered frames whose escaped FCS bytes become 0x5E and lose their
+    # escapes. The backlog falls to 0, so packer lane 10 starts at output byte 9.
+    port = case.ports[2]
+    rng = random.Random(3002)
+    chain_length = 45
+    masks = shrink_masks(chain_length, (3, 4, 5, 11))
+    change = fcs_change(chain_length, masks)
+    port.flags(LANES * 2)
+    port.pad_to_lane(3)
+    port.frame(payload_with_fcs(rng, chain_length, [0x5E ^ value for value in change], masks))
+    port.frame(payload_with_fcs(rng, chain_length, [0x5E ^ change[0], 0x5E ^ change[1], FLAG ^ change[2], 0],
+                                masks))
+    port.flags(LANES * 3)
+
+    # A recovery frame above 32,768 bytes has its FCS split 2 + 2 over two words, three invalid
+    # cycles apart, so the regenerated FCS is ready for the second word only and must not be used.
+    long_length = 32800
+    port.pad_to_lane((10 - long_length) % LANES)
+    payload = payload_with_fcs(rng, long_length, [rng.choice(PLAIN) for _ in range(4)], masks)
+    start, fcs_start = port.frame(payload)
+    port.gap_before_byte(fcs_start + 2, 3)
+    port.flags(LANES * 3)
+    traffic(case, port, rng, 3450, lengths=(14, 90), escapes=0.05, idle=(2, 4))
+    port.flags(40 * LANES)
+    port.add_regular_gaps(rng, spacing=90, start=100)
+    case.allow_gap_break.add(2)
+    slots2 = [(slot, m.INJ_FLIP, 1, 1, offset, mask) for slot, (offset, mask) in enumerate(masks.items())]
+
+    for index in range(3, 8):
         rng = random.Random(3000 + index)
         traffic(case, case.ports[index], rng, 3450, escapes=0.1)
         case.ports[index].flags(40 * LANES)
         case.ports[index].add_regular_gaps(rng, start=7 * index)
 
-    for tile, slots in ((0, slots0), (1, slots1)):
+    for tile, slots in ((0, slots0), (1, slots1), (2, slots2)):
         for slot, itype, recover, interval, offset, mask in slots:
             case.before.append((OP_WRITE, slot_address(tile, slot, 0x00), slot_cfg(itype, recover), 0))
             if interval != 1:
@@ -591,6 +698,8 @@ def case_recover():
         counter_reads(case, tile)
         case.after.append((OP_READ, tile_address(tile, 0x010), 0, 0xFFFFFFFF))
         slot_reads(case, tile, range(3))
+    case.after.append((OP_READ, tile_address(2, 0x010), 0, 0xFFFFFFFF))
+    slot_reads(case, 2, range(4))
 
     def verify(case):
         tile = case.top.tiles[0]
@@ -614,8 +723,46 @@ def case_recover():
                 raise m.ModelError("recover case misses %s" % item)
         if case.top.tiles[1].regen_late < 1:
             raise m.ModelError("recover case has no late regeneration")
+        tile = case.top.tiles[2]
+        if not any(lane_reaches(tile, 10, 9)):
+            raise m.ModelError("recover case never sends packer lane 10 to output byte 9")
+        long_frames = [frame for frame in tile.frames if frame.length > 32768]
+        if len(long_frames) != 1 or not long_frames[0].recovery or long_frames[0].replace \
+                or tile.regen_late != 1:
+            raise m.ModelError("recover case misses the late regeneration of the long frame")
+    case.prepare = lambda case: record_restuff(case.top.tiles[2])
     case.verify = verify
     return case
+
+
+def record_restuff(tile):
+    """Keeps the restuffer's bytes per lane of every word, before the packer drops or doubles flags."""
+    restuff = tile.restuff_word
+    tile.restuffed = {}
+
+    def recorded(cycle, lanes):
+        out = restuff(cycle, lanes)
+        tile.restuffed[cycle] = ([list(item) for item in out], [(item.cls, item.droppable) for item in lanes])
+        return out
+    tile.restuff_word = recorded
+
+
+def lane_reaches(tile, lane, position):
+    """Cycles in which a packer lane with output bytes starts at this position of the output word."""
+    backlog = m.RESERVE
+    for cycle in sorted(tile.restuffed):
+        out, lanes = tile.restuffed[cycle]
+        flags = [index for index, (cls, _) in enumerate(lanes) if cls == m.CLS_FLAG]
+        droppable = [index for index, (_, drop) in enumerate(lanes) if drop]
+        following, change = m.backlog_next(backlog, sum(len(item) for item in out), len(flags), len(droppable))
+        counts = [len(item) for item in out]
+        for index in (droppable[:change] if change > 0 else []):
+            counts[index] = 0
+        for index in (flags[:-change] if change < 0 else []):
+            counts[index] = 2
+        if counts[lane] and backlog + sum(counts[:lane]) == position:
+            yield cycle
+        backlog = following
 
 
 def case_backlog():
@@ -678,9 +825,13 @@ def case_events():
         if index == 0:
             traffic(case, port, rng, 2280, lengths=(16, 40), escapes=0.1, idle=(1, 3))
         elif index == 1:
-            for _ in range(30):
+            for frame in range(30):
                 payload = random_payload(rng, rng.randint(30, 70), 0.1)
                 payload[2] = 0x7F
+                if frame == 11:
+                    # slot 1 hits ingress lane 2 with no earlier lane of its own in the word
+                    port.pad_to_lane(0)
+                    payload[0:2] = [0x31, 0x32]
                 port.frame(payload)
                 port.flags(rng.randint(1, 6))
                 port.flags(LANES * rng.randint(0, 20))
@@ -701,6 +852,13 @@ def case_events():
     case.before.append((OP_WRITE, slot_address(1, 1, 0x04), 6, 0))
     case.before.append((OP_WRITE, slot_address(1, 1, 0x08), 2, 0))
     case.before.append((OP_WRITE, slot_address(1, 1, 0x0C), 0x01, 0))
+    case.before.append((OP_WRITE, slot_address(3, 3, 0x00), slot_cfg(m.INJ_FLIP), 0))
+    case.before.append((OP_WRITE, slot_address(3, 3, 0x04), 3, 0))
+    case.before.append((OP_WRITE, slot_address(3, 3, 0x08), 9, 0))
+    case.before.append((OP_WRITE, slot_address(3, 3, 0x0C), 0x01, 0))
+
+    # capture pulses in the middle of the traffic, so that event times check the timebase too
+    case.captures.append(1207)
 
     for tile, reads in ((0, 27), (1, 17)):
         case.after.append((OP_READ, tile_address(tile, 0x008), 0, 0xFFFFFFFF))
@@ -712,9 +870,14 @@ def case_events():
         case.after.append((OP_READ, tile_address(tile, 0x008), 0, 0xFFFFFFFF))
     slot_reads(case, 0, range(m.NUM_SLOTS))
     slot_reads(case, 1, range(2))
+    slot_reads(case, 3, [3])
 
     def verify(case):
         tile0, tile1 = case.top.tiles[0], case.top.tiles[1]
+        if not any(record[0] == 1 and record[1] == 2 for record in tile1.fifo):
+            raise m.ModelError("events case tile 1 has no event of slot 1 in lane 2")
+        if case.top.tiles[3].fires[3] < 10:
+            raise m.ModelError("events case tile 3 slot 3 fires too rarely")
         if tile0.events_lost == 0 or len(tile0.fifo) != m.FIFO_DEPTH:
             raise m.ModelError("events case does not fill the FIFO")
         if tile1.events_lost != 0 or not 8 <= len(tile1.fifo) <= m.FIFO_DEPTH:

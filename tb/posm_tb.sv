@@ -19,6 +19,7 @@ module posm_tb;
   localparam int APB_RATIO       = 11;     // core periods per APB period
   localparam real RESET_SKEW     = 0.1;    // ns after the core rising edge
   localparam int SHOW_LIMIT      = 10;
+  localparam int CAPTURE_CYCLES  = 100;    // watchdog allowance per capture window
   localparam int QUEUE_SIZE      = 512;
   localparam int MATCH_WINDOW    = 64;     // oldest frame start still matched, in cycles
   localparam logic [7:0] FLAG    = 8'h7E;
@@ -136,6 +137,7 @@ module posm_tb;
   int           mismatches;
   int           op_index;
   logic [2:0]   port_source [PORTS];      // cross-connect selects as written
+  longint       stall_cycles  = 0;        // core cycles spent in capture windows beyond their two lines
 
   // THROUGHPUT AND LATENCY
   int           window_start;
@@ -389,7 +391,7 @@ module posm_tb;
         repeat (value) @(posedge core_clk);
       end
       OP_WAIT_STIM: begin
-        while (core_count < RELEASE_AT + START_CYCLES + longint'(value)) @(posedge core_clk);
+        while (core_count < RELEASE_AT + START_CYCLES + stall_cycles + longint'(value)) @(posedge core_clk);
       end
       OP_WRITE_CUT, OP_READ_CUT: begin
         apb_cut(code == OP_WRITE_CUT, address, value, int'(op[39:24]), int'(op[23:8]));
@@ -540,7 +542,7 @@ module posm_tb;
     forever begin
       @(posedge core_clk);
       #(RESET_SKEW);
-      line_index = core_count - RELEASE_AT - START_CYCLES;
+      line_index = core_count - RELEASE_AT - START_CYCLES - stall_cycles;
       if (line_index >= 0 && line_index < stim_lines) core_rst_n = ~stim_mem[line_index][800];
       else core_rst_n = 1'b1;
     end
@@ -553,6 +555,9 @@ module posm_tb;
     longint apb_cycles;
     wait (clocks_on);
     core_cycles = START_CYCLES + run_cycles + DRAIN_CYCLES + 1000;
+    for (int line = 0; line < stim_lines; line++) begin
+      if (stim_mem[line][801]) core_cycles += CAPTURE_CYCLES;
+    end
     apb_cycles  = RESET_CYCLES + 100;
     for (int index = 0; index < op_count; index++) begin
       if (op_mem[index][91:88] == OP_WAIT || op_mem[index][91:88] == OP_WAIT_STIM)
@@ -615,19 +620,53 @@ module posm_tb;
     reset_done = 1'b1;
   end
 
+  // CAPTURE WINDOW
+  // Both capture pulses take the inputs of the line that opens the window, so the next line must
+  // be the same. scan_en changes only while apb_clk is low, because the APB root muxes switch to
+  // and from apb_clk. The window is longer than two cycles by a multiple of the APB ratio, which
+  // keeps the APB phase of the later lines. It ends with test_mode still high.
+  task automatic capture_window();
+    longint start;
+    start     = core_count;
+    test_mode = 1'b1;
+    repeat (4) @(negedge core_clk);
+    while (apb_clk !== 1'b0) @(negedge core_clk);
+    scan_en = 1'b1;
+    repeat (8) @(negedge core_clk);
+    while (apb_clk !== 1'b0) @(negedge core_clk);
+    scan_en = 1'b0;
+    repeat (24) @(negedge core_clk);
+    while ((core_count - start - 2) % APB_RATIO != 0) @(negedge core_clk);
+    stall_cycles += core_count - start - 2;
+  endtask
+
   // STIMULUS AND OUTPUT CHECK
   initial begin
+    bit           resume;
+    logic [803:0] held;
     wait (reset_done);
     repeat (START_CYCLES) @(negedge core_clk);
     if (!phase0_done) fail("phase 0 APB operations did not finish before the stimulus");
+    resume = 1'b0;
     for (int cycle = 0; cycle < run_cycles + DRAIN_CYCLES; cycle++) begin
-      if (cycle > 0) @(negedge core_clk);
+      if (cycle > 0 && !resume) @(negedge core_clk);
       if (cycle < expect_lines) check_outputs(cycle);
       track_egress(cycle);
       drive_line(cycle);
       if (!ingress_dropped) begin
         count_ingress(cycle);
         track_ingress(cycle);
+      end
+      if (resume) test_mode = 1'b0;
+      resume = 1'b0;
+      if (cycle < stim_lines && stim_mem[cycle][801]) begin
+        held = stim_mem[cycle];
+        held[801] = 1'b0;
+        if (cycle + 1 == stim_lines || stim_mem[cycle + 1] !== held)
+          abort_run($sformatf("stim.hex line %0d: a capture window needs the same next line", cycle + 2));
+        capture_window();
+        cycle++;
+        resume = 1'b1;
       end
     end
     stimulus_done = 1'b1;
