@@ -38,6 +38,7 @@ tile-equiv: $(TILE_RESULTS)/$(EQ_STAGE).odb
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['core_clk', 'apb_clk']"; \
 	  echo "reset: {core_rst_n: 0, apb_rst_n: 0}"; \
+	  echo "reset_cycles: 4"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "hints: ['in/stages']"; \

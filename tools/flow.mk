@@ -43,8 +43,8 @@ TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
             SYNTH_NETLIST_FILES=$(TILE_NETLIST) \
             -o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-check-floorplan tile-image \
-        tile-def tile-timing tile-abstract
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-check-floorplan \
+        tile-image tile-def tile-timing tile-abstract
 
 # PROCESS MONITOR VIEWS
 $(PROCMON_DIR)/posm_procmon.lef: $(TILE_ROOT)/scripts/procmon_views.py
@@ -60,7 +60,7 @@ $(TILE_NETLIST): $(TILE_RTL) $(TILE_SYNTH_SDC) $(FLOW_TOOLS_DIR)/synth.tcl $(PRO
 	  > $(dir $@)/synth.log 2>&1 || (tail -30 $(dir $@)/synth.log; exit 1)
 	grep -E "FLOW-04[0-2]" $(dir $@)/synth.log || true
 
-$(TILE_RESULTS)/1_synth.odb: $(TILE_NETLIST)
+$(TILE_RESULTS)/1_synth.odb: $(TILE_NETLIST) $(TILE_SDC)
 	mkdir -p $(TILE_RESULTS) $(TILE_REPORTS) $(TILE_LOGS)
 	cp -p $(TILE_NETLIST) $(TILE_RESULTS)/1_2_yosys.v
 	cp -p $(TILE_SDC) $(TILE_RESULTS)/1_2_yosys.sdc
@@ -81,23 +81,34 @@ tile-cts: tile-place
 	$(TILE_ORFS) cts
 	$(MAKE) -f $(FLOW_TOOLS_DIR)/flow.mk TILE_WORK=$(TILE_WORK) TILE_STAGE=4_cts tile-def
 
+# Global route alone, to judge timing and overflow before the detailed router runs.
+tile-grt: tile-cts
+	$(TILE_ORFS) grt
+	$(MAKE) -f $(FLOW_TOOLS_DIR)/flow.mk TILE_WORK=$(TILE_WORK) TILE_STAGE=5_1_grt tile-def
+
 tile-route: tile-cts
 	$(TILE_ORFS) route
 	$(MAKE) -f $(FLOW_TOOLS_DIR)/flow.mk TILE_WORK=$(TILE_WORK) TILE_STAGE=5_route tile-def
 
 tile-final: tile-route
 	$(TILE_ORFS) finish
-	$(MAKE) -f $(FLOW_TOOLS_DIR)/flow.mk TILE_WORK=$(TILE_WORK) TILE_STAGE=6_final tile-def tile-image
+	$(MAKE) -f $(FLOW_TOOLS_DIR)/flow.mk TILE_WORK=$(TILE_WORK) TILE_STAGE=6_final tile-def tile-image \
+	  tile-check-floorplan
+	mkdir -p $(TILE_WORK)/final
+	cp $(TILE_RESULTS)/6_final.def $(TILE_WORK)/final/posm_tile.def
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_WORK)/final/posm_tile.gds
+	cp $(TILE_RESULTS)/posm_tile_scan_map.tsv $(TILE_WORK)/final/posm_tile_scan_map.tsv
+	cp $(TILE_WORK)/posm_tile_6_final.png $(TILE_WORK)/final/posm_tile.png
 
 # HAND-OFF VIEWS
-# One session for each corner; the top reads them from $(TILE_WORK)/final.
+# One session for each corner, because with several corners loaded the fast view takes the slow
+# clock-to-output times. The top and sign-off read them from $(TILE_WORK)/final.
+TILE_VIEW_CORNERS = slow typical fast
 tile-abstract: tile-final
-	$(TILE_ORFS) run RUN_SCRIPT=$(TILE_ROOT)/scripts/tile_abstract.tcl CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow
-	$(TILE_ORFS) run RUN_SCRIPT=$(TILE_ROOT)/scripts/tile_abstract.tcl CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast
-	mkdir -p $(TILE_WORK)/final
-	cp $(TILE_RESULTS)/posm_tile.lef $(TILE_RESULTS)/posm_tile_slow.lib $(TILE_RESULTS)/posm_tile_fast.lib \
-	  $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef $(TILE_WORK)/final/
-	cp $(TILE_RESULTS)/posm_tile_scan_map.tsv $(TILE_WORK)/final/
+	$(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_ORFS) run RUN_SCRIPT=$(TILE_ROOT)/scripts/tile_abstract.tcl \
+	  CORNERS=$(corner) RUN_LOG_NAME_STEM=abstract_$(corner) &&) true
+	cp $(TILE_RESULTS)/posm_tile.lef $(TILE_WORK)/final/posm_tile.lef
+	$(foreach corner,$(TILE_VIEW_CORNERS),cp $(TILE_RESULTS)/posm_tile_$(corner).lib $(TILE_WORK)/final/ &&) true
 
 # DEF AND PICTURE
 # OpenROAD cannot read the router's database, so every stage is also written as DEF.

@@ -15,6 +15,8 @@ TOP_TILE_VIEWS ?= build/tile/final
 TOP_TILE_LEF ?= $(TOP_TILE_VIEWS)/posm_tile.lef
 TOP_TILE_SLOW_LIB ?= $(TOP_TILE_VIEWS)/posm_tile_slow.lib
 TOP_TILE_FAST_LIB ?= $(TOP_TILE_VIEWS)/posm_tile_fast.lib
+TOP_TILE_GDS ?= $(TOP_TILE_VIEWS)/posm_tile.gds
+TOP_TILE_SCAN_MAP ?= $(TOP_TILE_VIEWS)/posm_tile_scan_map.tsv
 
 # SOURCES
 # The tile is a macro here, so none of its own units are read.
@@ -22,6 +24,7 @@ TOP_RTL ?= rtl/posm_pkg.sv rtl/posm_sync.sv rtl/posm_reset_sync.sv rtl/posm_cloc
   rtl/posm_clock_mux.sv rtl/posm_clock_ctrl.sv rtl/posm_apb_bridge.sv rtl/posm_apb_decode.sv \
   rtl/posm_timebase.sv rtl/posm_top_regs.sv rtl/posm_xconnect.sv rtl/posm_top.sv
 TOP_SDC := constraints/posm_top.sdc
+TOP_CONFIG ?= flow/top/config.mk
 
 # SYNTHESIS
 TOP_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -56,11 +59,12 @@ top-synth: $(TOP_NETLIST)
 TOP_ORFS_WORK := $(abspath $(TOP_BUILD)/orfs)
 TOP_RESULTS := $(TOP_ORFS_WORK)/results/asap7/posm_top/base
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/top/config.mk) WORK_HOME=$(TOP_ORFS_WORK) \
+  DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(TOP_ORFS_WORK) \
   OPENROAD_EXE=$(TOP_LAYPNR) NUM_CORES=$(TOP_THREADS) \
   TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SDC_FILE=$(abspath $(TOP_SDC)) \
   TOP_TILE_LEF=$(abspath $(TOP_TILE_LEF)) TOP_TILE_SLOW_LIB=$(abspath $(TOP_TILE_SLOW_LIB)) \
-  TOP_TILE_FAST_LIB=$(abspath $(TOP_TILE_FAST_LIB)) TOP_BUMPS=$(abspath $(TOP_BUILD)/bumps) \
+  TOP_TILE_FAST_LIB=$(abspath $(TOP_TILE_FAST_LIB)) TOP_TILE_GDS=$(abspath $(TOP_TILE_GDS)) \
+  TOP_BUMPS=$(abspath $(TOP_BUILD)/bumps) \
   PRE_FLOORPLAN_TCL=$(TOP_BUILD_ABS)/hooks/dont_use.tcl \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
@@ -90,7 +94,8 @@ $(TOP_BUILD)/hooks/dont_use.tcl $(TOP_BUILD)/hooks/repair.tcl: tools/top.mk
 	echo "$$TOP_DONT_USE_HOOK" > $(TOP_BUILD)/hooks/dont_use.tcl
 	echo "$$TOP_REPAIR_HOOK" > $(TOP_BUILD)/hooks/repair.tcl
 
-.PHONY: top-floorplan top-place top-place-report top-check
+.PHONY: top-floorplan top-place top-cts top-grt top-route top-final top-place-report top-check top-scan-map \
+  top-bumps
 top-floorplan: $(TOP_RESULTS)/1_2_yosys.v $(TOP_BUILD)/hooks/dont_use.tcl $(TOP_BUILD)/hooks/repair.tcl
 	$(TOP_ORFS) floorplan > $(TOP_BUILD)/floorplan.log 2>&1 || { tail -30 $(TOP_BUILD)/floorplan.log; exit 1; }
 
@@ -101,9 +106,50 @@ top-place: top-floorplan
 	  > $(TOP_BUILD)/place_repair.log 2>&1 || { tail -30 $(TOP_BUILD)/place_repair.log; exit 1; }
 	$(MAKE) -f tools/top.mk TOP_STAGE=$(TOP_PLACED) top-place-report top-check
 
+# The clock tree step starts from 3_place, which the flow copies from before the last repair, so
+# the repaired placement is put in its place.
+top-cts:
+	cp $(TOP_RESULTS)/$(TOP_PLACED).odb $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) cts > $(TOP_BUILD)/cts.log 2>&1 || { tail -30 $(TOP_BUILD)/cts.log; exit 1; }
+	$(MAKE) -f tools/top.mk TOP_STAGE=4_cts top-place-report
+
+# Global routing is judged on its own first, since an overflow makes detailed routing futile.
+top-grt:
+	$(TOP_ORFS) grt > $(TOP_BUILD)/grt.log 2>&1 || { tail -30 $(TOP_BUILD)/grt.log; exit 1; }
+	grep -E "Total +[0-9]+ +[0-9]+ +[0-9.]+% +[0-9]+ +/" $(TOP_BUILD)/grt.log || \
+	  grep -iE "overflow" $(TOP_BUILD)/grt.log | tail -3
+	$(MAKE) -f tools/top.mk TOP_STAGE=5_1_grt top-place-report
+
+top-route:
+	$(TOP_ORFS) route > $(TOP_BUILD)/route.log 2>&1 || { tail -30 $(TOP_BUILD)/route.log; exit 1; }
+	grep -E "violations|Number of violations" $(TOP_BUILD)/route.log | tail -2
+
+# FINAL VIEWS
+# Sign-off reads the DEF and the GDS with the eight tiles merged in, from build/top/final.
+TOP_FINAL := $(TOP_BUILD)/final
+top-final:
+	$(TOP_ORFS) finish > $(TOP_BUILD)/finish.log 2>&1 || { tail -30 $(TOP_BUILD)/finish.log; exit 1; }
+	$(MAKE) -f tools/top.mk TOP_STAGE=6_final top-place-report
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/posm_top.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/posm_top.gds
+	cp $(TOP_BUILD)/posm_top_6_final.png $(TOP_FINAL)/posm_top.png
+	$(MAKE) -f tools/top.mk top-scan-map top-bumps
+
+# The feed points for sign-off follow the final die, and are committed because sign-off starts
+# from an empty build folder.
+top-bumps:
+	$(PYTHON) scripts/top_bumps.py --def $(TOP_FINAL)/posm_top.def --out $(TOP_BUILD)/bumps \
+	  --signoff signoff/posm_top_bumps.toml
+
+top-scan-map:
+	$(PYTHON) scripts/top_scan_map.py --own $(TOP_RESULTS)/posm_top_scan_map.tsv \
+	  --tile $(TOP_TILE_SCAN_MAP) --def $(TOP_FINAL)/posm_top.def --out $(TOP_FINAL)/posm_top_scan_map.tsv
+
 # DEF, TIMING AND PICTURE
 # laypnr writes the DEF, since OpenROAD cannot read its database. Timing is read at SS alone,
-# with the SDC's derates and uncertainty, on wires estimated from the placement.
+# with the SDC's derates and uncertainty, on the flow's extraction where the stage has one and on wires
+# estimated from the placement before that.
 TOP_STAGE ?= $(TOP_PLACED)
 TOP_STAGE_SDC = $(if $(wildcard $(TOP_RESULTS)/$(TOP_STAGE).sdc),$(TOP_STAGE),3_place)
 TOP_LEFS = $(TOP_LEF_DIR)/asap7_tech_1x_201209.lef $(TOP_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -121,13 +167,19 @@ foreach lib $$::env(TOP_SS_LIBS) {
 }
 read_db $$::env(TOP_RESULTS)/$$::env(TOP_STAGE).odb
 read_sdc $$::env(TOP_RESULTS)/$$::env(TOP_STAGE_SDC).sdc
-source $$::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+source $$::env(TOP_ROOT)/scripts/top_rc.tcl
+set spef $$::env(TOP_RESULTS)/$$::env(TOP_STAGE).spef
+if {[file exists $$spef]} {
+  read_spef $$spef
+} else {
+  estimate_parasitics -placement
+}
 report_units
 report_design_area
 report_worst_slack -max
 report_tns
+report_worst_slack -min
+report_tns -min
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1
 report_checks -path_delay max -to [all_outputs] -digits 1
 report_checks -path_delay max -from [all_inputs] -digits 1
@@ -136,7 +188,7 @@ set own 0
 set area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$$inst getMaster]
-  if {[$$master isBlock] || [string match TAPCELL* [$$master getName]]} {
+  if {[$$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$$master getName]]} {
     continue
   }
   incr own
@@ -173,12 +225,14 @@ top-place-report:
 	ln -sf $(TOP_RESULTS)/$(TOP_STAGE).def $(TOP_BUILD)/posm_top_$(TOP_STAGE).def
 	echo "$$TOP_TIMING_TCL" > $(TOP_BUILD)/timing.tcl
 	TOP_SS_LIBS="$(TOP_SS_LIBS)" TOP_RESULTS=$(TOP_RESULTS) TOP_STAGE=$(TOP_STAGE) TOP_STAGE_SDC=$(TOP_STAGE_SDC) FLOW_HOME=$(FLOW_HOME) \
+	  TOP_ROOT=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  $(TOP_LAYPNR) -exit -threads $(TOP_THREADS) $(TOP_BUILD)/timing.tcl > $(TOP_BUILD)/$(TOP_STAGE)_timing.rpt 2>&1
 	echo "$$TOP_PICTURE_TCL" > $(TOP_BUILD)/picture.tcl
 	TOP_LEFS="$(TOP_LEFS)" TOP_DEF=$(TOP_RESULTS)/$(TOP_STAGE).def TOP_IMAGE=$(TOP_BUILD_ABS)/posm_top_$(TOP_STAGE).png \
 	  QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) -gui $(TOP_BUILD)/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
 	grep -E "^(worst slack|tns|top cells|Design area)" $(TOP_BUILD)/$(TOP_STAGE)_timing.rpt
+	grep -E "^$(TOP_STAGE) " $(TOP_BUILD)/runlog.txt 2>/dev/null || true
 
 top-check:
 	$(PYTHON) scripts/check_top.py --def $(TOP_RESULTS)/$(TOP_STAGE).def --tile-lef $(TOP_TILE_LEF) \
-	  --config flow/top/config.mk
+	  --config $(TOP_CONFIG)
