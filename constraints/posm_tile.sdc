@@ -35,14 +35,20 @@ set_input_delay {*}$core_in -max 300 [get_ports {time_count[*] time_snap capture
 set_input_delay {*}$core_in -min 0 [get_ports {time_count[*] time_snap capture_start}]
 
 # SCAN PORTS
-# Scan ports are timed on the shift clocks only. The functional modes give them the whole core
-# period, so the flow need not hold them to a core budget.
+# Scan ports are timed on the shift clocks, and on the core clock with the small budget of the
+# functional modes.
 set shift_in [at_mean_arrival shift_clk0]
 set_input_delay {*}$shift_in -max 1500 [get_ports {scan_in[*]}]
 set_input_delay {*}$shift_in -min 0 [get_ports {scan_in[*]}]
 set shift_out [at_mean_arrival shift_clk3]
 set_output_delay {*}$shift_out -max 1500 [get_ports {scan_out[*]}]
 set_output_delay {*}$shift_out -min 0 [get_ports {scan_out[*]}]
+# The functional modes time the same ports on the core clock, whose mean arrival lies earlier than
+# that of group 0, so hold from scan_in is repaired against both.
+set_input_delay {*}$core_in -max 100 -add_delay [get_ports {scan_in[*]}]
+set_input_delay {*}$core_in -min 0 -add_delay [get_ports {scan_in[*]}]
+set_output_delay {*}$core_out -max 100 -add_delay [get_ports {scan_out[*]}]
+set_output_delay {*}$core_out -min 0 -add_delay [get_ports {scan_out[*]}]
 
 # APB
 set apb_in [at_mean_arrival apb_clk]

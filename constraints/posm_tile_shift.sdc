@@ -32,12 +32,21 @@ set_output_delay {*}$shift_out -max 1500 [get_ports {scan_out[*]}]
 set_output_delay {*}$shift_out -min 0 [get_ports {scan_out[*]}]
 
 # FUNCTIONAL PORTS DURING SHIFT
-set data_inputs [get_ports {rx_data[*] rx_valid time_count[*] time_snap capture_start apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_input_delay {*}$shift_in -max 1000 $data_inputs
+# Group 1 captures 1250 ps after shift_clk0, so inputs get 500 ps of it and the paths into the
+# APB bridge the rest.
+set data_inputs [get_ports {rx_data[*] rx_valid time_count[*] time_snap apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay {*}$shift_in -max 500 $data_inputs
 set_input_delay {*}$shift_in -min 0 $data_inputs
 set data_outputs [get_ports {tx_data[*] tx_valid apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}$shift_out -max 1000 $data_outputs
 set_output_delay {*}$shift_out -min 0 $data_outputs
+
+# CAPTURE START
+# The top registers capture_start on core_clk in every mode, and the pulse controller that reads it
+# runs on the ungated core clock.
+set core_in [at_mean_arrival core_clk]
+set_input_delay {*}$core_in -max 300 [get_ports capture_start]
+set_input_delay {*}$core_in -min 0 [get_ports capture_start]
 
 # RESETS
 # Both resets assert asynchronously and are released through a two-flop synchronizer.

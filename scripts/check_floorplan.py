@@ -2,6 +2,7 @@
 
 import argparse
 import csv
+import fnmatch
 import re
 import sys
 from collections import defaultdict
@@ -13,6 +14,12 @@ GROUPS = 4
 GROUP_SPREAD_PCT = 5.0
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6"]
 SOUTH_PORTS = re.compile(r"^(apb_|time_|test_mode|scan_|capture_start|shift_clk|core_clk|core_rst_n)")
+# The top's wires meet the tile's ports on these tracks (offset and pitch in um).
+PORT_TRACKS = {"M4": (0.012, 0.048), "M5": (0.012, 0.048)}
+PHYSICAL_CELLS = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+# The dont-use list keeps these from synthesis and repair, but the scan swap places SDFH and the RTL
+# instantiates the clock gates.
+PLACED_ON_PURPOSE = re.compile(r"^(SDFH|ICG)")
 
 
 def read_config(path):
@@ -231,6 +238,22 @@ def check_pins(design, keepout, report):
         report.check(len(heights) == 97 and all(a > b for a, b in zip(heights, heights[1:])),
                      "%s ports in lane order, lane 0 to the north" % prefix)
 
+    off_track = []
+    for name, pin in sorted(design["pins"].items()):
+        if pin["location"] is None or name in ("VDD", "VSS"):
+            continue
+        wanted_layer = "M4" if name.startswith(("rx_", "tx_")) else "M5"
+        if pin["layer"] != wanted_layer:
+            off_track.append("%s on %s" % (name, pin["layer"]))
+            continue
+        offset, pitch = PORT_TRACKS[wanted_layer]
+        across = pin["location"][1] if wanted_layer == "M4" else pin["location"][0]
+        steps = (across - offset) / pitch
+        if abs(steps - round(steps)) > 1e-3:
+            off_track.append("%s at %.3f" % (name, across))
+    report.check(not off_track, "ports on their tracks, rx and tx on M4, south ports on M5 (%s)" %
+                 (", ".join(off_track[:5]) or "all"))
+
     layers = sorted({pin["layer"] for pin in design["pins"].values() if pin["layer"]})
     report.check(all(layer in LAYERS for layer in layers), "port layers %s within M1 to M6" % " ".join(layers))
 
@@ -240,6 +263,21 @@ def check_layers(design, settings, report):
                  "MAX_ROUTING_LAYER is %s" % settings.get("MAX_ROUTING_LAYER"))
     above = sorted(layer for layer in design["wire_layers"] if layer not in LAYERS)
     report.check(not above, "no wire above M6 (%s)" % (" ".join(above) or "none"))
+
+
+def check_dont_use(design, settings, report):
+    """Fill, decap and tap cells are physical only, so the dont-use list does not apply to them."""
+    patterns = settings.get("DONT_USE_CELLS", "").split()
+    report.check(bool(patterns), "DONT_USE_CELLS is set (%d patterns)" % len(patterns))
+    used = defaultdict(int)
+    for component in design["components"].values():
+        master = component["master"]
+        if PHYSICAL_CELLS.match(master) or PLACED_ON_PURPOSE.match(master):
+            continue
+        if any(fnmatch.fnmatchcase(master, pattern) for pattern in patterns):
+            used[master] += 1
+    listed = ", ".join("%d %s" % (count, master) for master, count in sorted(used.items(), key=lambda item: -item[1]))
+    report.check(not used, "no cell of the dont-use list (%s)" % (listed[:200] or "none"))
 
 
 def upstream(design, net, wanted):
@@ -335,6 +373,7 @@ def main():
         keepout = check_floorplan(design, settings, macros, sites, report, arguments.growth, arguments.tolerance)
         check_pins(design, keepout, report)
         check_layers(design, settings, report)
+        check_dont_use(design, settings, report)
         if arguments.scan_map:
             check_chains(design, arguments.scan_map, report)
         else:

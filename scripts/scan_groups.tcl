@@ -29,6 +29,10 @@ proc scan_groups {block} {
         }
         set inst [$iterm getInst]
         set master [$inst getMaster]
+        # A hardened block has chains of its own, and its outputs are no clock.
+        if {[$master isBlock]} {
+          continue
+        }
         if {[scan_is_register $master]} {
           if {[[$iterm getMTerm] getName] == "CLK"} {
             set name [$inst getName]

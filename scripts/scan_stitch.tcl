@@ -2,9 +2,12 @@ source [file join [file dirname [info script]] scan_groups.tcl]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set chains 8
+# The tile has chains 0 to 7. A top sets SCAN_CHAINS and SCAN_FIRST_PORT for its own chains on
+# scan_in and scan_out from that port on.
+set chains [expr {[info exists ::env(SCAN_CHAINS)] ? $::env(SCAN_CHAINS) : 8}]
+set first_port [expr {[info exists ::env(SCAN_FIRST_PORT)] ? $::env(SCAN_FIRST_PORT) : 0}]
 set band [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-# A chain must not end on the first stage of a synchronizer.
+# A chain must not end on the first stage of a synchronizer, nor on a register of the APB root.
 set sync_patterns {*sync* *meta*}
 
 # SCANNED FLOPS BY GROUP
@@ -121,7 +124,8 @@ if {$spread > 5.0} {
 }
 
 # ORDER BY LOCATION
-# Every group is cut into the same eight vertical strips by flop count, so chain c keeps to strip c.
+# Every group is cut into the same vertical strips by flop count, one for each chain, so chain c keeps
+# to strip c.
 # Groups 0 and 2 run north, groups 1 and 3 south, so each chain starts and ends at the south edge
 # where its ports are.
 proc snake_order {flops north band} {
@@ -197,10 +201,32 @@ proc sync_like {inst patterns} {
   return [expr {[[$load getMTerm] getName] == "D"}]
 }
 
+# The functional modes time scan_out on the core clock, so a chain that ended on a register of the
+# APB root would leave a crossing at the port.
+proc on_apb_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set step 0} {$step < 16 && $net != "NULL"} {incr step} {
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL"} {
+      return 0
+    }
+    set source [$driver getInst]
+    if {[string match *u_apb_mux* [$source getName]]} {
+      return 1
+    }
+    if {![regexp {^(BUF|INV)} [[$source getMaster] getName]]} {
+      return 0
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  return 0
+}
+
 for {set chain 0} {$chain < $chains} {incr chain} {
   set tail [dict get $segments $chain 3]
   set position [expr {[llength $tail] - 1}]
-  while {$position > 0 && [sync_like [lindex $tail $position] $sync_patterns]} {
+  while {$position > 0 && ([sync_like [lindex $tail $position] $sync_patterns]
+                           || [on_apb_root [lindex $tail $position]])} {
     incr position -1
   }
   if {$position < [llength $tail] - 1} {
@@ -215,16 +241,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # SDFH has only QN, so every flop inverts the chain. A DLLx1 lockup latch, open while the clock of
 # the group before it is low, joins each pair of groups.
 set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
-set map_file $::env(RESULTS_DIR)/posm_tile_scan_map.tsv
+set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set map_file $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_scan_map.tsv
 set map [open $map_file w]
 puts $map "chain\tposition\tgroup\tinstance\tcell\tinverts\tinverted_at_output"
 
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set port [expr {$first_port + $chain}]
+  set scan_in [$block findBTerm "scan_in\[$port\]"]
+  set scan_out [$block findBTerm "scan_out\[$port\]"]
   set previous [$scan_in getNet]
   if {$previous == "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+    set previous [odb::dbNet_create $block "scan_in\[$port\]"]
     $scan_in connect $previous
   }
   set position 0
@@ -237,14 +265,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       $scan_input connect $previous
       set previous [[$inst findITerm QN] getNet]
       set parity [expr {1 - $parity}]
-      puts $map "$chain\t$position\t$group\t[$inst getName]\t[[$inst getMaster] getName]\t1\t$parity"
+      puts $map "$port\t$position\t$group\t[$inst getName]\t[[$inst getMaster] getName]\t1\t$parity"
       incr position
     }
     if {$group == 3} {
       break
     }
     set last [lindex $segment end]
-    set name "scan_lockup_chain${chain}_group${group}"
+    set name "scan_lockup_chain${port}_group${group}"
     set latch [odb::dbInst_create $block $latch_master $name]
     set latch_output [odb::dbNet_create $block "${name}_q"]
     [$latch findITerm D] connect $previous
@@ -252,15 +280,26 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     [$latch findITerm Q] connect $latch_output
     $latch setLocation {*}[$last getLocation]
     $latch setPlacementStatus PLACED
-    puts $map "$chain\t$position\t$group\t$name\t[$latch_master getName]\t0\t$parity"
+    puts $map "$port\t$position\t$group\t$name\t[$latch_master getName]\t0\t$parity"
     incr position
     set previous $latch_output
   }
 
+  # PORT BUFFER
+  # The flow buffers its ports before the chains exist, so each chain end gets its own buffer,
+  # placed on the last flop until legalization.
+  set last [lindex $segment end]
+  set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_chain${port}"]
+  set buffered [odb::dbNet_create $block "scan_out_buffer_chain${port}_y"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $buffered
+  $buffer setLocation {*}[$last getLocation]
+  $buffer setPlacementStatus PLACED
+
   # The RTL ties scan_out low; the tie cell goes once the port is taken off it.
   set tied [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $previous
+  $scan_out connect $buffered
   if {$tied != "NULL" && [llength [$tied getBTerms]] == 0} {
     set sinks 0
     foreach iterm [$tied getITerms] {
@@ -275,7 +314,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       odb::dbNet_destroy $tied
     }
   }
-  utl::info FLW 922 "Chain $chain: $position elements."
+  utl::info FLW 922 "Chain $port: $position elements."
 }
 close $map
 utl::info FLW 923 "Scan map written to $map_file."

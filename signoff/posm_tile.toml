@@ -23,6 +23,13 @@ sdc = ["constraints/posm_tile_capture.sdc"]
 name = "shift"
 sdc = ["constraints/posm_tile_shift.sdc"]
 
+# POWER
+# The virus case keeps every lane busy with injections and recoveries. The supply pins on M6 feed the
+# grid, so no sources are named.
+[power]
+mode = "func"
+workload = "case=workload"
+
 # PORTS
 [[timing.port]]
 name = "*"
@@ -42,3 +49,38 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are inserted after the floorplan; the RTL only has the ports"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_chain*"]
+reason = "DLLx1 lockup latches join the stagger groups on each scan chain, open while the clock of the group before is low"
+
+# CLOCK DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request_toggle", "u_apb_bridge.apb_ready", "u_apb_bridge.acknowledge_toggle", "u_apb_bridge.core_ready", "u_apb_bridge.core_restart", "u_core_reset.release_sync", "u_procmon.osc_div"]
+reason = "APB bridge toggles and ready flags, and the core reset state seen from the APB side, each through a two-flop posm_sync; osc_div is the free-running monitor output"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.release_meta", "u_core_reset.release_sync"]
+reason = "asynchronous assertion, release through the two-flop posm_reset_sync of the core domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_apb_reset.release_meta", "u_apb_reset.release_sync"]
+reason = "asynchronous assertion, release through the two-flop posm_reset_sync of the APB domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.hold_write", "u_apb_bridge.hold_addr", "u_apb_bridge.hold_wdata"]
+to = ["u_apb_bridge.req_write", "u_apb_bridge.req_addr", "u_apb_bridge.req_wdata"]
+reason = "direction, address and write data are held from the request toggle until the acknowledge returns; the core side takes them on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.result_rdata", "u_apb_bridge.result_error"]
+to = ["u_apb_bridge.apb_prdata", "u_apb_bridge.apb_pslverr"]
+reason = "read data and the error flag are held by the core side until the acknowledge toggle is seen; the APB side takes them on the synchronized toggle"

@@ -1,4 +1,4 @@
-include = "signoff/posm_top.limits.toml"
+include = ["signoff/posm_top.limits.toml", "signoff/posm_top_bumps.toml"]
 design = "designs/posm_top.json"
 patience = 4
 

@@ -13,6 +13,7 @@ export TILE_SDC_FILE   = $(SDC_FILE)
 PROCMON_DIR            ?= $(TILE_ROOT)/build/procmon
 export PROCMON_LEF      = $(PROCMON_DIR)/posm_procmon.lef
 export PROCMON_LIB_SLOW = $(PROCMON_DIR)/posm_procmon_ss.lib
+export PROCMON_LIB_TYPICAL = $(PROCMON_DIR)/posm_procmon_tt.lib
 export PROCMON_LIB_FAST = $(PROCMON_DIR)/posm_procmon_ff.lib
 export ADDITIONAL_LEFS  = $(PROCMON_LEF)
 export ADDITIONAL_LIBS  = $(PROCMON_LIB_SLOW)
@@ -24,18 +25,23 @@ export CORNER          = WC
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(PROCMON_LIB_SLOW)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PROCMON_LIB_FAST)
+# Only the typical timing view of the tile reads this corner.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PROCMON_LIB_TYPICAL)
 # DFFHQx4 and DFFLQx4 have no scan twin. The platform sets this list itself, so it is overridden.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 export LAYER_PARASITICS_FILE = $(TILE_ROOT)/scripts/tile_rc.tcl
 
 # FLOORPLAN
-# Sized for 52% after the tree and repair add 15%: the scan netlist is about 8,400 um2 (7,518 um2
-# synthesized with eight slots, plus 0.073 um2 for each of 12,050 flops made scan flops), and
-# 8,400 x 1.15 / 0.52 plus the 146 um2 keep-out gives 18,700 um2. The core is 507 rows by 2535
-# sites (136.89 um square), with four rows of margin to the die.
-export DIE_AREA        = 0 0 139.05 139.05
-export CORE_AREA       = 1.08 1.08 137.97 137.97
+# Sized for 52% on the routed database: the four-slot tile routed at 7,918 um2 of placed cells, taps
+# included and fill and decap left out, and 7,918 / 0.52 plus the 146 um2 keep-out gives 15,373 um2.
+# The core is 459 rows by 2295 sites (123.93 um square), with four rows of margin to the die.
+export DIE_AREA        = 0 0 126.09 126.09
+export CORE_AREA       = 1.08 1.08 125.01 125.01
 export FOOTPRINT_TCL   = $(TILE_ROOT)/scripts/tile_floorplan.tcl
+# The floorplan's repair sizes cells before any step has set the list of cells not to use, which the
+# database does not keep, so the hook sets it again.
+export PRE_FLOORPLAN_TCL = $(TILE_ROOT)/scripts/tile_dont_use.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TILE_ROOT)/scripts/tile_dont_use.tcl
 export POST_FLOORPLAN_TCL = $(TILE_ROOT)/scripts/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
