@@ -10,7 +10,9 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # MODE
+# Capture mode: test_mode high lets the pulse controller gate the core clock to two capture pulses.
 set_case_analysis 1 [get_ports test_mode]
+# Capture mode: scan enable low keeps the group clock muxes on the core clock and the flops on functional data.
 set_case_analysis 0 [get_ports scan_en]
 
 # DRIVERS AND LOADS

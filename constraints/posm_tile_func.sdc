@@ -10,7 +10,9 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # MODE
+# Functional mode: test_mode low keeps the core clock gate open and the group clock muxes on the core clock.
 set_case_analysis 0 [get_ports test_mode]
+# Functional mode: scan enable low, so every scan flop takes its functional data input.
 set_case_analysis 0 [get_ports scan_en]
 
 # DRIVERS AND LOADS

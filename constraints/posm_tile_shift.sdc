@@ -14,7 +14,9 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # MODE
+# Shift mode: test_mode high, together with scan enable, puts the stagger groups on their shift clocks.
 set_case_analysis 1 [get_ports test_mode]
+# Shift mode: scan enable high, so every scan flop takes the chain's data and the muxes pass the shift clocks.
 set_case_analysis 1 [get_ports scan_en]
 
 # DRIVERS AND LOADS
@@ -56,14 +58,9 @@ set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 # CLOCK DOMAIN CROSSINGS
 # The reset synchronizers and the capture pulse controller stay on core_clk and apb_clk while the
 # scanned flops shift; their outputs are static during shift, and the bound is one core period.
+# Nothing that the shift clocks launch reaches them, so only this direction has paths.
 set_max_delay 909 -ignore_clock_latency -from [get_clocks {core_clk apb_clk}] -to [get_clocks {shift_clk*}]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks {shift_clk*}] -to [get_clocks {core_clk apb_clk}]
 set_false_path -hold -from [get_clocks {core_clk apb_clk}] -to [get_clocks {shift_clk*}]
-set_false_path -hold -from [get_clocks {shift_clk*}] -to [get_clocks {core_clk apb_clk}]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
-set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 
 # PROCESS MONITOR
 # osc_div is a free-running divided ring oscillator output with no clock; it enters a synchronizer.

@@ -31,10 +31,79 @@ mode = "func"
 workload = "case=workload"
 
 # PORTS
+# Budgets in functional and capture mode count from the mean core clock arrival at the tile's
+# registers; the top's layout sets them (specification, section "Tile port budgets"). In shift mode
+# the data ports count from the first and last stagger group's shift clock.
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2
+
+[[timing.port]]
+name = "rx_*"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.52]
+
+[[timing.port]]
+name = "tx_*"
+modes = ["func", "capture"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "time_*"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "capture_start"
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "capture"]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["func", "capture"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = "rx_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "time_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "tx_*"
+modes = ["shift"]
+output_ns = [0.0, 1.0]
 
 # PROCESS MONITOR BLACK BOX
 [[macro]]
