@@ -1,9 +1,13 @@
 # Equivalence of the tile's placed netlist against its RTL: gatesyn writes the reference, laypnr the
 # netlist, eqcheck proves them equal with scan held off. Included by the main Makefile after flow.mk.
+# The synthesis stages guide the search. They instantiate the process monitor, which no stage
+# defines, so the black box of the reference is appended to each copy; without it eqcheck read no
+# stage and ran out of its budget. A register that no reset sets may hold, after the reset, any value
+# that serves (unset_registers: chosen_after_reset); the pass line names this.
 
 EQ_WORK      = $(realpath $(TILE_WORK))/equiv
 EQ_IN        = $(EQ_WORK)/in
-EQ_STAGE     ?= 3_place
+EQ_STAGE     ?= 6_final
 EQ_TILE_RTL  = $(filter-out %/posm_top.sv %/posm_apb_decode.sv %/posm_timebase.sv %/posm_top_regs.sv %/posm_xconnect.sv,$(TILE_RTL))
 EQ_LIB_NAMES = $(foreach group,AO OA INVBUF SIMPLE,$(foreach vt,LVT RVT SLVT,asap7sc7p5t_$(group)_$(vt)_SS)) \
                $(foreach vt,LVT RVT SLVT,asap7sc7p5t_SEQ_$(vt)_SS)
@@ -27,6 +31,7 @@ tile-equiv: $(TILE_RESULTS)/$(EQ_STAGE).odb
 	  $(LAYPNR) -exit $(FLOW_TOOLS_DIR)/odb_to_verilog.tcl > $(EQ_WORK)/netlist.log 2>&1
 	python3 $(TILE_ROOT)/scripts/strip_ports.py $(EQ_WORK)/placed.v $(EQ_IN)/net.v --top posm_tile --port scan_out
 	cp -r $(TILE_WORK)/synth/stages $(EQ_IN)/stages
+	for stage in $(EQ_IN)/stages/*.v; do cat $(EQ_IN)/ref.v.boxes >> $$stage; done
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -39,6 +44,7 @@ tile-equiv: $(TILE_RESULTS)/$(EQ_STAGE).odb
 	  echo "clock: ['core_clk', 'apb_clk']"; \
 	  echo "reset: {core_rst_n: 0, apb_rst_n: 0}"; \
 	  echo "reset_cycles: 4"; \
+	  echo "unset_registers: chosen_after_reset"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "hints: ['in/stages']"; \
