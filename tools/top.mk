@@ -124,6 +124,21 @@ top-route:
 	$(TOP_ORFS) route > $(TOP_BUILD)/route.log 2>&1 || { tail -30 $(TOP_BUILD)/route.log; exit 1; }
 	grep -E "violations|Number of violations" $(TOP_BUILD)/route.log | tail -2
 
+# TIMING ECO
+# Functional-mode repair at both corners on the extracted, routed database, written back in place
+# of the routed database before finishing.
+.PHONY: top-eco
+# It runs once for each detailed route, which a stamp newer than 5_2_route.odb records.
+top-eco:
+	if [ -f $(TOP_RESULTS)/5_4_eco.done ] && [ $(TOP_RESULTS)/5_4_eco.done -nt $(TOP_RESULTS)/5_2_route.odb ]; then \
+	  echo "top-eco: the routed database already has its ECO"; \
+	else \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(abspath scripts/top_eco.tcl) TOP_FUNC_SDC=$(abspath constraints/posm_top_func.sdc) \
+	    RUN_LOG_NAME_STEM=5_4_eco > $(TOP_BUILD)/eco.log 2>&1 || { tail -30 $(TOP_BUILD)/eco.log; exit 1; }; \
+	  touch $(TOP_RESULTS)/5_4_eco.done; \
+	fi
+	grep -A1 -E "^(before|after) the ECO|^worst slack|^tns|nets to route again" $(TOP_BUILD)/eco.log | grep -v "^--"
+
 # FINAL VIEWS
 # Sign-off reads the DEF and the GDS with the eight tiles merged in, from build/top/final.
 TOP_FINAL := $(TOP_BUILD)/final
