@@ -4,15 +4,20 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_JOBS ?= 4
 
-.PHONY: all cases model-check bench mutants xcheck capture-sim shift-sim early floorplan-check \
+.PHONY: all top cases model-check bench mutants xcheck capture-sim shift-sim early floorplan-check \
         targets ci signoff signoff-tile signoff-top clean
 
-all: tile-abstract top-final
+all: tile-abstract top
+
+# The top's stages in order, each from the database that the one before saved.
+top: tile-abstract
+	$(MAKE) top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final
 
 # FLOW STAGES (synthesis, floorplan, placement, clock tree, routing, views, equivalence)
 include tools/flow.mk
 include tools/top.mk
 include tools/equiv.mk
+include tools/flat.mk
 
 # REFERENCE MODEL AND TEST CASES
 cases:
@@ -30,14 +35,32 @@ bench:
 xcheck:
 	scripts/xcheck.sh
 
-capture-sim:
-	$(PYTHON) scripts/capture_sim.py
+# The routed netlists of both levels; the top's tiles are instances of the tile's netlist.
+TILE_FINAL_NETLIST = build/tile/results/asap7/posm_tile/base/6_final.v
+TOP_FINAL_NETLIST  = build/top/orfs/results/asap7/posm_top/base/6_final.v
+PROCMON_MODEL      = views/posm_procmon_model.v
 
+# Capture pulses of the RTL, of the routed tile alone and of the routed top with its eight tiles.
+capture-sim: tile-final top-final
+	$(PYTHON) scripts/capture_sim.py --work build/testmode/capture-rtl
+	$(PYTHON) scripts/capture_sim.py --top posm_tile --source $(TILE_FINAL_NETLIST) --source $(PROCMON_MODEL) \
+	  --find-probes --simulator fourstate --work build/testmode/capture-tile
+	$(PYTHON) scripts/capture_sim.py --top posm_top --source $(TOP_FINAL_NETLIST) --source $(TILE_FINAL_NETLIST) \
+	  --source $(PROCMON_MODEL) --find-probes --simulator fourstate --work build/testmode/capture-top
+
+# Scan shift through every chain of the routed tile, and of the routed top with its eight tiles.
+.PHONY: shift-sim-top
 shift-sim: tile-final
-	$(PYTHON) scripts/shift_sim.py --def build/tile/final/posm_tile.def --map build/tile/final/posm_tile_scan_map.tsv
+	$(PYTHON) scripts/shift_sim.py --top posm_tile --netlist $(TILE_FINAL_NETLIST) \
+	  --map build/tile/final/posm_tile_scan_map.tsv --work build/testmode/shift-tile
+
+shift-sim-top: top-final
+	$(PYTHON) scripts/shift_sim.py --top posm_top --netlist $(TOP_FINAL_NETLIST) --netlist $(TILE_FINAL_NETLIST) \
+	  --map build/top/final/posm_top_scan_map.tsv --work build/testmode/shift-top
 
 # CONSTRAINTS AND TAPS BEFORE ROUTING
-early: tile-place top-synth
+# The top is judged on its synthesized netlist, which needs the tile's views.
+early: tile-place tile-abstract top-synth
 	signoff run signoff/posm_tile.toml --early build/tile/place/posm_tile.def -j $(SIGNOFF_JOBS) --out build/signoff/early-tile
 	signoff run signoff/posm_top.toml --early build/top/synth/posm_top.v -j $(SIGNOFF_JOBS) --out build/signoff/early-top
 
@@ -49,18 +72,22 @@ floorplan-check: tile-place
 ASAP7_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
              $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
              $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-targets:
+# Both levels are measured before the verdict, so that a miss in the tile does not hide the top's.
+targets: flat-clocks
+	status=0; \
 	$(PYTHON) scripts/measure_targets.py --level tile --def build/tile/final/posm_tile.def \
-	  $(foreach lef,$(ASAP7_LEFS) views/posm_procmon.lef,--lef $(lef))
+	  $(foreach lef,$(ASAP7_LEFS) views/posm_procmon.lef,--lef $(lef)) \
+	  --clock-report $(FLAT_WORK)/clock_tile_SS.rpt || status=1; \
 	$(PYTHON) scripts/measure_targets.py --level top --def build/top/final/posm_top.def \
-	  $(foreach lef,$(ASAP7_LEFS) build/tile/final/posm_tile.lef,--lef $(lef))
+	  $(foreach lef,$(ASAP7_LEFS) build/tile/final/posm_tile.lef,--lef $(lef)) \
+	  --clock-report $(FLAT_WORK)/clock_top_SS.rpt || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
-# The equivalence proof and the early checks are open items in signoff/pending: CI runs them and
-# prints their outcome, and only the other checks decide its verdict until they pass.
+# The flow runs through placement of the tile, whose placed netlist is proved equal to the RTL.
 ci: bench model-check xcheck floorplan-check
-	$(MAKE) tile-equiv || echo "CI: tile-equiv NOT PROVED (open item tile_equiv in signoff/pending)"
-	$(MAKE) early || echo "CI: early checks FAILED (open item early_checks in signoff/pending)"
+	$(MAKE) tile-equiv EQ_STAGE=3_place
+	$(MAKE) early
 
 # SIGN-OFF OF BOTH LEVELS, FROM A CLEAN CHECKOUT TO GDS
 signoff-tile: tile-abstract

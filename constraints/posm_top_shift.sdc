@@ -14,7 +14,9 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # MODE
+# Shift mode: test_mode high, together with scan enable, puts the stagger groups on their shift clocks.
 set_case_analysis 1 [get_ports test_mode]
+# Shift mode: scan enable high, so every scan flop takes the chain's data and the muxes pass the shift clocks.
 set_case_analysis 1 [get_ports scan_en]
 
 # DRIVERS AND LOADS
@@ -32,26 +34,38 @@ set_output_delay {*}$shift_out -max 1500 [get_ports {scan_out[*]}]
 set_output_delay {*}$shift_out -min 0 [get_ports {scan_out[*]}]
 
 # FUNCTIONAL PORTS DURING SHIFT
+# With scan enable high every scan flop takes its scan input, so the functional inputs reach only
+# deselected data inputs, and the functional outputs follow chain contents that the tester does
+# not compare. The shift simulation toggles these inputs on every shift cycle and checks each chain
+# bit for bit against the scan map (verification plan, section "Shift simulation"). The APB bus
+# runs the full height of the top, so these ports are bounded by one shift period rather than
+# timed to the next stagger group, and keep their hold checks.
 set data_inputs [get_ports {rx*_data[*] rx*_valid apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set_input_delay {*}$shift_in -max 1000 $data_inputs
 set_input_delay {*}$shift_in -min 0 $data_inputs
 set data_outputs [get_ports {tx*_data[*] tx*_valid apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}$shift_out -max 1000 $data_outputs
 set_output_delay {*}$shift_out -min 0 $data_outputs
+# Scan enable is high, so the functional inputs reach no selected flop input (shift simulation).
+set_max_delay 5000 -ignore_clock_latency -from $data_inputs
+# Scan enable is high, so the functional outputs carry no compared data (shift simulation).
+set_max_delay 5000 -ignore_clock_latency -to $data_outputs
 
 # RESETS
-# Both resets assert asynchronously and are released through a two-flop synchronizer.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
+# Both resets assert asynchronously and are released through two-flop synchronizers in the top and
+# in every tile. The assertion crosses the full height of the top to the north tiles, so it is
+# bounded by two core periods. The release is judged at the synchronizers.
+set_max_delay 1818 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 
 # CLOCK DOMAIN CROSSINGS
 # The reset synchronizers and the capture pulse controller stay on core_clk and apb_clk while the
-# scanned flops shift; their outputs are static during shift, and the bound is one core period.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks {core_clk apb_clk}] -to [get_clocks {shift_clk*}]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks {shift_clk*}] -to [get_clocks {core_clk apb_clk}]
+# scanned flops shift, and their outputs are static during shift. The tile views are written with
+# test_mode free, so they also carry arcs between the tiles' scan and data pins and core_clk or
+# apb_clk, which in this mode lead to flops on the shift clocks only (the tile's own shift-mode
+# timing finds no path from a shift clock into core_clk or apb_clk). Every crossing is bounded by
+# one shift period.
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks {core_clk apb_clk}] -to [get_clocks {shift_clk*}]
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks {shift_clk*}] -to [get_clocks {core_clk apb_clk}]
 set_false_path -hold -from [get_clocks {core_clk apb_clk}] -to [get_clocks {shift_clk*}]
 set_false_path -hold -from [get_clocks {shift_clk*}] -to [get_clocks {core_clk apb_clk}]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
-set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]

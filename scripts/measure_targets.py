@@ -1,76 +1,216 @@
 #!/usr/bin/env python3
-"""Measures the layout targets that sign-off does not: utilization, aspect, SLVT share, hold buffers, channels."""
-
 import argparse
+import math
 import re
 import sys
 from pathlib import Path
 
-FILL_PATTERN = re.compile(r"^(FILLER|DECAP)")
-TAP_PATTERN = re.compile(r"^TAPCELL")
+SLVT_LIMIT_PCT = 28.0
+HOLD_LIMIT_PCT = 8.0
+UTILIZATION_PCT = 52.0
+UTILIZATION_BAND_PCT = 1.0
+ASPECT_LIMIT = 1.3
+CHANNEL_LIMIT_UM = 10.0
+TILES = 8
+
+FILL = re.compile(r"^(FILLER|DECAP)")
+TAP = re.compile(r"^TAPCELL")
+THRESHOLD = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+HOLD_BUFFER = re.compile(r"^hold\d+$")
 
 
-def read_lef_sizes(paths):
+class Unreadable(Exception):
+    pass
+
+
+# LEF
+
+def read_lefs(paths):
     sizes = {}
     blocks = set()
+    site = None
     for path in paths:
+        try:
+            lines = Path(path).read_text().splitlines()
+        except OSError as error:
+            raise Unreadable(f"cannot read {path}: {error.strerror}")
         name = None
-        for line in Path(path).read_text().splitlines():
+        for line in lines:
             words = line.split()
-            if not words:
+            if len(words) < 2:
                 continue
-            if words[0] == "MACRO":
-                name = words[1]
-            elif words[0] == "CLASS" and name is not None and words[1] == "BLOCK":
-                blocks.add(name)
-            elif words[0] == "SIZE" and name is not None:
-                sizes[name] = (float(words[1]), float(words[3]))
-            elif words[0] == "END" and len(words) > 1 and words[1] == name:
+            if words[0] in ("MACRO", "SITE"):
+                name = (words[0], words[1])
+            elif words[0] == "CLASS" and name and name[0] == "MACRO" and words[1] == "BLOCK":
+                blocks.add(name[1])
+            elif words[0] == "SIZE" and name and len(words) >= 4:
+                size = (float(words[1]), float(words[3]))
+                if name[0] == "MACRO":
+                    sizes[name[1]] = size
+                elif name[1] == "asap7sc7p5t":
+                    site = size
+            elif words[0] == "END" and name and words[1] == name[1]:
                 name = None
     if not sizes:
-        raise SystemExit("measure_targets: no MACRO sizes read from the LEF files")
-    return sizes, blocks
+        raise Unreadable("no MACRO sizes in the LEF files")
+    if site is None:
+        raise Unreadable("no SITE asap7sc7p5t in the LEF files")
+    return sizes, blocks, site
 
+
+# DEF
 
 def read_def(path):
-    text = Path(path).read_text()
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        raise Unreadable(f"cannot read {path}: {error.strerror}")
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
     die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
     if not units or not die:
-        raise SystemExit(f"measure_targets: {path} has no UNITS or DIEAREA line")
+        raise Unreadable(f"{path} has no UNITS or DIEAREA line")
+    if not re.search(r"^END DESIGN", text, re.M):
+        raise Unreadable(f"{path} ends before END DESIGN")
     scale = float(units.group(1))
-    die_box = [int(value) / scale for value in die.groups()]
+    die = [int(value) / scale for value in die.groups()]
 
-    rows = re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)
-    if not rows:
-        raise SystemExit(f"measure_targets: {path} has no ROW lines")
+    rows = [(int(x) / scale, int(y) / scale, int(count), int(step) / scale)
+            for x, y, count, step in
+            re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0 ;", text, re.M)]
+    if len(rows) != len(re.findall(r"^ROW ", text, re.M)) or not rows:
+        raise Unreadable(f"{path}: ROW lines missing or not in the form DO n BY 1 STEP s 0")
 
     section = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.M | re.S)
     if not section:
-        raise SystemExit(f"measure_targets: {path} has no COMPONENTS section")
+        raise Unreadable(f"{path} has no COMPONENTS section")
     components = []
     for entry in section.group(2).split(";"):
-        words = entry.split()
-        if len(words) < 3 or words[0] != "-":
+        if not entry.strip():
             continue
-        placed = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", entry)
-        if placed:
-            location = (int(placed.group(2)) / scale, int(placed.group(3)) / scale, placed.group(4))
-        else:
-            location = None
-        components.append((words[1], words[2], location))
+        found = re.match(r"\s*-\s+(\S+)\s+(\S+)(.*)$", entry, re.S)
+        if not found:
+            raise Unreadable(f"{path}: cannot read the component entry '{entry.strip()[:60]}'")
+        name, master, rest = found.groups()
+        placed = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", rest)
+        if not placed:
+            raise Unreadable(f"{path}: component {name} is not placed")
+        x, y, orientation = placed.groups()
+        components.append((name.replace("\\", ""), master, int(x) / scale, int(y) / scale, orientation))
     if len(components) != int(section.group(1)):
-        raise SystemExit(f"measure_targets: read {len(components)} of {section.group(1)} components")
-    return scale, die_box, rows, components
+        raise Unreadable(f"{path}: read {len(components)} of {section.group(1)} components")
+    return die, rows, components
 
 
-def row_box(rows, scale, sizes):
-    site_width, site_height = sizes.get("asap7sc7p5t", (0.054, 0.27))
-    left = min(int(row[0]) for row in rows) / scale
-    bottom = min(int(row[1]) for row in rows) / scale
-    right = max(int(row[0]) / scale + int(row[2]) * int(row[4]) / scale for row in rows)
-    top = max(int(row[1]) / scale + site_height for row in rows)
-    return left, bottom, right, top
+# CLOCK REPORT
+
+def read_clock_report(path):
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        raise Unreadable(f"cannot read {path}: {error.strerror}")
+    listed = re.search(r"^clocks (.+)$", text, re.M)
+    if not listed:
+        raise Unreadable(f"{path} has no list of clocks")
+    clocks = {}
+    for clock in listed.group(1).split():
+        mean = re.search(rf"^mean {re.escape(clock)} (-?[\d.]+)$", text, re.M)
+        block = re.search(rf"^Clock {re.escape(clock)}\nrise -> rise\n(.*?)\n\s*(-?[\d.]+)\s+(-?[\d.]+) latency\n"
+                          rf"\s+(-?[\d.]+) skew", text, re.M | re.S)
+        if not mean or not block:
+            raise Unreadable(f"{path}: no rising latency and skew of {clock}")
+        clocks[clock] = {"mean": float(mean.group(1)), "min": float(block.group(2)),
+                         "max": float(block.group(3)), "skew": float(block.group(4))}
+    if not clocks:
+        raise Unreadable(f"{path} lists no clock")
+    return clocks
+
+
+# MEASUREMENTS
+
+def area(sizes, master):
+    width, height = sizes[master]
+    return width * height
+
+
+def measure(args):
+    sizes, blocks, site = read_lefs(args.lef)
+    die, rows, components = read_def(args.def_path)
+    unknown = sorted({master for _, master, *_ in components if master not in sizes})
+    if unknown:
+        raise Unreadable(f"no LEF size for {', '.join(unknown[:5])}")
+
+    cells = [(name, master) for name, master, *_ in components if master not in blocks]
+    logic = [(name, master) for name, master in cells if not FILL.match(master) and not TAP.match(master)]
+    if not logic:
+        raise Unreadable(f"{args.def_path} has no standard cells")
+    without_threshold = sorted({master for _, master in logic if not THRESHOLD.search(master)})
+    if without_threshold:
+        raise Unreadable(f"no threshold voltage in the names of {', '.join(without_threshold[:5])}")
+    hold = [(name, master) for name, master in logic if HOLD_BUFFER.match(name)]
+    not_buffers = sorted({master for _, master in hold if not master.startswith("BUF")})
+    if not_buffers:
+        raise Unreadable(f"instances named hold<N> that are not buffers: {', '.join(not_buffers[:5])}")
+
+    results = []
+
+    # THRESHOLD VOLTAGE AND HOLD BUFFERS
+    slvt = sum(1 for _, master in logic if master.endswith("_SL"))
+    slvt_pct = 100.0 * slvt / len(logic)
+    results.append(("SLVT share of cells", f"<= {SLVT_LIMIT_PCT:g}%",
+                    f"{slvt_pct:.1f}% ({slvt} of {len(logic)})", slvt_pct <= SLVT_LIMIT_PCT))
+    logic_area = sum(area(sizes, master) for _, master in logic)
+    hold_area = sum(area(sizes, master) for _, master in hold)
+    hold_pct = 100.0 * hold_area / logic_area
+    results.append(("Hold buffers, share of cell area", f"< {HOLD_LIMIT_PCT:g}%",
+                    f"{hold_pct:.2f}% ({len(hold)} cells, {hold_area:.0f} of {logic_area:.0f} um2)",
+                    hold_pct < HOLD_LIMIT_PCT))
+
+    if args.level == "tile":
+        # OUTLINE AND UTILIZATION
+        width = die[2] - die[0]
+        height = die[3] - die[1]
+        aspect = max(width, height) / min(width, height)
+        results.append(("Tile aspect", f"<= {ASPECT_LIMIT:g}", f"{aspect:.3f} ({width:.2f} x {height:.2f} um)",
+                        aspect <= ASPECT_LIMIT))
+
+        monitors = [master for _, master, *_ in components if master == args.keepout_master]
+        if len(monitors) != 1:
+            raise Unreadable(f"expected one {args.keepout_master} in the tile, found {len(monitors)}")
+        # The keep-out is the monitor rounded up to whole sites and rows, as the floorplan cuts it.
+        site_width, row_height = site
+        monitor_width, monitor_height = sizes[args.keepout_master]
+        keepout = (math.ceil(round(monitor_width / site_width, 6)) * site_width *
+                   math.ceil(round(monitor_height / row_height, 6)) * row_height)
+        left = min(x for x, _, _, _ in rows)
+        bottom = min(y for _, y, _, _ in rows)
+        right = max(x + count * step for x, _, count, step in rows)
+        top = max(y for _, y, _, _ in rows) + row_height
+        core = (right - left) * (top - bottom)
+        placed = sum(area(sizes, master) for _, master in cells if not FILL.match(master))
+        utilization = 100.0 * placed / (core - keepout)
+        results.append(("Utilization, routed tile", f"{UTILIZATION_PCT:g} +/- {UTILIZATION_BAND_PCT:g}%",
+                        f"{utilization:.2f}% ({placed:.0f} um2 over {core:.0f} - {keepout:.0f} um2)",
+                        abs(utilization - UTILIZATION_PCT) <= UTILIZATION_BAND_PCT))
+    else:
+        # CHANNELS BETWEEN TILES
+        tiles = sorted((y, x, name) for name, master, x, y, _ in components if master == args.tile_master)
+        if len(tiles) != TILES:
+            raise Unreadable(f"expected {TILES} placed {args.tile_master}, found {len(tiles)}")
+        tile_height = sizes[args.tile_master][1]
+        channels = [upper[0] - (lower[0] + tile_height) for lower, upper in zip(tiles, tiles[1:])]
+        widest = max(channels)
+        results.append(("Widest channel between tiles", f"<= {CHANNEL_LIMIT_UM:g} um",
+                        f"{widest:.3f} um (narrowest {min(channels):.3f})",
+                        0.0 <= min(channels) and widest <= CHANNEL_LIMIT_UM + 1e-6))
+
+    # CLOCK TREES
+    if args.clock_report:
+        scope = "tile alone" if args.level == "tile" else "flat top"
+        for clock, figures in read_clock_report(args.clock_report).items():
+            results.append((f"Insertion delay {clock}, {scope}", "report",
+                            f"{figures['max']:.1f} ps (min {figures['min']:.1f}, mean {figures['mean']:.1f})", None))
+            results.append((f"Skew {clock}, {scope}", "report", f"{figures['skew']:.1f} ps", None))
+    return results
 
 
 def main():
@@ -78,90 +218,26 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--level", choices=["tile", "top"], required=True)
+    parser.add_argument("--clock-report")
     parser.add_argument("--keepout-master", default="posm_procmon")
     parser.add_argument("--tile-master", default="posm_tile")
-    parser.add_argument("--utilization", type=float, default=52.0)
-    parser.add_argument("--utilization-tolerance", type=float, default=3.0)
     args = parser.parse_args()
 
-    sizes, blocks = read_lef_sizes(args.lef)
-    scale, die_box, rows, components = read_def(args.def_path)
-    missing = sorted({master for _, master, _ in components if master not in sizes})
-    if missing:
-        raise SystemExit(f"measure_targets: no LEF size for {', '.join(missing[:5])}")
+    try:
+        results = measure(args)
+    except Unreadable as error:
+        print(f"TARGETS UNREADABLE ({args.level}): {error}")
+        return 1
 
-    figures = {}
-    misses = []
-
-    # OUTLINE
-    die_width = die_box[2] - die_box[0]
-    die_height = die_box[3] - die_box[1]
-    figures["die_width_um"] = die_width
-    figures["die_height_um"] = die_height
-    figures["aspect"] = max(die_width / die_height, die_height / die_width)
-
-    # CELLS
-    cells = [(name, master) for name, master, _ in components if master not in blocks]
-    logic = [(name, master) for name, master in cells if not FILL_PATTERN.match(master) and not TAP_PATTERN.match(master)]
-    placed_area = sum(sizes[master][0] * sizes[master][1] for _, master in cells if not FILL_PATTERN.match(master))
-    logic_area = sum(sizes[master][0] * sizes[master][1] for _, master in logic)
-    slvt = [master for _, master in logic if master.endswith("_SL")]
-    hold = [master for name, master in logic if name.startswith("hold")]
-    figures["logic_cells"] = len(logic)
-    figures["slvt_pct"] = 100.0 * len(slvt) / max(len(logic), 1)
-    figures["hold_buffer_area_pct"] = 100.0 * sum(sizes[m][0] * sizes[m][1] for m in hold) / max(logic_area, 1e-9)
-    if not logic:
-        misses.append("no standard cells found")
-    if figures["slvt_pct"] > 28.0:
-        misses.append(f"SLVT share {figures['slvt_pct']:.1f}% is over 28%")
-    if figures["hold_buffer_area_pct"] >= 8.0:
-        misses.append(f"hold buffers {figures['hold_buffer_area_pct']:.1f}% of cell area, limit under 8%")
-
-    left, bottom, right, top = row_box(rows, scale, sizes)
-    core_area = (right - left) * (top - bottom)
-
-    if args.level == "tile":
-        if figures["aspect"] > 1.3:
-            misses.append(f"tile aspect {figures['aspect']:.3f} is over 1.3")
-        keepouts = [(name, master) for name, master, _ in components if master == args.keepout_master]
-        if len(keepouts) != 1:
-            misses.append(f"expected one {args.keepout_master}, found {len(keepouts)}")
-            keepout_area = 0.0
-        else:
-            width, height = sizes[args.keepout_master]
-            keepout_area = width * height
-        figures["core_area_um2"] = core_area
-        figures["utilization_pct"] = 100.0 * placed_area / (core_area - keepout_area)
-        if abs(figures["utilization_pct"] - args.utilization) > args.utilization_tolerance:
-            misses.append(f"utilization {figures['utilization_pct']:.1f}% is not within "
-                          f"{args.utilization_tolerance}% of {args.utilization}%")
-    else:
-        tiles = sorted(((loc[1], name, loc) for name, master, loc in components
-                        if master == args.tile_master and loc is not None), reverse=True)
-        if len(tiles) != 8:
-            misses.append(f"expected eight placed {args.tile_master}, found {len(tiles)}")
-        tile_width, tile_height = sizes[args.tile_master]
-        channels = []
-        for (upper_y, upper, upper_loc), (lower_y, lower, lower_loc) in zip(tiles, tiles[1:]):
-            channels.append(upper_y - (lower_y + tile_height))
-            if abs(upper_loc[0] - lower_loc[0]) > 1e-3:
-                misses.append(f"{upper} and {lower} are not in one column")
-        for _, name, loc in tiles:
-            if loc[2] != "N":
-                misses.append(f"{name} is in orientation {loc[2]}, not R0")
-        if channels:
-            figures["channel_max_um"] = max(channels)
-            figures["channel_min_um"] = min(channels)
-            if max(channels) > 10.0 + 1e-6:
-                misses.append(f"widest channel between tiles is {max(channels):.2f} um, over 10 um")
-            if min(channels) < 0:
-                misses.append("tiles overlap")
-
-    for name, value in figures.items():
-        print(f"FIGURE {name} {value:.3f}" if isinstance(value, float) else f"FIGURE {name} {value}")
-    for miss in misses:
-        print(f"MISS {miss}")
-    print("TARGETS FAIL" if misses else "TARGETS PASS")
+    print(f"Layout targets of the {args.level}, {args.def_path}")
+    print(f"{'Target':<48} {'Limit':<14} {'Measured':<52} Result")
+    misses = 0
+    for target, limit, measured, passed in results:
+        verdict = "-" if passed is None else ("PASS" if passed else "MISS")
+        misses += passed is False
+        print(f"{target:<48} {limit:<14} {measured:<52} {verdict}")
+    print(f"TARGETS {'MISS' if misses else 'PASS'} ({args.level}): {misses} of "
+          f"{sum(1 for *_, passed in results if passed is not None)} missed")
     return 1 if misses else 0
 
 

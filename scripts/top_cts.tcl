@@ -8,6 +8,11 @@ report_clock_skew -setup
 report_worst_slack -max
 report_worst_slack -min
 
+source [file join [file dirname $::env(POST_CTS_TCL)] top_late_sinks.tcl]
+# A second pass takes a sink that is still late one more buffer up.
+posm_move_late_sinks core_clk 30 25 40 24
+posm_move_late_sinks core_clk 30 25 40 24
+
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement

@@ -42,21 +42,21 @@ load_ff = 2
 [[timing.port]]
 name = "rx_*"
 modes = ["func", "capture"]
-input_ns = [0.0, 0.52]
+input_ns = [0.0, 0.65]
 
 [[timing.port]]
 name = "tx_*"
 modes = ["func", "capture"]
-output_ns = [0.0, 0.45]
+output_ns = [0.0, 0.62]
 
 [[timing.port]]
 name = "time_*"
 modes = ["func", "capture"]
-input_ns = [0.0, 0.3]
+input_ns = [0.0, 0.47]
 
 [[timing.port]]
 name = "capture_start"
-input_ns = [0.0, 0.3]
+input_ns = [0.0, 0.47]
 
 [[timing.port]]
 name = "scan_in*"
@@ -71,8 +71,8 @@ output_ns = [0.0, 0.1]
 [[timing.port]]
 name = "apb_*"
 modes = ["func", "capture"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
+input_pct = [0.0, 65.0]
+output_pct = [0.0, 56.0]
 
 [[timing.port]]
 name = "scan_in*"

@@ -24,10 +24,49 @@ name = "shift"
 sdc = ["constraints/posm_top_shift.sdc"]
 
 # PORTS
+# Functional budgets are the specification's (included limits). Scan ports in functional and
+# capture mode, and every port in shift mode, keep the budgets of their SDC here, which counts them
+# from the mean arrival of the core clock, or of the first and last stagger group's shift clock.
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "capture"]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = "rx*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "tx*"
+modes = ["shift"]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
 
 # HARDENED TILE
 [[macro]]

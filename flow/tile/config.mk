@@ -61,8 +61,10 @@ export TNS_END_PERCENT       = 100
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL          = $(TILE_ROOT)/scripts/tile_cts.tcl
-export HOLD_SLACK_MARGIN     = 10
-export SETUP_SLACK_MARGIN    = 0
+# Repair keeps 10 ps of setup and 15 ps of hold in hand. With 0 and 10 ps, sign-off's extraction
+# left one ingress path 0.04 ps short of setup and two scan inputs 2 ps short of hold.
+export HOLD_SLACK_MARGIN     = 15
+export SETUP_SLACK_MARGIN    = 10
 
 # FINISHING
 # The process monitor is a black box with no layout of its own.

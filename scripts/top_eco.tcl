@@ -1,0 +1,97 @@
+# Timing ECO on the routed top, between detailed routing and finishing. The flow repairs with
+# test_mode and scan_en free and on global-route parasitics, and left hold buffers on the ingress
+# paths that cost them their setup margin in functional mode. Here both corners are judged in
+# functional mode on extracted wires: setup repair may take buffers out where hold allows, and hold
+# repair then mends what is left. Reads and writes 5_route.odb.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_route.odb
+source $::env(LAYER_PARASITICS_FILE)
+
+# EXTRACTION
+# The extracted wires reach the timer only through a SPEF file.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+
+# FUNCTIONAL MODE CONSTRAINTS
+# Read after the wires, because the port budgets count from the mean clock arrival, which the
+# wires move.
+set ::clock_tree_built 1
+source $::env(TOP_FUNC_SDC)
+foreach clock [all_clocks] {
+  set_propagated_clock $clock
+}
+set_dont_use $::env(DONT_USE_CELLS)
+
+puts "before the ECO"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+# PIN PLACES OF EVERY NET
+# Nets whose pins change or move lose their wires, so that the router lays them again.
+proc net_pin_places {} {
+  set places [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]"
+    }
+    dict set places [$net getName] [lsort $pins]
+  }
+  return $places
+}
+
+remove_fillers
+set before [net_pin_places]
+global_route -start_incremental
+
+# REPAIR
+repair_timing -setup -setup_margin 10 -skip_gate_cloning -skip_remap -verbose
+repair_timing -hold -hold_margin 5 -verbose
+detailed_placement
+check_placement -verbose
+
+# ROUTING OF THE CHANGED NETS
+set after [net_pin_places]
+set changed 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    continue
+  }
+  set net [[ord::get_db_block] findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr changed
+}
+puts "nets to route again: $changed"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+if {![design_is_routed]} {
+  error "top_eco: nets are left unrouted"
+}
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# TIMING AFTER THE ECO
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+read_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+puts "after the ECO"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+write_db $::env(RESULTS_DIR)/5_route.odb
