@@ -90,7 +90,8 @@
       "+case=events",
       "+case=snapshot",
       "+case=resets",
-      "+case=registers"
+      "+case=registers",
+      "+case=shift"
     ],
     "timescale": "1ns/1ps"
   },

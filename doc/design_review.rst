@@ -88,7 +88,7 @@ are covered by runs on a routed netlist, which are planned and not yet run.
      - high
      - A 20 um strip had 728 usable vertical tracks for 776 trunk wires and more, and a
        cross-connect along all eight rows used about 860 of the 909 ps.
-     - A strip of at least 35 um (37.8 um as built), trunks to a cross-connect at mid-height,
+     - A strip of at least 35 um (39.744 um as built), trunks to a cross-connect at mid-height,
        egress pins beside it.
      - top global route (planned)
    * - R12

@@ -634,7 +634,7 @@ Top
   10 um between them. Each tile's ingress pins face the west edge of the die at the tile's row.
 - The channels hold no rows and carry wires only. With rows in them the placer filled the channel
   nearest the middle of the strip with logic and hold buffers, and global routing overflowed there.
-- A strip 37.8 um wide east of the column holds the cross-connect, the APB decode, the timebase,
+- A strip 39.744 um wide east of the column holds the cross-connect, the APB decode, the timebase,
   the top registers and the top clock controller.
 - The egress pins of all eight ports are on the east edge at mid-height, beside the cross-connect.
   APB, test, clock and reset pins are on the south edge.
@@ -642,14 +642,17 @@ Top
   in the strip, with a counted share on M7 over the tiles.
 
 The strip width comes from the trunks. Each tile's egress bus (97 bits) runs as a trunk to the
-cross-connect at mid-height, about 3.5 tile pitches (470 um) from the end tiles. A 37.8 um strip
+cross-connect at mid-height, about 3.5 tile pitches (476 um) from the end tiles. A 37.8 um strip
 has 1,050 M3 and 787 M5 tracks, about 1,380 at 75% use, against 776 trunk wires plus the APB,
-timebase and control nets. A 20 um strip gave 728 tracks, which did not fit. A 7.83 um channel has
-about 375 usable horizontal tracks on M2, M4 and M6 against the 157 south nets of a tile.
+timebase and control nets. A 20 um strip gave 728 tracks, which did not fit. The strip was later
+widened to 39.744 um, a multiple of the 1.728 um grid. A 9.99 um channel has about 480 usable
+horizontal tracks on M2, M4 and M6 against the 157 south nets of a tile.
 
 Tile corners sit on multiples of 1.728 um in x and 2.16 um in y, the common multiples of the site,
 row and M3 to M7 track pitches, so that the tile's pins stay on the top's tracks. The tile pitch is
-the smallest multiple of 2.16 um that leaves a channel of at least 7.8 um. The die follows from
+the smallest multiple of 2.16 um that leaves a channel of at least 9.5 um. At 7.83 um the channel
+under the middle tile overflowed in global routing where its south pins turn into the strip. The
+die follows from
 the tile's abstract:
 
 .. list-table::
@@ -664,21 +667,21 @@ the tile's abstract:
    * - west rows for the hold buffers of the ``rx`` inputs, and south pin margin
      - 9.288
      - 9.72
-   * - tile column (1 tile in x, 8 tiles at a pitch of 133.92 um in y)
+   * - tile column (1 tile in x, 8 tiles at a pitch of 136.08 um in y)
      - 126.09
-     - 1,063.53
+     - 1,078.65
    * - strip, and north gap
-     - 37.8
+     - 39.744
      - 3.24
    * - core margin
      - 1.08
      - 1.08
    * - die
-     - 175.338
-     - 1,078.65
+     - 177.282
+     - 1,093.77
 
-The channels are 133.92 - 126.09 = 7.83 um. Against the plan's die of about 145 x 870 um, which
-assumed 97 um tiles, the die is now about 175 x 1,079 um.
+The channels are 136.08 - 126.09 = 9.99 um. Against the plan's die of about 145 x 870 um, which
+assumed 97 um tiles, the die is now about 177 x 1,094 um.
 
 Power
 -----
@@ -738,7 +741,91 @@ The trunk path from the register beside a tile to an output port's register is t
 about 100 ps clock to output, 280 ps of buffered wire, 135 ps of mux and 30 ps of setup, 545 ps in
 all, or 572 ps with the 5% derate. That leaves about 310 ps of the 882 ps.
 
-Tile port budgets are provisional until RTL freeze, and will be set then from the top's placed
-layout. ``rx`` enters the tile with no top register, so the tile's ``rx`` budget is the top's
-455 ps plus the wire from the top's pin to the tile's pin. The tile's ``tx``, ``time_count``,
-``time_snap`` and ``capture_start`` meet registers placed beside the tile.
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+The tile's budgets are set from the routed top. We timed the top in ``func`` at SS with the tile's
+views and read, at each tile pin, the latest arrival of an input and the time that the top needs
+after an output, both against the mean core (or APB) clock arrival of the top's registers. The tile
+then gets at least that much, rounded up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile ports
+     - Measured in the routed top
+     - Tile budget
+   * - ``rx_data``, ``rx_valid``
+     - the top's 455 ps plus up to 195 ps of pin-to-pin wire and hold buffers (``rx_valid`` of
+       tile 6)
+     - input 650 ps
+   * - ``tx_data``, ``tx_valid``
+     - the register beside the tile needs the data 614 ps before the next edge (tile 0)
+     - output 620 ps
+   * - ``time_count``, ``time_snap``
+     - 404 ps after the edge, from the register stage beside each tile (tile 0)
+     - input 470 ps
+   * - ``capture_start``
+     - 464 ps (tile 0)
+     - input 470 ps
+   * - APB inputs
+     - the top's 4 ns plus up to 2.4 ns along the column to tile 0
+     - input 65% of 10 ns
+   * - APB outputs
+     - the top needs 5.55 ns after the pin (tile 0)
+     - output 56% of 10 ns
+   * - ``scan_in``, ``scan_out`` in ``func`` and ``capture``
+     - no function there, bounded at the top by one shift period
+     - 100 ps each
+   * - scan ports in ``shift``
+     - on ``shift_clk0`` in and ``shift_clk3`` out
+     - 1.5 ns each
+
+Minimum delays are 0 throughout. The rx wire is short, because each ``rx`` pin of the top faces its
+tile pin, but the ingress paths carry hold buffers. The tile's registers lie later on the clock
+than the top's mean arrival by the tile's own insertion delay, and with the 5% early derate on the
+top's tree of about 850 ps, an input that may change right at the mean arrival needs two to four
+buffers to keep hold at FF.
+
+With these budgets the tile's repair keeps 10 ps of setup and 15 ps of hold in hand, because with
+no setup margin one ingress path ended 0.04 ps short at sign-off.
+
+Shift and functional ports between modes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- In ``func`` and ``capture``, ``scan_in`` reaches only scan inputs, which ``scan_en`` low
+  deselects, and ``scan_out`` carries no function. The equivalence proofs of the tile and of the
+  top, with ``scan_en`` held at 0 and ``scan_out`` left out, find every other output and register
+  independent of ``scan_in``. At the top these wires cross the full height of the die, so they are
+  bounded by one shift period (5 ns) instead of the core period, and keep their hold checks.
+- In ``shift``, the functional inputs reach only the deselected data inputs of scan flops, and the
+  functional outputs carry chain contents that the tester does not compare. The shift simulation
+  toggles every functional input on every shift cycle and still checks each chain bit for bit. At
+  the top these ports are bounded by one shift period, because the APB bus alone takes up to
+  2.4 ns to reach tile 0.
+- The tile views are written with ``test_mode`` free, so they carry arcs between the tiles' data
+  and scan pins and ``core_clk`` or ``apb_clk`` that do not exist in ``shift``. At the top every
+  crossing between the shift clocks and ``core_clk`` or ``apb_clk`` is therefore bounded by one
+  shift period. The tile's own timing in ``shift`` finds no path from a shift clock into
+  ``core_clk`` or ``apb_clk``.
+- The reset assertion reaches the synchronizers of the north tiles across the full height of the
+  top, so at the top it is bounded by two core periods. The release is judged at the synchronizers.
+
+Closure at the top
+~~~~~~~~~~~~~~~~~~
+
+The flow repairs the top with ``test_mode`` and ``scan_en`` free and on global-route wires. On the
+extracted layout that left ingress paths up to 47 ps short of setup in ``func`` at SS, because of
+the hold buffers in front of them, and tile-to-top paths 8 ps short of hold at FF. A scripted ECO
+on the routed top (``scripts/top_eco.tcl``) therefore times ``func`` at both corners on extracted
+wires, repairs setup and then hold, and routes the changed nets again before the top is finished.
+
+After the tree is built, a register of the top that lies more than 30 ps after the mean arrival is
+moved to an earlier net of its own group root. Without this, one time-stage register at the south
+edge lay 71 ps after the mean, against the port-register limit of 45 ps.
+
+RTL freeze
+----------
+
+The RTL is frozen. The layout and sign-off runs of both levels called for no RTL change. From here
+an RTL change needs a reason from a report, a review or a failing test, named in its commit.

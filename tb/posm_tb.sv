@@ -21,6 +21,8 @@ module posm_tb;
   localparam int SHOW_LIMIT      = 10;
   localparam int CAPTURE_CYCLES  = 100;    // watchdog allowance per capture window
   localparam int QUEUE_SIZE      = 512;
+  localparam int SHIFT_CYCLES    = 160;    // shift cycles of the shift workload
+  localparam real SHIFT_STEP     = 1.25;   // ns between the stagger groups' edges
   localparam int MATCH_WINDOW    = 64;     // oldest frame start still matched, in cycles
   localparam logic [7:0] FLAG    = 8'h7E;
 
@@ -239,6 +241,15 @@ module posm_tb;
     core_low_ns    = real'(core_period_ps / 2) / 1000.0;
     apb_offset_ns  = real'(core_period_ps / 2) / 1000.0;
     apb_high_ns    = real'(APB_RATIO * core_period_ps / 2) / 1000.0;
+    for (int line = 0; line < MAX_OPS; line++) op_mem[line] = '1;
+    if (is_shift()) begin
+      stim_lines   = 0;
+      expect_lines = 0;
+      op_count     = 0;
+      run_cycles   = 0;
+      $display("case shift: %0d shift cycles, core period %0.3f ns", SHIFT_CYCLES, real'(core_period_ps) / 1000.0);
+      return;
+    end
     case_dir = {"tests/cases/", case_name, "/"};
 
     // Fill with all ones first: no real line can hold that value because the pad bits are 0,
@@ -247,7 +258,6 @@ module posm_tb;
       stim_mem[line]   = '1;
       expect_mem[line] = '1;
     end
-    for (int line = 0; line < MAX_OPS; line++) op_mem[line] = '1;
     $readmemh({case_dir, "stim.hex"}, stim_mem);
     $readmemh({case_dir, "expect.hex"}, expect_mem);
     $readmemh({case_dir, "apb.hex"}, op_mem);
@@ -270,6 +280,10 @@ module posm_tb;
     $display("case %s: %0d stimulus lines, %0d expected lines, %0d APB operations, core period %0.3f ns",
              case_name, stim_lines, expect_lines, op_count, real'(core_period_ps) / 1000.0);
   endtask
+
+  function automatic bit is_shift();
+    return case_name == "shift";
+  endfunction
 
   function automatic bit is_workload();
     int size;
@@ -640,36 +654,92 @@ module posm_tb;
     stall_cycles += core_count - start - 2;
   endtask
 
+  // SHIFT WORKLOAD
+  // Scan shift with the four staggered shift clocks and random scan and functional inputs, for the
+  // power of shift mode. Nothing is checked here: the chains are traced by the shift simulation.
+  // The run prints the quarter of one shift cycle in the middle of the run that +quarter=N names,
+  // which the shift-mode drop analysis takes as its window.
+  task automatic shift_sequence();
+    int    quarter;
+    real   start_ns;
+    if (!$value$plusargs("quarter=%d", quarter)) quarter = 0;
+    if (quarter < 0 || quarter > 3) abort_run($sformatf("bad shift quarter %0d", quarter));
+    test_mode = 1'b1;
+    repeat (4) @(negedge core_clk);
+    while (apb_clk !== 1'b0) @(negedge core_clk);
+    scan_en = 1'b1;
+    repeat (4) @(negedge core_clk);
+    for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++) begin
+      start_ns = $realtime;
+      if (cycle == SHIFT_CYCLES / 2) begin
+        $display("FIGURE shift_window_from_ns %0.3f", start_ns + quarter * SHIFT_STEP);
+        $display("FIGURE shift_window_to_ns %0.3f", start_ns + (quarter + 1) * SHIFT_STEP);
+      end
+      shift_clk[2] = 1'b0;
+      shift_clk[0] = 1'b1;
+      #(SHIFT_STEP / 2);
+      for (int port = 0; port < PORTS; port++) begin
+        rx_data[port]  = {$urandom, $urandom, $urandom};
+        rx_valid[port] = $urandom;
+      end
+      scan_in = {$urandom, $urandom, $urandom};
+      #(SHIFT_STEP / 2);
+      shift_clk[3] = 1'b0;
+      shift_clk[1] = 1'b1;
+      #(SHIFT_STEP);
+      shift_clk[0] = 1'b0;
+      shift_clk[2] = 1'b1;
+      #(SHIFT_STEP);
+      shift_clk[1] = 1'b0;
+      shift_clk[3] = 1'b1;
+      #(SHIFT_STEP);
+    end
+    shift_clk[2] = 1'b0;
+    #(SHIFT_STEP);
+    shift_clk[3] = 1'b0;
+    while (apb_clk !== 1'b0) @(negedge core_clk);
+    scan_en = 1'b0;
+    repeat (4) @(negedge core_clk);
+    test_mode = 1'b0;
+  endtask
+
   // STIMULUS AND OUTPUT CHECK
   initial begin
     bit           resume;
     logic [803:0] held;
     wait (reset_done);
-    repeat (START_CYCLES) @(negedge core_clk);
-    if (!phase0_done) fail("phase 0 APB operations did not finish before the stimulus");
-    resume = 1'b0;
-    for (int cycle = 0; cycle < run_cycles + DRAIN_CYCLES; cycle++) begin
-      if (cycle > 0 && !resume) @(negedge core_clk);
-      if (cycle < expect_lines) check_outputs(cycle);
-      track_egress(cycle);
-      drive_line(cycle);
-      if (!ingress_dropped) begin
-        count_ingress(cycle);
-        track_ingress(cycle);
-      end
-      if (resume) test_mode = 1'b0;
-      resume = 1'b0;
-      if (cycle < stim_lines && stim_mem[cycle][801]) begin
-        held = stim_mem[cycle];
-        held[801] = 1'b0;
-        if (cycle + 1 == stim_lines || stim_mem[cycle + 1] !== held)
-          abort_run($sformatf("stim.hex line %0d: a capture window needs the same next line", cycle + 2));
-        capture_window();
-        cycle++;
-        resume = 1'b1;
-      end
+    if (is_shift()) begin
+      repeat (40) @(negedge core_clk);
+      shift_sequence();
+      stimulus_done = 1'b1;
     end
-    stimulus_done = 1'b1;
+    else begin
+      repeat (START_CYCLES) @(negedge core_clk);
+      if (!phase0_done) fail("phase 0 APB operations did not finish before the stimulus");
+      resume = 1'b0;
+      for (int cycle = 0; cycle < run_cycles + DRAIN_CYCLES; cycle++) begin
+        if (cycle > 0 && !resume) @(negedge core_clk);
+        if (cycle < expect_lines) check_outputs(cycle);
+        track_egress(cycle);
+        drive_line(cycle);
+        if (!ingress_dropped) begin
+          count_ingress(cycle);
+          track_ingress(cycle);
+        end
+        if (resume) test_mode = 1'b0;
+        resume = 1'b0;
+        if (cycle < stim_lines && stim_mem[cycle][801]) begin
+          held = stim_mem[cycle];
+          held[801] = 1'b0;
+          if (cycle + 1 == stim_lines || stim_mem[cycle + 1] !== held)
+            abort_run($sformatf("stim.hex line %0d: a capture window needs the same next line", cycle + 2));
+          capture_window();
+          cycle++;
+          resume = 1'b1;
+        end
+      end
+      stimulus_done = 1'b1;
+    end
   end
 
   // CONFIGURATION, READBACK AND RESULTS
@@ -693,7 +763,7 @@ module posm_tb;
     if (queue_overflow) fail("frame start queue overflow, latency not measured");
     $display("frame starts: %0d matched, %0d unmatched at the output, %0d never seen at the output",
              starts_matched, starts_unmatched, starts_lost);
-    $display("FIGURE cycles %0d", stim_lines);
+    if (!is_shift()) $display("FIGURE cycles %0d", stim_lines);
     if (is_workload()) begin
       if (ingress_words == 0) fail("no ingress words in the throughput window");
       else $display("FIGURE throughput_pct %0d", (egress_words * 100) / ingress_words);
