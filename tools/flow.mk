@@ -99,6 +99,9 @@ tile-final: tile-route
 	cp $(TILE_RESULTS)/6_final.gds $(TILE_WORK)/final/posm_tile.gds
 	cp $(TILE_RESULTS)/posm_tile_scan_map.tsv $(TILE_WORK)/final/posm_tile_scan_map.tsv
 	cp $(TILE_WORK)/posm_tile_6_final.png $(TILE_WORK)/final/posm_tile.png
+	cp $(TILE_RESULTS)/6_final.v $(TILE_WORK)/final/posm_tile.v
+	cp $(TILE_RESULTS)/6_final.spef $(TILE_WORK)/final/posm_tile.spef
+	cp $(TILE_RESULTS)/6_final.sdc $(TILE_WORK)/final/posm_tile.sdc
 
 # HAND-OFF VIEWS
 # One session for each corner, because with several corners loaded the fast view takes the slow

@@ -3,4 +3,5 @@ set -euo pipefail
 file_list=$1
 top=$2
 seed=${3:-1}
-exec poppy sim -nospecify -f "$file_list" --top "$top" --seed "$seed"
+threads=${4:-}
+exec poppy sim -nospecify -f "$file_list" --top "$top" --seed "$seed" ${threads:+--threads "$threads"}
