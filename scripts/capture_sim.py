@@ -9,7 +9,7 @@ import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from shift_sim import read_ports, write_cell_models  # noqa: E402
+from shift_sim import four_state_hook, read_ports, write_cell_models  # noqa: E402
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 CORE_PERIOD = 0.909
@@ -91,13 +91,16 @@ def write_testbench(path, top, ports, probes, captures, seed):
         ");",
         "  initial $display(\"PROBE %m\");",
         "  always @(posedge pulse_clk) $display(\"EDGE %m pulse %0.4f\", $realtime);",
+        "  always @(negedge pulse_clk) $display(\"FALL %m pulse %0.4f\", $realtime);",
         "  for (genvar group = 0; group < 4; group++) begin : g_group",
         "    always @(posedge clk_grp[group]) $display(\"EDGE %m group%0d %0.4f\", group, $realtime);",
+        "    always @(negedge clk_grp[group]) $display(\"FALL %m group%0d %0.4f\", group, $realtime);",
         "  end",
         "endmodule",
         "",
         "module capture_net_probe #(parameter string NAME = \"\") (input logic clk);",
         "  always @(posedge clk) $display(\"EDGE %s %0.4f\", NAME, $realtime);",
+        "  always @(negedge clk) $display(\"FALL %s %0.4f\", NAME, $realtime);",
         "endmodule",
         "",
     ]
@@ -205,13 +208,21 @@ def run_simulator(simulator, work, sources, threads, seed, defines):
         # Registers start at zero. With a random start the datapath's assertions fire on the
         # first clock edge at time 0, before core_rst_n has reached the reset synchronizers.
         run = [os.path.join(obj, "capture_tb"), "+verilator+rand+reset+0", f"+verilator+seed+{seed}"]
+    elif simulator == "fourstate":
+        # The four-state simulator builds and runs in one call of its hook in tools/.
+        file_list = os.path.join(work, "files.f")
+        with open(file_list, "w") as handle:
+            handle.write("".join(f"-D{define}\n" for define in defines))
+            handle.write("".join(f"{source}\n" for source in sources))
+        build = None
+        run = [four_state_hook(), file_list, "capture_tb", str(seed), str(threads)]
     else:
         image = os.path.join(work, "capture_tb.vvp")
         build = ["iverilog", "-g2012", "-s", "capture_tb", "-o", image]
         run = ["vvp", "-n", image]
-    build += [f"-D{define}" for define in defines] + sources
     with open(build_log, "w") as handle:
-        if subprocess.run(build, stdout=handle, stderr=subprocess.STDOUT, cwd=work).returncode != 0:
+        if build and subprocess.run(build + [f"-D{define}" for define in defines] + sources,
+                                    stdout=handle, stderr=subprocess.STDOUT, cwd=work).returncode != 0:
             fail(f"{simulator} build failed, see {build_log}")
     with open(log, "w") as handle:
         if subprocess.run(run, stdout=handle, stderr=subprocess.STDOUT, cwd=work).returncode != 0:
@@ -230,6 +241,7 @@ def core_edge(time, tolerance):
 def check(log, controllers, labels, tolerance):
     windows = []
     edges = {}
+    falls = {}
     expected = set(labels)
     ready = None
     done = False
@@ -241,10 +253,10 @@ def check(log, controllers, labels, tolerance):
                     windows.append([float(words[2]), None])
                 elif windows:
                     windows[-1][1] = float(words[2])
-            elif line.startswith("EDGE "):
+            elif line.startswith(("EDGE ", "FALL ")):
                 name, signal, time = words[1], words[2] if len(words) == 4 else "", float(words[-1])
                 name = name.split(".u_capture_probe")[0]
-                edges.setdefault((name, signal), []).append(time)
+                (edges if words[0] == "EDGE" else falls).setdefault((name, signal), []).append(time)
             elif line.startswith("PROBE "):
                 name = words[1].split(".u_capture_probe")[0]
                 expected |= {(name, "pulse")} | {(name, f"group{group}") for group in range(4)}
@@ -267,6 +279,7 @@ def check(log, controllers, labels, tolerance):
     signals = sorted(set(edges) & expected)
     for number, (start, end) in enumerate(windows):
         common = None
+        before = len(errors)
         for key in signals:
             inside = [time for time in edges[key] if start < time < end]
             indexes = [core_edge(time, tolerance) for time in inside]
@@ -277,6 +290,10 @@ def check(log, controllers, labels, tolerance):
             if None in indexes:
                 errors.append(f"{label}: pulse at {inside} not on a core_clk rising edge")
                 continue
+            short = [time for time in inside if not any(abs(fall - time - CORE_PERIOD / 2) <= tolerance
+                                                        for fall in falls.get(key, []))]
+            if short:
+                errors.append(f"{label}: pulse at {short} does not fall half a core_clk period later")
             if indexes[1] != indexes[0] + 1:
                 errors.append(f"{label}: pulses on core_clk edges {indexes}, not adjacent")
             if common is None:
@@ -285,8 +302,10 @@ def check(log, controllers, labels, tolerance):
                 errors.append(f"{label}: pulses on core_clk edges {indexes}, others on {common}")
         if common:
             delay = common[0] - (start - CORE_FIRST_RISE) / CORE_PERIOD
+            where = "every clock root seen" if len(errors) == before else \
+                f"the clock roots that agree, with {len(errors) - before} problems in this window"
             print(f"window {number}: scan_en fell at {start:.3f} ns, pulses on core_clk edges "
-                  f"{common[0]} and {common[1]} ({delay:.1f} cycles later) in every clock root seen")
+                  f"{common[0]} and {common[1]} ({delay:.1f} cycles later) in {where}")
     # The pulse clock itself must stay quiet outside the capture windows once reset is over.
     for key in signals:
         if key[1] != "pulse":
@@ -313,9 +332,9 @@ def main():
     parser.add_argument("--captures", type=int, default=4)
     parser.add_argument("--tolerance", type=float, default=0.001, help="ns from a core_clk edge")
     parser.add_argument("--work", default=os.path.join(ROOT, "build/testmode/capture"))
-    parser.add_argument("--simulator", choices=("verilator", "icarus"), default="verilator",
-                        help="Icarus builds a netlist far faster, but has no bind, so it needs --probe "
-                             "or --find-probes")
+    parser.add_argument("--simulator", choices=("verilator", "icarus", "fourstate"), default="verilator",
+                        help="Icarus and the four-state simulator of tools/fourstate_sim.sh build a "
+                             "netlist far faster; Icarus has no bind, so it needs --probe or --find-probes")
     parser.add_argument("--define", action="append", default=[], help="macro for the design files")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=4)
