@@ -35,11 +35,11 @@ set_output_delay {*}$shift_out -min 0 [get_ports {scan_out[*]}]
 
 # FUNCTIONAL PORTS DURING SHIFT
 # With scan enable high every scan flop takes its scan input, so the functional inputs reach only
-# deselected data inputs, and the functional outputs follow chain contents that the tester does
-# not compare. The shift simulation toggles these inputs on every shift cycle and checks each chain
-# bit for bit against the scan map (verification plan, section "Shift simulation"). The APB bus
-# runs the full height of the top, so these ports are bounded by one shift period rather than
-# timed to the next stagger group, and keep their hold checks.
+# deselected data inputs, and the tester compares no functional output while it shifts. The shift
+# simulation toggles these inputs on every shift cycle and checks each chain bit for bit against
+# the scan map (verification plan, section "Shift simulation"). The APB bus runs the full height of
+# the top, so these ports are bounded by one shift period rather than timed to the next stagger
+# group, and keep their hold checks.
 set data_inputs [get_ports {rx*_data[*] rx*_valid apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set_input_delay {*}$shift_in -max 1000 $data_inputs
 set_input_delay {*}$shift_in -min 0 $data_inputs
@@ -48,7 +48,7 @@ set_output_delay {*}$shift_out -max 1000 $data_outputs
 set_output_delay {*}$shift_out -min 0 $data_outputs
 # Scan enable is high, so the functional inputs reach no selected flop input (shift simulation).
 set_max_delay 5000 -ignore_clock_latency -from $data_inputs
-# Scan enable is high, so the functional outputs carry no compared data (shift simulation).
+# The tester compares no functional output while it shifts.
 set_max_delay 5000 -ignore_clock_latency -to $data_outputs
 
 # RESETS

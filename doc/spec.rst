@@ -799,7 +799,8 @@ Shift and functional ports between modes
   independent of ``scan_in``. At the top these wires cross the full height of the die, so they are
   bounded by one shift period (5 ns) instead of the core period, and keep their hold checks.
 - In ``shift``, the functional inputs reach only the deselected data inputs of scan flops, and the
-  functional outputs carry chain contents that the tester does not compare. The shift simulation
+  tester compares no functional output while it shifts. The APB outputs still follow the APB
+  inputs through the decode, with no register between. The shift simulation
   toggles every functional input on every shift cycle and still checks each chain bit for bit. At
   the top these ports are bounded by one shift period, because the APB bus alone takes up to
   2.4 ns to reach tile 0.

@@ -1,0 +1,113 @@
+Verification plan
+=================
+
+The block is verified at four levels: the reference model against its own cases, the RTL and
+netlists against the model's cases in one self-checking testbench, the netlists against the RTL by
+equivalence, and the test modes by simulations of the routed netlists. The sign-off command runs
+the testbench, coverage, mutants and gate-level simulation, and its own equivalence and crossing
+checks. The project's own scripts cover what it does not.
+
+Testbench and cases
+-------------------
+
+``tb/posm_tb.sv`` drives the top, eight ports wide, from the files of one case in
+``tests/cases/``, which ``model/gen_cases.py`` writes from the Python reference model. It compares
+every output word with the model's, and measures throughput and latency on frame starts without
+the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``workload``
+     - every lane busy with injections and recoveries; throughput and latency, and the power
+       workload
+   * - ``smoke``, ``frames``
+     - hand-made short traffic; runts, boundary lengths, shared flags and escapes in every lane
+   * - ``recover``, ``backlog``
+     - FCS regeneration with and without recovery, and long runs that hold the packer's backlog
+       high
+   * - ``events``, ``snapshot``
+     - the event queue, time stamps and counter snapshots
+   * - ``resets``
+     - each reset alone in mid-traffic, and an access in the first cycle after each
+   * - ``registers``
+     - every register's reset value, access type and error response
+   * - ``shift``
+     - 160 shift cycles with the staggered shift clocks and random inputs; checks nothing, and
+       gives the activity for the shift-mode drop analysis
+
+Capture windows (two pulses after ``scan_en`` falls) are opened from the stimulus in several
+cases, and the outputs are checked across them.
+
+Equivalence
+-----------
+
+``make tile-equiv`` and ``make top-equiv`` prove the routed netlists equal to the RTL with the
+equivalence checker, from a reset, with ``scan_en`` held at 0 (and ``test_mode`` at 0 at the top)
+and ``scan_out`` left out of both designs. The tile's process monitor and, at the top, the eight
+tiles are black boxes compared at their pins. A register that no reset sets may hold any value
+after the reset, and glitches on clocks and resets are not looked for. CI proves the placed tile.
+
+The proofs also show that nothing but ``scan_out`` depends on ``scan_in`` while scan enable is low,
+which the functional and capture constraints of the top rely on.
+
+Each proof was seen to fail on a bad netlist: one AND gate of the tile turned into an OR, and one
+XOR gate of the top turned into an XNOR, both gave NOT-EQUIVALENT. An AND gate of the top that
+forms ``test_mode & scan_en`` stayed equivalent when turned into an OR, as it should with both
+inputs held at 0.
+
+Shift simulation
+----------------
+
+``make shift-sim`` (tile) and ``make shift-sim-top`` (the top with the routed netlist in every tile)
+run ``scripts/shift_sim.py`` in the four-state simulator with the kit's cell models. It loads a
+random pattern through every chain with the four staggered shift clocks and checks, at 16
+snapshots and at ``scan_out``, every element against the scan map with its inversions, and the
+lockup latches by whether they are open. Scan flops on no chain are reported.
+
+Every functional input takes new random values once per shift cycle, away from the shift edges.
+The chains still shift as mapped, and the pins that these changes reach are checked to be only
+data inputs of scan flops whose enable is high, enables of clock gates held open, and output
+ports. This supports the shift-mode constraints of the top, as a simulation, not a proof.
+
+It also counts toggles per quarter of the shift cycle, over 32 cycles once the chains are full.
+The first quarter, from ``shift_clk0`` to ``shift_clk1``, is the busiest at both levels (29.6% of
+a cycle's toggles in the tile and 30.3% in the top), so the shift-mode drop analysis takes it.
+
+Capture simulation
+------------------
+
+``make capture-sim`` runs ``scripts/capture_sim.py`` on the RTL, the tile netlist and the top with
+its tiles. In each of four captures all nine pulse controllers must give exactly two pulses, on
+the same ``core_clk`` edges, each falling half a core period after it rises. The probes watch the
+clock-root muxes and pulse gates, not the clock pins of single flops.
+
+Four-state reset check
+----------------------
+
+``make xcheck`` runs the top's RTL in the four-state simulator from an all-X start, and checks that
+no control output is unknown once the reset has acted.
+
+Flat timing and layout targets
+------------------------------
+
+``make flat-timing`` times the top with every tile's routed netlist and parasitics in place of its
+views, in every mode at SS and FF, and sorts the worst paths into those inside a tile, across a
+tile boundary, inside the top and at the ports. ``make targets`` measures what sign-off does not:
+SLVT share, hold buffer area, routed tile utilization, tile aspect, channel width, and clock
+insertion delay and skew.
+
+Each script was seen to fail on bad input: a map with two entries swapped or one dropped, a chain
+left open, an input wired to a scan enable, a controller giving one pulse, a truncated DEF or
+SPEF, a missing report, and a session that ran out of time.
+
+Known weaknesses
+----------------
+
+- The shift simulation is zero-delay. Its input-reach check covers the 32-cycle activity window.
+- The packer's assertions fire from a random start state before the reset reaches the tile's
+  synchronizer, so the top's gate-level simulation runs the tile's routed netlist, not its RTL.
+- Toggle counts are per net, without capacitance, and set only the window of the shift-mode drop
+  analysis, whose power the sign-off command computes.
