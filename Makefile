@@ -90,13 +90,18 @@ ci: bench model-check xcheck floorplan-check
 	$(MAKE) early
 
 # SIGN-OFF OF BOTH LEVELS, FROM A CLEAN CHECKOUT TO GDS
+# Each level is judged in full, and its drop analysis again in shift mode, on the busiest quarter
+# of a shift cycle. The project's own scripts follow.
 signoff-tile: tile-abstract
 	signoff run signoff/posm_tile.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/posm_tile_shift_ir.toml --only power,ir -j $(SIGNOFF_JOBS)
 
-signoff-top: top-final signoff-tile
+signoff-top: top signoff-tile
 	signoff run signoff/posm_top.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/posm_top_shift_ir.toml --only power,ir -j $(SIGNOFF_JOBS)
 
-signoff: signoff-top shift-sim capture-sim xcheck targets
+signoff: signoff-top
+	$(MAKE) -k tile-equiv top-equiv shift-sim shift-sim-top capture-sim xcheck targets flat-timing
 
 clean:
 	rm -rf build/tile build/top build/signoff build/equiv

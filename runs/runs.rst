@@ -52,3 +52,47 @@ count. Area is placed standard-cell area. Records of the runs are beside this fi
      -
      - 2,202 (top's own)
      - ``02_top_scan_budget.rst``
+   * - Four slots rebuilt from an empty build folder
+     - tile
+     - ``0c8481b``
+     - sign-off (fails only on stale pending rows)
+     - +38.0 (sign-off)
+     - 0
+     - +4.3 (sign-off)
+     - 0
+     - 0
+     - 7,931
+     - ``03_tile_budgets_from_top.rst``
+   * - Port budgets from the top, repair margins 10 / 15 ps
+     - tile
+     - ``4830def``
+     - sign-off, SIGNOFF PASS
+     - +9.9 (sign-off)
+     - 0
+     - +7.6 (sign-off)
+     - 0
+     - 0
+     - 8,086
+     - ``03_tile_budgets_from_top.rst``
+   * - Top rebuilt from an empty build folder
+     - top
+     - ``0c8481b``
+     - GDS
+     - -16.1 (flow)
+     - -104
+     - -12.1 (flow)
+     - 0
+     - 0
+     - 3,515 (top's own)
+     - ``04_top_closure.rst``
+   * - Constraints by mode, late sinks, ECO, tile with new budgets
+     - top
+     - ``9d2847b``
+     - sign-off timing groups
+     - +4.3 (sign-off)
+     - 0
+     - +14.5 (sign-off)
+     - 1 edge, 1 track over the adjusted capacity
+     - 0
+     - 3,738 (top's own)
+     - ``04_top_closure.rst``

@@ -53,6 +53,30 @@ remove_fillers
 set before [net_pin_places]
 global_route -start_incremental
 
+# CLOCK SLEW
+# Sign-off's extraction reads clock slew at TT up to 1.2 times this session's at SS, against a
+# limit of 60 ps, so a leaf buffer whose sinks see more than 45 ps here is made one size larger.
+set leaf_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set resized {}
+foreach pin [all_registers -clock_pins] {
+  if {[catch {get_property $pin slew_max} slew] || ![string is double -strict $slew] || $slew <= 45} {
+    continue
+  }
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+  set name [get_full_name $driver]
+  set size [lsearch $leaf_sizes [get_property $driver ref_name]]
+  if {$name in $resized} {
+    continue
+  }
+  if {$size < 0 || $size == [llength $leaf_sizes] - 1} {
+    puts [format "clock slew %.1f ps at %s: driver %s (%s) not resized" $slew [get_full_name $pin] $name [get_property $driver ref_name]]
+    continue
+  }
+  replace_cell $driver [lindex $leaf_sizes [expr {$size + 1}]]
+  lappend resized $name
+  puts [format "clock slew %.1f ps at %s: %s made %s" $slew [get_full_name $pin] $name [lindex $leaf_sizes [expr {$size + 1}]]]
+}
+
 # REPAIR
 repair_timing -setup -setup_margin 10 -skip_gate_cloning -skip_remap -verbose
 repair_timing -hold -hold_margin 5 -verbose

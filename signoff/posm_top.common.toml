@@ -70,6 +70,10 @@ name = "posm_tile"
 lef = "build/tile/final/posm_tile.lef"
 gds = "build/tile/final/posm_tile.gds"
 lib = { slow = "build/tile/final/posm_tile_slow.lib", typical = "build/tile/final/posm_tile_typical.lib", fast = "build/tile/final/posm_tile_fast.lib" }
+# Gate-level simulation of the top runs the tile's routed netlist in every tile. Its RTL, run from a
+# random start, fires the packer's assertions at the first clock edges, while the tile's reset
+# synchronizer still holds its random start value.
+model = ["build/tile/final/posm_tile.v"]
 
 [[macro]]
 name = "posm_procmon"
@@ -83,3 +87,50 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are inserted after the floorplan; the RTL only has the ports"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_chain*"]
+reason = "DLLx1 lockup latches join the stagger groups on the top's own scan chains 64 to 67, open while the clock of the group before is low"
+
+# CLOCK DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request_toggle", "u_apb_bridge.apb_ready", "u_apb_bridge.acknowledge_toggle", "u_apb_bridge.core_ready", "u_apb_bridge.core_restart", "u_core_reset.release_sync"]
+reason = "the top's APB bridge toggles and ready flags, and the core reset state seen from the APB side, each through a two-flop posm_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.release_meta", "u_core_reset.release_sync"]
+reason = "asynchronous assertion, release through the two-flop posm_reset_sync of the top's core domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_apb_reset.release_meta", "u_apb_reset.release_sync"]
+reason = "asynchronous assertion, release through the two-flop posm_reset_sync of the top's APB domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "apb_rst_n"]
+to = ["u_tile*.core_rst_n", "u_tile*.apb_rst_n"]
+reason = "each tile releases both resets through its own two-flop posm_reset_sync, which the tile's own sign-off checks as a reset crossing"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_tile*.scan_in"]
+reason = "outside shift mode scan enable is low, so scan_in reaches only deselected scan inputs; the equivalence proofs of tile and top with scan_en at 0 find nothing else depending on it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.hold_write", "u_apb_bridge.hold_addr", "u_apb_bridge.hold_wdata"]
+to = ["u_apb_bridge.req_write", "u_apb_bridge.req_addr", "u_apb_bridge.req_wdata"]
+reason = "direction, address and write data are held from the request toggle until the acknowledge returns; the core side takes them on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.result_rdata", "u_apb_bridge.result_error"]
+to = ["u_apb_bridge.apb_prdata", "u_apb_bridge.apb_pslverr"]
+reason = "read data and the error flag are held by the core side until the acknowledge toggle is seen; the APB side takes them on the synchronized toggle"
