@@ -77,8 +77,36 @@ foreach pin [all_registers -clock_pins] {
   puts [format "clock slew %.1f ps at %s: %s made %s" $slew [get_full_name $pin] $name [lindex $leaf_sizes [expr {$size + 1}]]]
 }
 
+# RESET RELEASE
+# The top's core reset synchronizer drives the synchronous reset of every register of the top
+# through a buffer tree, which sign-off found 18 ps short of setup. The synchronizer sits at the
+# end of a chain of small buffers that the tree builder laid to balance it, so its two flops are
+# clocked three buffers earlier, which gains about 60 ps.
+foreach name {u_core_reset.release_meta$_DFF_PN0_ u_core_reset.release_sync$_DFF_PN0_} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "top_eco: no register $name"
+  }
+  set clock_pin [$inst findITerm CLK]
+  for {set level 0} {$level < 3} {incr level} {
+    set net [$clock_pin getNet]
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match "clkbuf*" [$driver getName]]} {
+      break
+    }
+    foreach other [$driver getITerms] {
+      if {[$other isInputSignal]} {
+        set parent [$other getNet]
+      }
+    }
+    $clock_pin disconnect
+    $clock_pin connect $parent
+    puts "reset release: $name moved from [$net getName] to [$parent getName]"
+  }
+}
+
 # REPAIR
-repair_timing -setup -setup_margin 10 -skip_gate_cloning -skip_remap -verbose
+repair_timing -setup -setup_margin 40 -skip_gate_cloning -skip_remap -verbose
 repair_timing -hold -hold_margin 5 -verbose
 detailed_placement
 check_placement -verbose
