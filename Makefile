@@ -27,7 +27,8 @@ model-check:
 	$(PYTHON) model/test_model.py
 
 # FUNCTIONAL SIGN-OFF CHECKS ON THE SOURCES
-bench:
+# The top's settings name the tile's routed netlist as the tile's model, so the tile is built first.
+bench: tile-final
 	signoff run signoff/posm_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench-tile
 	signoff run signoff/posm_top.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out build/signoff/bench-top
 
