@@ -95,8 +95,12 @@ tile-final: tile-route
 	$(MAKE) -f $(FLOW_TOOLS_DIR)/flow.mk TILE_WORK=$(TILE_WORK) TILE_STAGE=6_final tile-def tile-image \
 	  tile-check-floorplan
 	mkdir -p $(TILE_WORK)/final
-	cp $(TILE_RESULTS)/6_final.def $(TILE_WORK)/final/posm_tile.def
-	cp $(TILE_RESULTS)/6_final.gds $(TILE_WORK)/final/posm_tile.gds
+	# The flow merges the GDS on every call, with a new time stamp in it, so the hand-off copy is
+	# replaced only when the layout changed, and a sign-off run keeps judging the same file.
+	if ! cmp -s $(TILE_RESULTS)/6_final.def $(TILE_WORK)/final/posm_tile.def || [ ! -f $(TILE_WORK)/final/posm_tile.gds ]; then \
+	  cp $(TILE_RESULTS)/6_final.def $(TILE_WORK)/final/posm_tile.def && \
+	  cp $(TILE_RESULTS)/6_final.gds $(TILE_WORK)/final/posm_tile.gds; \
+	fi
 	cp $(TILE_RESULTS)/posm_tile_scan_map.tsv $(TILE_WORK)/final/posm_tile_scan_map.tsv
 	cp $(TILE_WORK)/posm_tile_6_final.png $(TILE_WORK)/final/posm_tile.png
 	cp $(TILE_RESULTS)/6_final.v $(TILE_WORK)/final/posm_tile.v
