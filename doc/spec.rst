@@ -819,7 +819,10 @@ The flow repairs the top with ``test_mode`` and ``scan_en`` free and on global-r
 extracted layout that left ingress paths up to 47 ps short of setup in ``func`` at SS, because of
 the hold buffers in front of them, and tile-to-top paths 8 ps short of hold at FF. A scripted ECO
 on the routed top (``scripts/top_eco.tcl``) therefore times ``func`` at both corners on extracted
-wires, repairs setup and then hold, and routes the changed nets again before the top is finished.
+wires, repairs setup with 40 ps in hand and then hold, and routes the changed nets again before
+the top is finished. In the same step the top's core reset synchronizer is clocked three buffers
+earlier, because the synchronous reset tree that it drives missed setup by 18 ps, and a clock
+leaf buffer whose sinks see more than 45 ps of slew is made one size larger.
 
 After the tree is built, a register of the top that lies more than 30 ps after the mean arrival is
 moved to an earlier net of its own group root. Without this, one time-stage register at the south
@@ -828,5 +831,7 @@ edge lay 71 ps after the mean, against the port-register limit of 45 ps.
 RTL freeze
 ----------
 
-The RTL is frozen. The layout and sign-off runs of both levels called for no RTL change. From here
-an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+The RTL is frozen. The layout and sign-off runs of both levels called for one RTL change, not made
+yet: the top's time stages miss setup by 9.3 ps at SS behind the timebase's 48-bit increment, and
+should take a registered copy of it. From here an RTL change needs a reason from a report, a
+review or a failing test, named in its commit.

@@ -86,6 +86,37 @@ Results
      - pass
      - slack and electrical pass
 
-The ECO inserts about 2,300 hold buffers at FF on the tile-to-top and ingress paths. With the
-flow's own, the top's hold buffers are 13.4% of its cell area against the 8% target; that miss
-stays open with its cause in ``signoff/pending``.
+Whole runs
+----------
+
+The first whole run of the top (commit ``4830def``) failed structure (its own twelve lockup latches
+were not listed), crossings (no entries), gatesim (the tile's RTL, run from a random start, fired
+the packer's assertions at 0 ns) and clocks (one sink at 61.2 ps of slew against 60 ps at TT).
+Lockup latches and crossings were listed, the tile's routed netlist became its model in gate-level
+simulation, and the ECO now upsizes a leaf buffer whose sinks see more than 45 ps. The second run
+(commit ``ab4d2f6``) then failed setup by 18.4 ps on the synchronous reset tree of the top's
+registers, which the ECO mends by clocking the reset synchronizer three buffers earlier and by
+repairing setup with 40 ps in hand.
+
+The third run (commit ``e7849c6``) gave SIGNOFF FAIL: mutants (15 of 30 and 12 of 20 caught) and
+levels (the tile's GDS had been merged again after the tile's run, with a new time stamp), with
+setup at SS open at -9.3 ps on 104 time-stage endpoints. DRC (396 of 1,980 windows), LVS, gatesim
+(20 of 20), equivalence, RTL, crossings, clocks, constraints, power and routing passed, and hold
+read +9.9 ps.
+
+The top's drop analysis counted no tile current until ``power.macro_mw`` gave each tile its own
+run's power. With it the functional drop is 2.54% (VDD) and 2.17% (VSS) against 1.8% at 170 mW,
+and the shift drop 1.40% at 99.6 mW.
+
+Left open
+---------
+
+- Setup -9.3 ps behind the timebase's increment: the ECO gets no further, and the time stages
+  should take a registered copy of the count.
+- Mutants: most survivors sit in tiles 1 to 7, which the cases drive with less variety than tile 0.
+- Functional drop with the tiles' current.
+- Hold buffers: 21.4% of the top's cell area (11,005 cells) against 8%. Of these, 8,000 sit in the
+  strip on tile-to-top and cross-connect paths. The top's core clock has 821 ps of insertion and
+  100 ps of skew among its own registers, and with 5% derates those paths need buffers at FF.
+  Letting repair use the HB delay cells raised the share to 21.6% on an earlier ECO and missed
+  setup by 25 ps, so it was dropped.

@@ -96,3 +96,14 @@ count. Area is placed standard-cell area. Records of the runs are beside this fi
      - 0
      - 3,738 (top's own)
      - ``04_top_closure.rst``
+   * - Reset release and setup margin in the ECO, whole run
+     - top
+     - ``e7849c6``
+     - sign-off, SIGNOFF FAIL (mutants, levels)
+     - -9.3 (sign-off)
+     - -411
+     - +9.9 (sign-off)
+     - 1 edge, 1 track over the adjusted capacity
+     - 0
+     - 4,150 (top's own)
+     - ``04_top_closure.rst``
