@@ -41,6 +41,9 @@ With the new budgets (``9d2847b``) the tile's flow ended at WNS -0.75 ps, and si
 setup -0.04 ps (``rx_data[34]`` to ``u_destuff.in_data[34]``) and hold -1.9 ps at FF and -1.5 ps at
 SS (``scan_in`` to the first flop of a chain). Repair had run with no setup margin and 10 ps of
 hold margin. With 10 ps and 15 ps the flow ended at WNS +7.5 ps and sign-off timing passed every
-slack item (54 of 54).
+slack item (54 of 54). The whole run then gave SIGNOFF PASS (commit ``4830def``): setup +9.9 ps
+at SS, hold +7.6 ps, IR 0.35% at 20.2 mW, and in the shift-mode variant 0.22% at 11.0 mW. It was
+repeated with the same result on ``166de12``, after the flow had merged the tile's GDS again with a
+new time stamp and the top's levels check no longer found a tile run that had judged it.
 
 Unchecked here: the flat timing of the tiles in the top, which ``make flat-timing`` covers.

@@ -107,3 +107,14 @@ count. Area is placed standard-cell area. Records of the runs are beside this fi
      - 0
      - 4,150 (top's own)
      - ``04_top_closure.rst``
+   * - Same tile, whole run repeated on the stable hand-off GDS
+     - tile
+     - ``166de12``
+     - sign-off, SIGNOFF PASS
+     - +9.9 (sign-off)
+     - 0
+     - +7.6 (sign-off)
+     - 0
+     - 0
+     - 8,086
+     - ``03_tile_budgets_from_top.rst``

@@ -19,9 +19,11 @@ The specification and plan are in [doc/spec.rst](doc/spec.rst), the ports and re
 
 ## Status
 
-The tile is signed off: its whole run (`signoff run signoff/posm_tile.toml`) on commit `4830def`
-gave SIGNOFF PASS. The top is not signed off: its whole run on commit `e7849c6` gave SIGNOFF
-FAIL on mutants (15 of 30) and levels (the tile's GDS had been merged again since the tile's run),
+The tile is signed off: its whole run (`signoff run signoff/posm_tile.toml`) gave SIGNOFF PASS on
+commit `4830def`, and again on `166de12` with the same layout and the hand-off GDS that the top
+now merges. The top is not signed off: its whole run on commit `e7849c6` gave SIGNOFF
+FAIL on mutants (15 of 30) and levels (the tile's GDS had been merged again since the tile's run;
+`--only levels` passes after the tile's second run),
 with setup at SS 9.3 ps short on 104 time-stage paths open in `signoff/pending`. Every other check
 of the top passed, DRC, LVS, gate-level simulation, equivalence and crossings among them. Figures
 marked (sign-off) come from those two runs; the drop figures from the runs `--only power,ir` of
