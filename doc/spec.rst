@@ -574,7 +574,10 @@ Top
   values complete at once with PSLVERR.
 - The timebase is a 48-bit counter of core cycles. ``time_count`` and ``time_snap`` reach each tile
   through one register stage beside the tile. That stage is fed with the timebase's next value, so
-  a tile's ``time_count`` equals the timebase in the same cycle.
+  a tile's ``time_count`` equals the timebase in the same cycle. The next value reaches the stages
+  as a second counter register that runs one ahead of the timebase, or as the value being loaded,
+  so no adder sits in front of the long wires to the stages. The event time stamps of every tile,
+  which the testbench compares, show any difference between the two counters.
 - Each tile's ``tx`` (97 bits) is registered beside the tile. Output port ``p`` then takes the
   source tile selected by ``XC_SEL_p`` through an 8:1 mux into its output register.
 - ``posm_clock_ctrl`` at the top is the same as in the tile.
@@ -831,7 +834,8 @@ edge lay 71 ps after the mean, against the port-register limit of 45 ps.
 RTL freeze
 ----------
 
-The RTL is frozen. The layout and sign-off runs of both levels called for one RTL change, not made
-yet: the top's time stages miss setup by 9.3 ps at SS behind the timebase's 48-bit increment, and
-should take a registered copy of it. From here an RTL change needs a reason from a report, a
-review or a failing test, named in its commit.
+The RTL is frozen. The layout and sign-off runs of both levels called for one RTL change after the
+freeze: the top's time stages missed setup by 9.3 ps at SS on 104 endpoints behind the timebase's
+48-bit increment (sign-off slack report of the top, ``setup/func/SS``), so they now take a second
+counter register that runs one ahead (see the top's units above). From here an RTL change needs a
+reason from a report, a review or a failing test, named in its commit.

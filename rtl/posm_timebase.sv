@@ -12,11 +12,13 @@ module posm_timebase (
 
   // COUNT AND THE VALUES FOR THE NEXT CYCLE
   output logic [47:0] count,
-  output logic [47:0] count_next,
+  output logic [47:0] count_ahead,     // count + 1, registered
   output logic        snap_next
 );
 
   // COUNTER
+  logic [47:0] count_next;
+
   always_comb begin
     if (load) begin
       count_next = load_value;
@@ -30,6 +32,19 @@ module posm_timebase (
       count <= '0;
     end else begin
       count <= count_next;
+    end
+  end
+
+  // COUNT ONE AHEAD
+  // The stages beside the tiles are far from here, so they take this register and the load
+  // instead of count_next, and keep the adder out of the long wires.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      count_ahead <= 48'd1;
+    end else if (load) begin
+      count_ahead <= load_value + 48'd1;
+    end else begin
+      count_ahead <= count_ahead + 48'd1;
     end
   end
 

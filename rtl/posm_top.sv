@@ -203,7 +203,7 @@ module posm_top (
   );
 
   // TIMEBASE
-  logic [47:0] time_next;
+  logic [47:0] time_ahead;
   logic        snap_next;
 
   posm_timebase u_timebase (
@@ -215,13 +215,14 @@ module posm_top (
     .interval_write (interval_write),
     .snap_now       (snap_now),
     .count          (time_count),
-    .count_next     (time_next),
+    .count_ahead    (time_ahead),
     .snap_next      (snap_next)
   );
 
   // TIMEBASE REGISTER BESIDE EACH TILE
   // Each stage takes the timebase's next value, so that a tile sees the
-  // timebase of the same cycle.
+  // timebase of the same cycle. That value is the registered count one
+  // ahead, or the value being loaded.
   logic [7:0][47:0] tile_time;
   logic [7:0]       tile_snap;
 
@@ -234,7 +235,7 @@ module posm_top (
         time_q <= '0;
         snap_q <= 1'b0;
       end else begin
-        time_q <= time_next;
+        time_q <= time_load ? time_load_value : time_ahead;
         snap_q <= snap_next;
       end
     end
