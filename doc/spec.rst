@@ -594,12 +594,14 @@ buffers and repair add 8 to 24% on ASAP7, so we sized from 1.15 times that, 4,67
 utilization this needed 8,980 um2, and with the keep-out a core of about 95.5 um square.
 
 The synthesized tile is much larger than that estimate, with nearly twice the flops and 1.6 times
-the other cells (see `Levels and names`_). We therefore size from the routed four-slot tile, which
-has 7,918 um2 of placed cells. At 52% this needs 15,227 um2, and with the 146 um2 keep-out
-15,373 um2. The core is 459 rows by 2,295 sites, 123.93 um square, which puts the routed cells at
-52.0%. With four rows (1.08 um) of margin on each side the tile is 126.09 um square. Utilization
-counts placed standard cells with taps (fill and decap excluded) over the core area less the
-keep-out.
+the other cells (see `Levels and names`_). We therefore size from the routed four-slot tile. Its
+first layout, in a core of 123.93 um, routed at 8,139 um2 of placed cells (53.5%), because repair
+with its setup and hold margins added 221 um2 after the core had been sized. At 52% that needs
+15,652 um2, and with the 146 um2 keep-out 15,798 um2, a core of 125.7 um. The core is 467 rows by
+2,335 sites, 126.09 um square, the size nearest to that which keeps the top's channels between 9.5
+and 10 um (see the top's floorplan below). With four rows (1.08 um) of margin on each side the tile
+is 128.25 um square, 16,448 um2. Utilization counts placed standard cells with taps (fill and decap
+excluded) over the core area less the keep-out.
 
 Keep-out. The 12 x 12 um keep-out at the north-east corner holds ``posm_procmon``. It is rounded up
 to whole rows (0.27 um) and sites (0.054 um), which gives 223 sites by 45 rows, 12.04 x 12.15 um.
@@ -670,9 +672,9 @@ the tile's abstract:
    * - west rows for the hold buffers of the ``rx`` inputs, and south pin margin
      - 9.288
      - 9.72
-   * - tile column (1 tile in x, 8 tiles at a pitch of 136.08 um in y)
-     - 126.09
-     - 1,078.65
+   * - tile column (1 tile in x, 8 tiles at a pitch of 138.24 um in y)
+     - 128.25
+     - 1,095.93
    * - strip, and north gap
      - 39.744
      - 3.24
@@ -680,11 +682,11 @@ the tile's abstract:
      - 1.08
      - 1.08
    * - die
-     - 177.282
-     - 1,093.77
+     - 179.442
+     - 1,111.05
 
-The channels are 136.08 - 126.09 = 9.99 um. Against the plan's die of about 145 x 870 um, which
-assumed 97 um tiles, the die is now about 177 x 1,094 um.
+The channels are 138.24 - 128.25 = 9.99 um. Against the plan's die of about 145 x 870 um, which
+assumed 97 um tiles, the die is now about 179 x 1,111 um.
 
 Power
 -----

@@ -32,11 +32,12 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP
 export LAYER_PARASITICS_FILE = $(TILE_ROOT)/scripts/tile_rc.tcl
 
 # FLOORPLAN
-# Sized for 52% on the routed database: the four-slot tile routed at 7,918 um2 of placed cells, taps
-# included and fill and decap left out, and 7,918 / 0.52 plus the 146 um2 keep-out gives 15,373 um2.
-# The core is 459 rows by 2295 sites (123.93 um square), with four rows of margin to the die.
-export DIE_AREA        = 0 0 126.09 126.09
-export CORE_AREA       = 1.08 1.08 125.01 125.01
+# Sized for 52% on the routed database: the tile routed at 8,139 um2 of placed cells, taps included
+# and fill and decap left out, and 8,139 / 0.52 plus the 146 um2 keep-out gives 15,798 um2, a core
+# of 125.7 um. The core is 467 rows by 2335 sites (126.09 um square), the size nearest that which
+# keeps the top's channels between 9.5 and 10 um, with four rows of margin to the die.
+export DIE_AREA        = 0 0 128.25 128.25
+export CORE_AREA       = 1.08 1.08 127.17 127.17
 export FOOTPRINT_TCL   = $(TILE_ROOT)/scripts/tile_floorplan.tcl
 # The floorplan's repair sizes cells before any step has set the list of cells not to use, which the
 # database does not keep, so the hook sets it again.
