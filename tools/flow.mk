@@ -115,6 +115,8 @@ tile-abstract: tile-final
 	$(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_ORFS) run RUN_SCRIPT=$(TILE_ROOT)/scripts/tile_abstract.tcl \
 	  CORNERS=$(corner) RUN_LOG_NAME_STEM=abstract_$(corner) &&) true
 	cp $(TILE_RESULTS)/posm_tile.lef $(TILE_WORK)/final/posm_tile.lef
+	# The abstract in pieces is kept out of the results folder, where the GDS merge reads every LEF.
+	cp $(TILE_WORK)/objects/asap7/posm_tile/base/posm_tile_pieces.lef $(TILE_WORK)/final/posm_tile_pieces.lef
 	$(foreach corner,$(TILE_VIEW_CORNERS),cp $(TILE_RESULTS)/posm_tile_$(corner).lib $(TILE_WORK)/final/ &&) true
 
 # DEF AND PICTURE
