@@ -700,6 +700,16 @@ it.
 - Top grid: M9 vertical and M8 horizontal straps through the bump sites, and M7 straps over each
   tile that join M8 to the tile's M6 pins.
 
+The top's drop analysis takes each tile as a block that draws its power (the tile's own figure on
+the virus workload) at the middle of each of its supply pin shapes. With the M6 straps as whole pins,
+all of a tile's 28.8 mA entered at the 21 points on its middle line, and the M6 pieces from there to
+the nearest M7 straps carried up to 2.4 mA each. That gave 2.54% of drop at the middle of tile 7,
+with no such concentration in the tile. The tile therefore also writes an abstract in which each M6
+supply strap is a row of abutting pieces, one around each crossing M5 strap of the same net, which
+is where the tile's current enters the strap. The drop analysis of the top reads that abstract; the
+metal is the same. The layout flow keeps the whole straps, because the grid builder put a via array
+on each piece where a top strap crossed a join.
+
 IR budget. Static IR drop may be 3% per rail in total, and the drops of the two levels add.
 Functional IR must hold at 1.25 times the power of the virus workload (every byte escaped, every
 slot firing). Drop is linear in current, so we judge it at the virus workload's power against

@@ -48,3 +48,69 @@ foreach line $lines {
   }
 }
 close $sink
+
+# SUPPLY PINS IN PIECES
+# The top's drop analysis draws a block's current at the middle of each of its pin shapes. A second
+# abstract for that analysis therefore gives each M6 supply strap as pieces, one around each
+# crossing M5 strap of the same net, where the tile's current enters it. The pieces abut, so the
+# metal is the same. The flow keeps the whole straps, because the grid builder would put a via
+# array on each piece under a top strap that crosses the join. It is written beside the results,
+# because the GDS merge reads every LEF in their folder.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach net {VDD VSS} {
+  set centres {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] == "M5"} {
+        lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      }
+    }
+  }
+  set m5_centres($net) [lsort -real -unique $centres]
+  if {[llength $m5_centres($net)] < 2} {
+    utl::error FLW 940 "Too few M5 straps of $net to cut its M6 pins."
+  }
+}
+
+set source [open $lef_file]
+set lines [split [read $source] "\n"]
+close $source
+set sink [open $::env(OBJECTS_DIR)/$::env(DESIGN_NAME)_pieces.lef w]
+set pin ""
+set layer ""
+set pieces 0
+foreach line $lines {
+  set words [regexp -all -inline {\S+} $line]
+  if {[lindex $words 0] == "PIN"} {
+    set pin [lindex $words 1]
+  } elseif {[lindex $words 0] == "END" && [lindex $words 1] == $pin} {
+    set pin ""
+  } elseif {[lindex $words 0] == "LAYER"} {
+    set layer [lindex $words 1]
+  }
+  if {[info exists m5_centres($pin)] && $layer == "M6" && [lindex $words 0] == "RECT"} {
+    lassign [lrange $words 1 4] x0 y0 x1 y1
+    set cuts {}
+    set previous {}
+    foreach centre $m5_centres($pin) {
+      if {$previous != ""} {
+        set cut [expr {($previous + $centre) / 2.0}]
+        if {$cut > $x0 && $cut < $x1} {
+          lappend cuts [expr {round($cut * $dbu) / double($dbu)}]
+        }
+      }
+      set previous $centre
+    }
+    set left $x0
+    foreach right [concat $cuts [list $x1]] {
+      puts $sink [format "        RECT  %.3f %s %.3f %s ;" $left $y0 $right $y1]
+      set left $right
+      incr pieces
+    }
+  } else {
+    puts $sink $line
+  }
+}
+close $sink
+utl::info FLW 941 "Supply pins written as $pieces pieces on M6."

@@ -67,7 +67,10 @@ output_ns = [0.0, 1.0]
 # HARDENED TILE
 [[macro]]
 name = "posm_tile"
-lef = "build/tile/final/posm_tile.lef"
+# The same abstract as the flow's, with each M6 supply strap given as pieces, one around each M5
+# strap of the tile, because the drop analysis draws a block's current at the middle of each pin
+# shape.
+lef = "build/tile/final/posm_tile_pieces.lef"
 gds = "build/tile/final/posm_tile.gds"
 lib = { slow = "build/tile/final/posm_tile_slow.lib", typical = "build/tile/final/posm_tile_typical.lib", fast = "build/tile/final/posm_tile_fast.lib" }
 # Gate-level simulation of the top runs the tile's routed netlist in every tile. Its RTL, run from a
