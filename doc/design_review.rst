@@ -161,3 +161,40 @@ while the specification was written. All five cases are fixed.
      - A bad escape to 0x7E is held back. The regenerator's mask for a bad escape is
        ``v XOR v' XOR 0x20``, so the recovered frame arrives with a good FCS.
      - workload, events
+
+Changes from the layout
+-----------------------
+
+The sign-off runs of the routed top showed three cases that the plan had not foreseen. Each change
+below follows from a failing figure of those runs, and the change to the plan is stated in the
+specification. No separate review of these changes has been held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 35 12
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - medium
+     - With ``core_clk`` on the south edge, the top's tree needed 821 ps of insertion at SS to reach
+       tile 0 at the north end of the 1.1 mm column and then the top's registers, and the 5% derates
+       on it made hold buffers 21.4% of the top's cell area, against under 8%.
+     - ``core_clk`` enters on the east edge at mid-height, between egress ports 3 and 4, with the
+       clock root cells beside it.
+     - layout targets (hold buffers, insertion)
+   * - L2
+     - medium
+     - The time stages beside the tiles took the timebase's next value through its 48-bit
+       incrementer and missed setup by 9.3 ps at SS on 104 endpoints.
+     - The stages take a second counter register that runs one ahead, or the value being loaded.
+     - sign-off slack, events
+   * - L3
+     - low
+     - The routed tile's cells filled 53.5% of the core against 52%, because repair added 221 um2
+       after the core had been sized.
+     - The core grows to 126.09 um square, which keeps the channels at 9.99 um.
+     - layout targets (utilization, channels)

@@ -641,8 +641,11 @@ Top
   nearest the middle of the strip with logic and hold buffers, and global routing overflowed there.
 - A strip 39.744 um wide east of the column holds the cross-connect, the APB decode, the timebase,
   the top registers and the top clock controller.
-- The egress pins of all eight ports are on the east edge at mid-height, beside the cross-connect.
-  APB, test, clock and reset pins are on the south edge.
+- The egress pins of all eight ports are on the east edge at mid-height, beside the cross-connect,
+  with ``core_clk`` between ports 3 and 4. APB, test and reset pins and ``apb_clk`` are on the
+  south edge. The core clock enters at mid-height so that its tree reaches both ends of the column
+  equally soon. From the south edge the tree had 821 ps of insertion at SS, and the 5% derates on
+  it cost 21% of the top's cell area in hold buffers.
 - Each tile's south pins are reached through the channel below it. Vertical trunks run on M3 and M5
   in the strip, with a counted share on M7 over the tiles.
 

@@ -12,7 +12,7 @@ STRIP_UM = (35.0, 40.0)
 ROUTING_LAYERS = [f"M{n}" for n in range(1, 8)]
 SUPPLY_LAYERS = ["M8", "M9"]
 SOUTH_PATTERN = re.compile(
-    r"^(apb_\w+|core_clk|core_rst_n|test_mode|scan_en|shift_clk|scan_in|scan_out)(\[\d+\])?$")
+    r"^(apb_\w+|core_rst_n|test_mode|scan_en|shift_clk|scan_in|scan_out)(\[\d+\])?$")
 
 
 def lef_size(path, macro):
@@ -152,7 +152,7 @@ def main():
             if abs(x - west) > 0.5 or low is None or not low <= y <= high:
                 misses.append(f"pin {name} at ({x:.3f}, {y:.3f}) is not on the west edge at u_tile{k}'s row")
             counts["west"] += 1
-        elif re.match(r"^tx\d_(data\[\d+\]|valid)$", name):
+        elif re.match(r"^(tx\d_(data\[\d+\]|valid)|core_clk)$", name):
             if abs(x - east) > 0.5 or not mid_low <= y <= mid_high:
                 misses.append(f"pin {name} at ({x:.3f}, {y:.3f}) is not on the east edge at mid-height")
             counts["east"] += 1
@@ -163,8 +163,9 @@ def main():
         else:
             misses.append(f"pin {name} belongs to no edge of the plan")
     print("pins: " + ", ".join(f"{side} {count}" for side, count in counts.items()))
-    if counts["west"] != 8 * 97 or counts["east"] != 8 * 97:
-        misses.append(f"expected 776 ingress and 776 egress pins, found {counts['west']} and {counts['east']}")
+    if counts["west"] != 8 * 97 or counts["east"] != 8 * 97 + 1:
+        misses.append(f"expected 776 ingress pins, and 776 egress pins with core_clk, found {counts['west']} "
+                      f"and {counts['east']}")
 
     # LAYERS
     if settings.get("MAX_ROUTING_LAYER") != ROUTING_LAYERS[-1]:

@@ -49,10 +49,14 @@ for {set k 0} {$k < 8} {incr k} {
   }
 }
 
-# EGRESS PINS
-# Four M4 tracks apart, port 0 to 7 from north to south, centred on the die
+# EGRESS AND CLOCK PINS
+# Four M4 tracks apart, port 0 to 7 from north to south, centred on the die. core_clk sits between
+# ports 3 and 4, at mid-height, so that the tree reaches both ends of the column equally soon.
 set egress {}
 for {set p 0} {$p < 8} {incr p} {
+  if {$p == 4} {
+    lappend egress core_clk
+  }
   for {set i 0} {$i < 96} {incr i} {
     lappend egress "tx${p}_data\[$i\]"
   }
@@ -94,59 +98,13 @@ for {set c 0} {$c < 68} {incr c} {
 set tile_east [expr {$tile_x + [$tile_master getWidth] / double($dbu)}]
 lappend placed {*}[place_south $test_pins [expr {$tile_x + 2.0}] [expr {$tile_east - 2.0}]]
 
-set strip_pins [list core_clk core_rst_n apb_clk apb_rst_n apb_psel apb_penable apb_pwrite apb_pready apb_pslverr]
+set strip_pins [list core_rst_n apb_clk apb_rst_n apb_psel apb_penable apb_pwrite apb_pready apb_pslverr]
 foreach bus {apb_paddr apb_pwdata apb_prdata} {
   foreach port [get_ports "$bus*"] {
     lappend strip_pins [get_property $port name]
   }
 }
 lappend placed {*}[place_south $strip_pins [expr {$tile_east + 2.0}] [expr {$die_width - 2.0}]]
-
-# CLOCK ROOT
-# The pulse gate and the group root muxes are fixed beside the core_clk pin. Left to the placer they
-# sat half way up the die, 250 ps down the clock from the pin, and the whole tree grew to match.
-proc row_at {block x y} {
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] == $y && [$box xMin] <= $x && $x < [$box xMax]} {
-      return $row
-    }
-  }
-  return NULL
-}
-
-set clock_cells {}
-foreach inst [$block getInsts] {
-  if {[regexp {^u_clock_ctrl\.(u_pulse_gate|g_root)} [$inst getName]]} {
-    lappend clock_cells $inst
-  }
-}
-if {[llength $clock_cells] != 17} {
-  error "top_floorplan: expected the pulse gate and 16 root mux cells, found [llength $clock_cells]"
-}
-set clock_pin_x [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-set clock_pin_x [expr {([$clock_pin_x xMin] + [$clock_pin_x xMax]) / 2}]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set core [$block getCoreArea]
-set x [expr {[$core xMin] + (($clock_pin_x - [$core xMin]) / $site_width) * $site_width}]
-set y [$core yMin]
-foreach inst [lsort -command {apply {{a b} {
-    expr {[string match *u_icg [$a getName]] ? -1 : [string match *u_icg [$b getName]] ? 1 : 0}}}} $clock_cells] {
-  set width [[$inst getMaster] getWidth]
-  if {$x + $width > $clock_pin_x + 40 * $site_width} {
-    set x [expr {[$core xMin] + (($clock_pin_x - [$core xMin]) / $site_width) * $site_width}]
-    incr y $row_height
-  }
-  set row [row_at $block $x $y]
-  if {$row eq "NULL"} {
-    error "top_floorplan: no row at ($x, $y) for [$inst getName]"
-  }
-  $inst setOrient [$row getOrient]
-  $inst setLocation $x $y
-  $inst setPlacementStatus FIRM
-  set x [expr {$x + $width + $site_width}]
-}
 
 # Every port must have been placed above
 set left {}

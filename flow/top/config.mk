@@ -46,6 +46,7 @@ export TOP_TILE_PITCH = $(word 1,$(TOP_GEOMETRY))
 export CORE_AREA = $(TOP_CORE_MARGIN) $(TOP_CORE_MARGIN) $(word 2,$(TOP_GEOMETRY)) $(word 3,$(TOP_GEOMETRY))
 export DIE_AREA = 0 0 $(word 4,$(TOP_GEOMETRY)) $(word 5,$(TOP_GEOMETRY))
 export FOOTPRINT_TCL = $(TOP_ROOT)/scripts/top_floorplan.tcl
+export POST_TAPCELL_TCL = $(TOP_ROOT)/scripts/top_clock_root.tcl
 export MACRO_PLACE_HALO = 2.16 2.16
 # The channels carry wires only. With rows in them the placer filled the channel nearest the middle
 # of the strip with logic and hold buffers, and global routing overflowed there, so the row halo
