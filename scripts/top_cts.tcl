@@ -8,6 +8,24 @@ report_clock_skew -setup
 report_worst_slack -max
 report_worst_slack -min
 
+# PULSE GATE DELAY
+# The tiles' core_clk pins hang on the same tree as the top's pulse gate, whose gated tree then
+# reaches the top's registers. With the pulse gate reached as early as the tile pins, the tiles'
+# registers lay about 75 ps (FF) after the top's mean arrival, so every rx input and every time
+# stage output into a tile needed four to six hold buffers. A chain of buffers ahead of the pulse
+# gate moves the top's registers that much later.
+set gate_pin [get_pins u_clock_ctrl.u_pulse_gate.u_icg/CLK]
+set gate_box [[[ord::get_db_block] findInst u_clock_ctrl.u_pulse_gate.u_icg] getBBox]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set gate_place [list [expr {[$gate_box xMin] / double($dbu)}] [expr {[$gate_box yMin] / double($dbu)}]]
+for {set stage 0} {$stage < $::env(TOP_GATE_DELAY_STAGES)} {incr stage} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $gate_pin -location $gate_place \
+    -buffer_name gate_delay -net_name gate_delay
+}
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
 source [file join [file dirname $::env(POST_CTS_TCL)] top_late_sinks.tcl]
 # A second pass takes a sink that is still late one more buffer up.
 posm_move_late_sinks core_clk 30 25 40 24

@@ -25,6 +25,11 @@ foreach clock [all_clocks] {
 }
 set_dont_use $::env(DONT_USE_CELLS)
 
+# INGRESS HOLD
+# Sign-off, timing one corner at a time, found 17 ingress paths 4.7 ps short of hold at FF where
+# this session's timing saw them met. Ingress hold is therefore repaired against 15 ps less.
+set_input_delay {*}[at_mean_arrival core_clk] -min -15 [get_ports {rx*_data[*] rx*_valid}]
+
 puts "before the ECO"
 report_worst_slack -max -digits 1
 report_tns -digits 1
@@ -81,14 +86,15 @@ foreach pin [all_registers -clock_pins] {
 # The top's core reset synchronizer drives the synchronous reset of every register of the top
 # through a buffer tree, which sign-off found 18 ps short of setup. The synchronizer sits at the
 # end of a chain of small buffers that the tree builder laid to balance it, so its two flops are
-# clocked three buffers earlier, which gains about 60 ps.
+# clocked two buffers earlier, which gains about 40 ps. Three buffers earlier, with the clock root
+# at mid-height, put them on a trunk net whose slew at the flops was 105 ps at TT.
 foreach name {u_core_reset.release_meta$_DFF_PN0_ u_core_reset.release_sync$_DFF_PN0_} {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} {
     error "top_eco: no register $name"
   }
   set clock_pin [$inst findITerm CLK]
-  for {set level 0} {$level < 3} {incr level} {
+  for {set level 0} {$level < 2} {incr level} {
     set net [$clock_pin getNet]
     set driver [[$net getFirstOutput] getInst]
     if {![string match "clkbuf*" [$driver getName]]} {

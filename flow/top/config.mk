@@ -99,5 +99,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -apply
   -root_buf BUFx24_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_ROOT)/scripts/top_cts.tcl
+# Buffers ahead of the pulse gate, each about 15 ps at FF and 25 ps at SS
+export TOP_GATE_DELAY_STAGES = 5
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
