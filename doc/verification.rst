@@ -24,22 +24,81 @@ the model.
      - every lane busy with injections and recoveries; throughput and latency, and the power
        workload
    * - ``smoke``, ``frames``
-     - hand-made short traffic; runts, boundary lengths, shared flags and escapes in every lane
+     - hand-made short traffic; runts, boundary lengths, shared flags, escapes in every lane and
+       runs of escape characters, with all slots of every tile injecting
    * - ``recover``, ``backlog``
-     - FCS regeneration with and without recovery, and long runs that hold the packer's backlog
-       high
+     - FCS regeneration with and without recovery in every tile, a late regeneration in four
+       tiles, and long runs that hold the packer's backlog high in every tile
    * - ``events``, ``snapshot``
-     - the event queue, time stamps and counter snapshots
+     - the event queue of every tile filled or kept and read back with its time stamps, and
+       counter snapshots of every tile
    * - ``resets``
-     - each reset alone in mid-traffic, and an access in the first cycle after each
+     - each reset alone in mid-traffic, and an access to every tile in the core reset and after it
    * - ``registers``
-     - every register's reset value, access type and error response
+     - every register's reset value, access type and error response in every tile, the process
+       monitor of every tile, and a ``TIME_LO`` and ``TIME_HI`` pair across a carry
    * - ``shift``
      - 160 shift cycles with the staggered shift clocks and random inputs; checks nothing, and
        gives the activity for the shift-mode drop analysis
 
 Capture windows (two pulses after ``scan_en`` falls) are opened from the stimulus in several
 cases, and the outputs are checked across them.
+
+Every tile has its own seeded traffic and slot settings in each case, so that a fault in any tile
+shows at its output port or in a register read. Tile 0 keeps its stimulus except in ``frames``,
+which adds slots, escape runs and runts after recovered frames to every tile. The test vectors
+document lists what each case covers, and the three checks that rest on the specification
+instead of the model: the timebase before the stimulus, the ``TIME_LO`` capture after a load,
+and the process monitor count, which may be off by one.
+
+Mutants
+-------
+
+Each mutant run draws 30 mutants over all modules and 20 in control logic. Before the cases
+gave every tile the variety of tile 0, the mutant run of the top caught 15 of 30 and 12 of 20.
+Most survivors sat in tiles 1 to 7, where the slots of the ``workload`` case flipped bits with a
+mask of 0 and no case read the event queue, the process monitor or the slot registers. Two sat
+in the top, in the reset of one time stage beside a tile and in the ``TIME_LO`` capture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant run
+     - Limit
+     - Before
+     - Now
+   * - top, all modules
+     - 26 of 30
+     - 15 of 30
+     - 29 of 30
+   * - top, control logic
+     - 14 of 20
+     - 12 of 20
+     - 18 of 20
+   * - tile, all modules
+     - 26 of 30
+     - 30 of 30
+     - 30 of 30
+   * - tile, control logic
+     - 14 of 20
+     - 20 of 20
+     - 20 of 20
+
+After the time stages took a registered feed, the draw of the top no longer holds the reset of
+a time stage. It holds their load select instead, which ``snapshot`` catches. A simulation with
+the time stage of tile 2 held in reset by hand fails in ``events`` and ``snapshot``. We found no
+test for the three survivors, because none of them changes what the ports show:
+
+- Bit 0 of the droppable count stuck at 0 in the compare of ``backlog_next`` (injector of tile
+  7). For an odd count the compare also fires when the change equals the count, and then sets
+  the change to the value that it already has. The proof did not finish in its time.
+- ``req_addr`` of the bridge of tile 4 loading in every core cycle. The held address changes
+  only when the APB side issues an access, which waits for the acknowledge of the one before, so
+  ``req_addr`` equals it whenever the register file reads it.
+- The bridge of tile 3 issuing an access while the core reset is seen. Issue also needs the core
+  side's ready flag, which falls one core cycle after the reset, so the mutant can act only in
+  an APB cycle in which the two synchronized flags differ. A refused access then also toggles the
+  request, and the handshake clears it after the reset.
 
 Equivalence
 -----------

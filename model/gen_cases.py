@@ -2,6 +2,7 @@
 """Writes the testbench vector files under tests/cases/ from the reference model."""
 
 import argparse
+import math
 import os
 import random
 import sys
@@ -23,6 +24,7 @@ OP_WAIT_STIM = 5
 OP_WRITE_CUT = 6
 OP_READ_CUT = 7
 OP_WRITE_ERROR = 8
+OP_READ_SPAN = 9
 OP_END = 15
 
 PHASE_BEFORE = 0
@@ -31,8 +33,15 @@ PHASE_DURING = 2
 
 PHASE0_LIMIT = 36
 OP_CYCLES = 66                # rough core cycles per APB operation, for margins only
+OP_CYCLES_MAX = 88            # an access of six APB cycles and the idle cycle after it, with one to spare
 
 TOP = 0x8000
+
+# A TIME_HI write and the TIME_LO read after it are one access apart, five to six APB cycles and
+# the idle cycle that the bench leaves between accesses. The load takes effect one cycle after the
+# write arrives, and the capture may fall one cycle either side.
+ELAPSED = (6 * m.APB_PERIOD_CORE - 2, 7 * m.APB_PERIOD_CORE + 2)
+TIME_CARRY_AHEAD = 96         # low half this far below 2^32 at the load
 
 
 def tile_address(tile, offset):
@@ -58,13 +67,13 @@ class Port:
     def flags(self, count):
         self.wire += [FLAG] * count
 
-    def frame(self, payload, good=True, close=True):
+    def frame(self, payload, good=True, close=True, escape=()):
         data = m.with_fcs(payload)
         if not good:
             data[-1] ^= 0x5A
         start = len(self.wire)
-        self.wire += m.stuff(data)
-        fcs_start = start + len(m.stuff(data[:-4]))
+        self.wire += stuff_some(data, escape)
+        fcs_start = start + len(stuff_some(data[:-4], escape))
         if close:
             self.wire.append(FLAG)
         return start, fcs_start
@@ -95,6 +104,17 @@ class Port:
             result += [(0, 0)] * self.gaps.get(index, 0)
             result.append((1, m.word_to_int(word)))
         return result
+
+
+def stuff_some(data, escape):
+    """Stuffing that also escapes the bytes at the given positions, which a receiver must accept."""
+    wire = []
+    for position, value in enumerate(data):
+        if value in (FLAG, ESC) or position in escape:
+            wire += [ESC, value ^ 0x20]
+        else:
+            wire.append(value)
+    return wire
 
 
 def gap_pattern_ok(rx):
@@ -134,16 +154,64 @@ class Case:
         self.prepare = None
         self.interval_running = False
         self.captures = []         # cycles whose line and the next are taken by the two capture pulses
+        self.late_writes = []      # (tile, offset, value) written while the ports of these tiles wait
+        self.late_start = 0        # invalid cycles ahead of the traffic of those ports
+
+    # SLOT SETTINGS
+    # Settings go before the stimulus while that list has room. The rest are written during the
+    # stimulus, while the ports of their tiles are still invalid, so that no frame sees a change.
+    def set_slots(self, tile, slots):
+        """slots: (itype, recover, interval, offset, mask) per slot, None for a slot left off."""
+        writes = []
+        for slot, item in enumerate(slots):
+            if item is None:
+                continue
+            itype, recover, interval, offset, mask = item
+            writes.append((0x100 + 0x20 * slot, slot_cfg(itype, recover)))
+            if interval != 1:
+                writes.append((0x104 + 0x20 * slot, interval))
+            if offset:
+                writes.append((0x108 + 0x20 * slot, offset))
+            if mask:
+                writes.append((0x10C + 0x20 * slot, mask))
+        if tile in self.late_ports() or len(self.before) + len(writes) > PHASE0_LIMIT:
+            self.late_writes += [(tile, offset, value) for offset, value in writes]
+        else:
+            self.before += [(OP_WRITE, tile_address(tile, offset), value, 0) for offset, value in writes]
+
+    def start_late(self):
+        """Holds the ports of late tiles invalid until their settings are written."""
+        if not self.late_writes:
+            return
+        ready = -(-(len(self.late_writes) * OP_CYCLES_MAX + 2 * m.APB_PERIOD_CORE) // m.APB_PERIOD_CORE)
+        ready *= m.APB_PERIOD_CORE
+        self.late_start = ready + m.APB_PERIOD_CORE
+        self.length += self.late_start
+        self.control += [False] * self.late_start
+        operations = [(OP_WAIT_STIM, 0, 0, 0)]
+        for tile, offset, value in self.late_writes:
+            operations.append((OP_WRITE, tile_address(tile, offset), value, 0))
+            self.tile_writes[tile].append((ready, offset, value))
+        operations.append((OP_WAIT_STIM, 0, ready, 0))
+        if self.during and self.during[0][0] == OP_WAIT_STIM:
+            if self.during[0][2] < ready:
+                raise m.ModelError("%s waits for cycle %d before its settings end" % (self.name, self.during[0][2]))
+        self.during = operations + self.during
+
+    def late_ports(self):
+        return {item[0] for item in self.late_writes}
 
     def stim_cycles(self):
         rx = []
         idle = (1, m.word_to_int([FLAG] * LANES))
+        late = self.late_ports()
         for index, port in enumerate(self.ports):
-            cycles = port.cycles()
+            wait = self.late_start if index in late else 0
+            cycles = [(0, 0)] * wait + port.cycles()
             if len(cycles) > self.length:
                 raise m.ModelError("%s port %d needs %d cycles" % (self.name, index, len(cycles)))
             cycles += [idle] * (self.length - len(cycles))
-            if index not in self.allow_gap_break and not gap_pattern_ok(cycles):
+            if index not in self.allow_gap_break and not gap_pattern_ok(cycles[wait:]):
                 raise m.ModelError("%s port %d breaks the gap pattern" % (self.name, index))
 
             # A capture window takes two invalid lines on every port, so both pulses see the same
@@ -159,6 +227,7 @@ class Case:
         return rx
 
     def run(self):
+        self.start_late()
         self.rx = self.stim_cycles()
 
         # phase 0 against the reset state
@@ -400,8 +469,16 @@ def case_workload():
         if mask:
             case.before.append((OP_WRITE, slot_address(0, slot, 0x0C), mask, 0))
     case.before.append((OP_WRITE, slot_address(0, 0, 0x04), 1, 0))
+
+    # one slot on each other tile, its type, offset and mask drawn per tile
+    types = [m.INJ_FLIP, m.INJ_BADESC, m.INJ_ABORT, m.INJ_FLIP3]
     for tile in range(1, 8):
-        case.before.append((OP_WRITE, slot_address(tile, 0, 0x00), slot_cfg(m.INJ_FLIP), 0))
+        rng = random.Random(1100 + tile)
+        itype = types[tile % 4]
+        recover = int(itype != m.INJ_ABORT and tile % 2 == 1)
+        case.before.append((OP_WRITE, slot_address(tile, 0, 0x00), slot_cfg(itype, recover), 0))
+        case.before.append((OP_WRITE, slot_address(tile, 0, 0x08), rng.randrange(1, 40), 0))
+        case.before.append((OP_WRITE, slot_address(tile, 0, 0x0C), rng.randrange(1, 256), 0))
 
     snap_after(case)
     counter_reads(case, 0)
@@ -413,8 +490,42 @@ def case_workload():
     return case
 
 
+PLAIN = [value for value in range(256) if value not in (FLAG, ESC)]
+
+
+def escape_runs(port, rng):
+    """Runs of 1 to 13 escape characters from every lane, made of 0x5D bytes that are escaped
+    without need, in good frames."""
+    for lane in range(LANES):
+        for run in range(1, 14):
+            head = [rng.choice(PLAIN) for _ in range(rng.randint(12, 16))]
+            middle = [0x5D] * (run // 2) + ([ESC] if run % 2 else [])
+            tail = [rng.choice(PLAIN) for _ in range(rng.randint(1, 8))]
+            port.pad_to_lane((lane - len(head)) % LANES)
+            port.frame(head + middle + tail, escape=range(len(head), len(head) + run // 2))
+
+
+def runts_after_recovery(port, rng):
+    """Frames of 92 to 99 bytes, which the recovery slots of the case hit and no abort slot
+    reaches, each closed by a flag in every lane from 0 to 8 and followed at once by a runt that
+    ends in the same word."""
+    for repeat in range(2):
+        for lane in range(9):
+            payload = [rng.choice(PLAIN) for _ in range(rng.randint(88, 95))]
+            wire = stuff_some(m.with_fcs(payload), ())
+            port.pad_to_lane((lane - len(wire)) % LANES)
+            port.frame(payload)
+            port.wire += [rng.choice(PLAIN) for _ in range(rng.randint(1, min(8, 10 - lane)))]
+            port.flags(rng.randint(1, 4))
+
+
+def rotated(items, count):
+    count %= len(items)
+    return items[count:] + items[:count]
+
+
 def case_frames():
-    case = Case("frames", 3200, 202)
+    case = Case("frames", 4000, 202)
     for index, port in enumerate(case.ports):
         rng = random.Random(2000 + index)
 
@@ -478,17 +589,31 @@ def case_frames():
         # long frames and mixed traffic
         port.frame(random_payload(rng, 700, 0.05))
         traffic(case, port, rng, 3100, lengths=(1, 300), escapes=0.08, idle=(1, 12))
+        escape_runs(port, random.Random(2100 + index))
+        runts_after_recovery(port, random.Random(2300 + index))
         port.flags(40 * LANES)
         port.add_regular_gaps(rng, spacing=85, start=25 + 7 * index)
     case.captures.append(2090)
 
+    # Recovery slots hit only payload index 60 and above, beyond every aborted frame of the case.
+    for tile in range(8):
+        rng = random.Random(2200 + tile)
+        slots = [
+            (m.INJ_FLIP, 1, 1, rng.randrange(60, 90), rng.randrange(1, 256)),
+            (m.INJ_BADESC, tile % 2, 1, rng.randrange(60, 90), rng.randrange(1, 256)),
+            (m.INJ_ABORT, 0, rng.randint(2, 3), rng.randrange(100, 250), 0),
+            (m.INJ_FLIP3, 0, 1, rng.randrange(12, 40), rng.randrange(1, 256)),
+        ]
+        if tile % 3 == 0:
+            slots[1] = slots[1][:3] + (slots[0][3],) + slots[1][4:]
+        case.set_slots(tile, rotated(slots, tile)[:m.NUM_SLOTS])
+
     snap_after(case)
     for tile in range(8):
         counter_reads(case, tile)
+        slot_reads(case, tile, range(m.NUM_SLOTS))
+        case.after.append((OP_READ, tile_address(tile, 0x010), 0, 0xFFFFFFFF))
     return case
-
-
-PLAIN = [value for value in range(256) if value not in (FLAG, ESC)]
 
 
 def fcs_change(length, masks):
@@ -584,8 +709,8 @@ def search_payload(rng, lengths, masks, want, possible, tries=3000):
     raise m.ModelError("no payload found")
 
 
-def case_recover():
-    case = Case("recover", 3600, 303)
+def recover_kinds():
+    """FCS changes that the regenerated bytes must show: (name, byte, want(old, new), possible(change))."""
     special = (FLAG, ESC)
     anything = lambda change: True
     kinds = []
@@ -596,15 +721,17 @@ def case_recover():
         kinds.append(("escaped", k, lambda old, new, k=k: old[k] in special and new[k] not in special + (0x5E,),
                       anything))
     kinds.append(("two", 0, lambda old, new: sum(value in special for value in new) >= 2, anything))
+    return kinds
 
-    # tile 0: every frame recovered, bit flips only
-    masks = {8: 0x5A, 20: 0x20, 45: 0x0F}
-    port = case.ports[0]
-    rng = random.Random(3000)
+
+def recover_every(port, rng, masks, plain_offset, hit_value=None):
+    """Every frame recovered, with payloads that give each kind of regenerated FCS byte, then
+    frames whose FCS a slot without recovery hits at plain_offset. The byte that the first slot
+    hits there is hit_value, or drawn so that the flip leaves no flag or escape."""
     port.wire += [0x10, 0x20, ESC]
     port.flags(2)
     for repeat in range(2):
-        for name, k, want, possible in kinds:
+        for name, k, want, possible in recover_kinds():
             payload = search_payload(rng, range(14, 600 if name == "shrink" else 120), masks, want, possible, 2000)
             port.pad_to_lane(rng.randrange(LANES))
             start, fcs_start = port.frame(payload)
@@ -614,20 +741,24 @@ def case_recover():
                 if not any(abs(word - other) < 9 for other in port.gaps):
                     port.gaps[word] = 1
             port.flags(rng.randint(6, 9))
-    # FCS bytes hit by a slot without recovery in 48-byte frames
+    first = min(masks)
     for _ in range(12):
-        payload = random_payload(rng, 44, 0.05)
-        payload[8] = 0x30
+        payload = random_payload(rng, plain_offset - 1, 0.05)
+        payload[first] = plain_after(rng, masks[first]) if hit_value is None else hit_value
         port.frame(payload)
         port.flags(3)
-    traffic(case, port, rng, 3450, lengths=(14, 120), escapes=0.05, idle=(2, 4))
+    traffic(None, port, rng, 3450, lengths=(14, 120), escapes=0.05, idle=(2, 4))
     port.flags(40 * LANES)
-    port.add_regular_gaps(rng, spacing=90, start=200)
-    slots0 = [(0, m.INJ_FLIP, 1, 1, 8, 0x5A), (1, m.INJ_FLIP, 0, 1, 45, 0x0F), (2, m.INJ_FLIP, 1, 1, 20, 0x20)]
 
-    # tile 1: every other frame recovered, one regenerated FCS too late
-    port = case.ports[1]
-    rng = random.Random(3001)
+
+def plain_after(rng, mask):
+    return rng.choice([value for value in PLAIN if value ^ mask in PLAIN])
+
+
+def recover_late(port, rng):
+    """Frames of which a slot with an interval of 2 recovers every other one, then four frames whose
+    FCS ends a word and whose closing flag starts the next. Two of these have three invalid cycles
+    before the flag, so the regenerated FCS comes too late for one of them."""
     port.flags(2)
     for index in range(30):
         payload = random_payload(rng, 44, 0.05)
@@ -645,8 +776,26 @@ def case_recover():
         port.flags(LANES * 4)
     port.gap_before_byte(late_frames[1] + 4, 3)
     port.gap_before_byte(late_frames[2] + 4, 3)
-    traffic(case, port, rng, 3450, lengths=(14, 90), escapes=0.05, idle=(2, 4))
+    traffic(None, port, rng, 3450, lengths=(14, 90), escapes=0.05, idle=(2, 4))
     port.flags(40 * LANES)
+
+
+def case_recover():
+    case = Case("recover", 3600, 303)
+    special = (FLAG, ESC)
+
+    # tile 0: every frame recovered, bit flips only
+    masks = {8: 0x5A, 20: 0x20, 45: 0x0F}
+    port = case.ports[0]
+    rng = random.Random(3000)
+    recover_every(port, rng, masks, 45, 0x30)
+    port.add_regular_gaps(rng, spacing=90, start=200)
+    slots0 = [(0, m.INJ_FLIP, 1, 1, 8, 0x5A), (1, m.INJ_FLIP, 0, 1, 45, 0x0F), (2, m.INJ_FLIP, 1, 1, 20, 0x20)]
+
+    # tile 1: every other frame recovered, one regenerated FCS too late
+    port = case.ports[1]
+    rng = random.Random(3001)
+    recover_late(port, rng)
     port.add_regular_gaps(rng, spacing=90, start=300)
     case.allow_gap_break.add(1)
     slots1 = [(0, m.INJ_FLIP, 1, 2, 8, 0x5A), (1, m.INJ_FLIP, 0, 1, 45, 0x0F)]
@@ -679,12 +828,6 @@ def case_recover():
     case.allow_gap_break.add(2)
     slots2 = [(slot, m.INJ_FLIP, 1, 1, offset, mask) for slot, (offset, mask) in enumerate(masks.items())]
 
-    for index in range(3, 8):
-        rng = random.Random(3000 + index)
-        traffic(case, case.ports[index], rng, 3450, escapes=0.1)
-        case.ports[index].flags(40 * LANES)
-        case.ports[index].add_regular_gaps(rng, start=7 * index)
-
     for tile, slots in ((0, slots0), (1, slots1), (2, slots2)):
         for slot, itype, recover, interval, offset, mask in slots:
             case.before.append((OP_WRITE, slot_address(tile, slot, 0x00), slot_cfg(itype, recover), 0))
@@ -693,36 +836,60 @@ def case_recover():
             case.before.append((OP_WRITE, slot_address(tile, slot, 0x08), offset, 0))
             case.before.append((OP_WRITE, slot_address(tile, slot, 0x0C), mask, 0))
 
+    # tiles 3 to 7 repeat tiles 0 and 1 with their own masks and offsets, and an abort slot beyond
+    # the frames that must recover
+    every_tiles, late_tiles = (4, 6), (3, 5, 7)
+    for tile in range(3, 8):
+        port = case.ports[tile]
+        rng = random.Random(3000 + tile)
+        if tile in every_tiles:
+            offsets = sorted(rng.sample(range(4, 40), 2))
+            masks = {offsets[0]: rng.randrange(1, 256), offsets[1]: rng.randrange(1, 256), 45: rng.randrange(1, 256)}
+            recover_every(port, rng, masks, 45)
+            slots = [(m.INJ_FLIP, 1, 1, offsets[0], masks[offsets[0]]),
+                     (m.INJ_FLIP3, 0, 1, 45, masks[45]),
+                     (m.INJ_FLIP, 1, 1, offsets[1], masks[offsets[1]]),
+                     (m.INJ_ABORT, 0, 5, rng.randrange(130, 400), 0)]
+        else:
+            recover_late(port, rng)
+            case.allow_gap_break.add(tile)
+            slots = [(rng.choice([m.INJ_FLIP, m.INJ_BADESC]), 1, 2, rng.randrange(4, 30), rng.randrange(1, 256)),
+                     (m.INJ_FLIP, 0, 1, 45, rng.randrange(1, 256)),
+                     (m.INJ_ABORT, 0, 3, rng.randrange(50, 80), 0),
+                     (m.INJ_BADESC, 0, 1, rng.randrange(10, 40), rng.randrange(1, 256))]
+        port.add_regular_gaps(rng, spacing=90, start=100 + 50 * tile)
+        case.set_slots(tile, slots[:m.NUM_SLOTS])
+
     snap_after(case)
-    for tile in (0, 1):
+    for tile in range(8):
         counter_reads(case, tile)
         case.after.append((OP_READ, tile_address(tile, 0x010), 0, 0xFFFFFFFF))
-        slot_reads(case, tile, range(3))
-    case.after.append((OP_READ, tile_address(2, 0x010), 0, 0xFFFFFFFF))
-    slot_reads(case, 2, range(4))
+        slot_reads(case, tile, range(m.NUM_SLOTS if tile >= 2 else 3))
 
     def verify(case):
-        tile = case.top.tiles[0]
-        seen = set()
-        for frame in tile.frames:
-            if not frame.replace:
-                continue
-            old = frame.data[-4:]
-            for k in range(4):
-                new = frame.new_fcs[k]
-                if old[k] in special and new == 0x5E:
-                    seen.add("shrink")
-                elif old[k] not in special and new in special:
-                    seen.add("grow")
-                elif old[k] in special and new != old[k]:
-                    seen.add("escaped")
-            if any(index >= len(frame.data) - 4 for index in frame.kinds):
-                seen.add("fcs hit")
-        for item in ("shrink", "grow", "escaped", "fcs hit"):
-            if item not in seen:
-                raise m.ModelError("recover case misses %s" % item)
-        if case.top.tiles[1].regen_late < 1:
-            raise m.ModelError("recover case has no late regeneration")
+        for index in (0,) + every_tiles:
+            tile = case.top.tiles[index]
+            seen = set()
+            for frame in tile.frames:
+                if not frame.replace:
+                    continue
+                old = frame.data[-4:]
+                for k in range(4):
+                    new = frame.new_fcs[k]
+                    if old[k] in special and new == 0x5E:
+                        seen.add("shrink")
+                    elif old[k] not in special and new in special:
+                        seen.add("grow")
+                    elif old[k] in special and new != old[k]:
+                        seen.add("escaped")
+                if any(index >= len(frame.data) - 4 for index in frame.kinds):
+                    seen.add("fcs hit")
+            for item in ("shrink", "grow", "escaped", "fcs hit"):
+                if item not in seen:
+                    raise m.ModelError("recover case tile %d misses %s" % (index, item))
+        for index in (1,) + late_tiles:
+            if case.top.tiles[index].regen_late < 1:
+                raise m.ModelError("recover case tile %d has no late regeneration" % index)
         tile = case.top.tiles[2]
         if not any(lane_reaches(tile, 10, 9)):
             raise m.ModelError("recover case never sends packer lane 10 to output byte 9")
@@ -771,29 +938,27 @@ def case_backlog():
         port = case.ports[index]
         rng = random.Random(4000 + index)
         port.flags(2)
-        if index < 2:
-            while len(port.wire) < 2880 * LANES:
-                for _ in range(rng.randint(10, 30)):
-                    payload = random_payload(rng, rng.randint(20, 70), 0.03)
-                    payload[3] = rng.choice([0x7F, 0x20, 0x41])
-                    payload[5] = rng.choice([0x7F, 0x7C, 0x10])
-                    payload[6] = 0x7F
-                    port.frame(payload, close=False)
-                    port.flags(1)
-                port.flags(rng.randint(12, 60))
-        else:
-            traffic(case, port, rng, 2880, escapes=0.1)
+        while len(port.wire) < 2880 * LANES:
+            for _ in range(rng.randint(10, 30)):
+                payload = random_payload(rng, rng.randint(20, 70), 0.03)
+                payload[3] = rng.choice([0x7F, 0x20, 0x41])
+                payload[5] = rng.choice([0x7F, 0x7C, 0x10])
+                payload[6] = 0x7F
+                port.frame(payload, close=False)
+                port.flags(1)
+            port.flags(rng.randint(12, 60))
         port.flags(40 * LANES)
         port.add_regular_gaps(rng, spacing=rng.randint(40, 90), start=5 + index)
 
-    slots = [
+    choices = [
         (m.INJ_FLIP, 0, 5, 0x01),
         (m.INJ_FLIP, 0, 6, 0x02),
         (m.INJ_BADESC, 0, 12, 0x33),
         (m.INJ_FLIP, 1, 3, 0x01),
         (m.INJ_ABORT, 0, 60, 0),
         (m.INJ_FLIP, 0, 6, 0x03),
-    ][:m.NUM_SLOTS]
+    ]
+    slots = choices[:m.NUM_SLOTS]
     for tile in (0, 1):
         for slot, (itype, recover, offset, mask) in enumerate(slots):
             case.before.append((OP_WRITE, slot_address(tile, slot, 0x00), slot_cfg(itype, recover), 0))
@@ -801,8 +966,18 @@ def case_backlog():
             if mask and tile == 0 or mask and slot < 4:
                 case.before.append((OP_WRITE, slot_address(tile, slot, 0x0C), mask, 0))
 
+    # The other tiles take the same slots in another order, and one slot of each counts more than
+    # 32 frames between its injections.
+    for tile in range(2, 8):
+        rng = random.Random(4100 + tile)
+        order = rotated(choices, tile - 1)[:m.NUM_SLOTS]
+        slots_here = [(itype, recover, 1, offset, mask) for itype, recover, offset, mask in order]
+        sparse = tile % m.NUM_SLOTS
+        slots_here[sparse] = slots_here[sparse][:2] + (rng.randint(33, 40),) + slots_here[sparse][3:]
+        case.set_slots(tile, slots_here)
+
     snap_after(case)
-    for tile in (0, 1):
+    for tile in range(8):
         counter_reads(case, tile)
         slot_reads(case, tile, range(len(slots)))
         case.after.append((OP_READ, tile_address(tile, 0x010), 0, 0xFFFFFFFF))
@@ -810,21 +985,25 @@ def case_backlog():
     def verify(case):
         if case.top.latency_max() > 24:
             raise m.ModelError("latency above 24")
-        if max(case.top.tiles[0].held) == 0 or case.top.tiles[0].max_backlog < m.BOUND - 1:
+        if case.top.tiles[0].max_backlog < m.BOUND - 1:
             raise m.ModelError("backlog case does not reach the bound")
+        for index, tile in enumerate(case.top.tiles):
+            if max(tile.held) == 0:
+                raise m.ModelError("backlog case holds nothing back in tile %d" % index)
     case.verify = verify
     return case
 
 
 def case_events():
     case = Case("events", 2400, 505)
+    fill_tiles, keep_tiles = (0, 2, 3, 4, 6), (1, 5, 7)
     for index in range(8):
         port = case.ports[index]
         rng = random.Random(5000 + index)
         port.flags(2)
-        if index == 0:
+        if index in (0, 2, 4, 6):
             traffic(case, port, rng, 2280, lengths=(16, 40), escapes=0.1, idle=(1, 3))
-        elif index == 1:
+        elif index in keep_tiles:
             for frame in range(30):
                 payload = random_payload(rng, rng.randint(30, 70), 0.1)
                 payload[2] = 0x7F
@@ -857,10 +1036,31 @@ def case_events():
     case.before.append((OP_WRITE, slot_address(3, 3, 0x08), 9, 0))
     case.before.append((OP_WRITE, slot_address(3, 3, 0x0C), 0x01, 0))
 
+    # The other tiles that fill the FIFO use all slots at offsets below 12, with two slots on one
+    # offset in some tiles. The others keep every event, as tile 1.
+    for tile in (2, 3, 4, 6):
+        rng = random.Random(5100 + tile)
+        offsets = rng.sample(range(12), m.NUM_SLOTS)
+        if tile % 2 == 0:
+            offsets[2] = offsets[1]
+        types = rotated([m.INJ_FLIP, m.INJ_BADESC, m.INJ_ABORT, m.INJ_FLIP3], tile)
+        slots = [(types[slot], 0, 1, offsets[slot], rng.randrange(1, 256)) for slot in range(m.NUM_SLOTS)]
+        if tile == 3:
+            slots[3] = (m.INJ_FLIP, 0, 3, 9, 0x01)
+            for slot in range(3):
+                slots[slot] = slots[slot][:2] + (rng.randint(2, 4),) + slots[slot][3:]
+            case.set_slots(tile, slots[:3] + [None])
+        else:
+            case.set_slots(tile, slots)
+    for tile in (5, 7):
+        rng = random.Random(5100 + tile)
+        case.set_slots(tile, [(m.INJ_FLIP, 0, 3, 10, rng.randrange(1, 256)),
+                              (rng.choice([m.INJ_FLIP, m.INJ_BADESC]), 0, 6, 2, rng.randrange(1, 256))])
+
     # capture pulses in the middle of the traffic, so that event times check the timebase too
     case.captures.append(1207)
 
-    for tile, reads in ((0, 27), (1, 17)):
+    for tile, reads in [(tile, 27 if tile in fill_tiles else 17) for tile in range(8)]:
         case.after.append((OP_READ, tile_address(tile, 0x008), 0, 0xFFFFFFFF))
         case.after.append((OP_READ, tile_address(tile, 0x014), 0, 0xFFFFFFFF))
         for _ in range(reads):
@@ -868,12 +1068,19 @@ def case_events():
             case.after.append((OP_READ, tile_address(tile, 0x084), 0, 0xFFFFFFFF))
             case.after.append((OP_READ, tile_address(tile, 0x088), 0, 0xFFFFFFFF))
         case.after.append((OP_READ, tile_address(tile, 0x008), 0, 0xFFFFFFFF))
-    slot_reads(case, 0, range(m.NUM_SLOTS))
-    slot_reads(case, 1, range(2))
-    slot_reads(case, 3, [3])
+    for tile in range(8):
+        slot_reads(case, tile, range(m.NUM_SLOTS if tile in fill_tiles else 2))
 
     def verify(case):
         tile0, tile1 = case.top.tiles[0], case.top.tiles[1]
+        for index in fill_tiles:
+            tile = case.top.tiles[index]
+            if tile.events_lost == 0 or len(tile.fifo) != m.FIFO_DEPTH:
+                raise m.ModelError("events case does not fill the FIFO of tile %d" % index)
+        for index in keep_tiles:
+            tile = case.top.tiles[index]
+            if tile.events_lost != 0 or not 8 <= len(tile.fifo) <= m.FIFO_DEPTH:
+                raise m.ModelError("events case tile %d should keep every event" % index)
         if not any(record[0] == 1 and record[1] == 2 for record in tile1.fifo):
             raise m.ModelError("events case tile 1 has no event of slot 1 in lane 2")
         if case.top.tiles[3].fires[3] < 10:
@@ -915,7 +1122,7 @@ def insert_idle_words(port, cycle, count):
 
 
 def case_snapshot():
-    case = Case("snapshot", 4000, 606)
+    case = Case("snapshot", 5200, 606)
     for index in range(8):
         port = case.ports[index]
         rng = random.Random(6000 + index)
@@ -948,20 +1155,25 @@ def case_snapshot():
             raise m.ModelError("snapshot alignment does not settle")
         snaps.append((issue, snap))
         earliest = snap + 650
-    if snaps[-1][1] + 700 > case.length - 60:
+    if snaps[-1][1] + 700 + 13 * OP_CYCLES_MAX > case.length - 60:
         raise m.ModelError("snapshot case too short")
 
+    # the last snapshot is also read from every other tile, time included
+    others = [(tile, offset) for tile in (1, 2, 3, 4, 6, 7) for offset in (0x048, 0x028)] + [(5, 0x048)]
     for issue, snap in snaps:
         case.snaps.append(snap)
         case.during.append((OP_WAIT_STIM, 0, issue, 0))
         case.during.append((OP_WRITE, TOP + 0x010, 1, 0))
-        for tile, offset in ((0, 0x028), (0, 0x02C), (0, 0x020), (0, 0x048), (0, 0x04C), (5, 0x028), (5, 0x020)):
+        reads = ((0, 0x028), (0, 0x02C), (0, 0x020), (0, 0x048), (0, 0x04C), (5, 0x028), (5, 0x020))
+        if snap == snaps[-1][1]:
+            reads += tuple(others)
+        for tile, offset in reads:
             case.during.append(lambda case, tile=tile, offset=offset, snap=snap: shadow_read(case, tile, offset, snap))
     case.during.append((OP_WRITE, TOP + 0x00C, 1000, 0))
     case.interval_running = True
 
     case.after.append((OP_WAIT, 0, 1500, 0))
-    for tile in (0, 5):
+    for tile in range(8):
         counter_reads(case, tile)
     case.after.append((OP_READ, TOP + 0x00C, 0, 0xFFFFFFFF))
     case.after.append((OP_WRITE, TOP + 0x00C, 0, 0))
@@ -989,8 +1201,8 @@ def shadow_read(case, tile, offset, snap):
 
 
 def case_resets():
-    case = Case("resets", 2800, 707)
-    reset_start, reset_end = 1300, 1600
+    case = Case("resets", 4200, 707)
+    reset_start, reset_end = 1500, 2400
     for index in range(8):
         port = case.ports[index]
         rng = random.Random(7000 + index)
@@ -1001,7 +1213,7 @@ def case_resets():
             port.frame(random_payload(rng, 56, 0.0))
         port.flags(LANES * 80)
         # traffic through the core reset and after it
-        while len(port.wire) < 2700 * LANES:
+        while len(port.wire) < 3500 * LANES:
             port.flags(rng.randint(1, 4))
             port.frame(random_payload(rng, rng.randint(12, 150), 0.08))
         port.flags(40 * LANES)
@@ -1021,6 +1233,15 @@ def case_resets():
     case.before.append((OP_WRITE, TOP + 0x040, 0x33333333, 0))
     case.before.append((OP_WRITE, TOP + 0x024, 2, 0))
     case.tile_writes[1].append((reset_end + 10 * OP_CYCLES, 0x00C, 0x66666666))
+    case.before.append((OP_WRITE, tile_address(4, 0x00C), 0x77777777, 0))
+
+    # the other tiles inject from one slot until the core reset
+    for tile in range(2, 8):
+        rng = random.Random(7100 + tile)
+        itype = [m.INJ_FLIP, m.INJ_BADESC, m.INJ_ABORT, m.INJ_FLIP3][tile % 4]
+        case.before.append((OP_WRITE, slot_address(tile, 0, 0x00), slot_cfg(itype), 0))
+        case.before.append((OP_WRITE, slot_address(tile, 0, 0x08), rng.randrange(12, 60), 0))
+        case.before.append((OP_WRITE, slot_address(tile, 0, 0x0C), rng.randrange(1, 256), 0))
 
     probe = 250
 
@@ -1045,6 +1266,9 @@ def case_resets():
     case.during.append((OP_WRITE, tile_address(0, 0x00C), 0x44444444, 0))
     case.during.append((OP_READ, tile_address(0, 0x00C), 0x44444444, 0xFFFFFFFF))
     case.during.append((OP_READ, TOP + 0x040, 0x33333333, 0xFFFFFFFF))
+    # an APB reset cuts a write that leaves the register as it was
+    case.during.append((OP_WRITE_CUT, tile_address(4, 0x00C), 0x77777777, (2 << 16) | 6))
+    case.during.append((OP_READ, tile_address(4, 0x00C), 0x77777777, 0xFFFFFFFF))
     # last access of tile 0 before the core reset is a write
     case.during.append((OP_WRITE, tile_address(0, 0x00C), 0x5CA7C4ED, 0))
 
@@ -1052,6 +1276,8 @@ def case_resets():
     case.during.append((OP_WAIT_STIM, 0, reset_start + 110, 0))
     case.during.append((OP_READ_ERROR, tile_address(1, 0x00C), 0, 0))
     case.during.append((OP_READ_ERROR, TOP + 0x040, 0, 0))
+    for tile in range(2, 8):
+        case.during.append((OP_READ_ERROR, tile_address(tile, 0x00C), 0, 0))
     case.during.append((OP_WAIT_STIM, 0, reset_end, 0))
     case.during.append((OP_READ, tile_address(0, 0x00C), 0, 0xFFFFFFFF))
     case.during.append((OP_READ, tile_address(1, 0x00C), 0, 0xFFFFFFFF))
@@ -1060,9 +1286,12 @@ def case_resets():
     case.during.append((OP_READ, TOP + 0x024, 1, 0xFFFFFFFF))
     case.during.append((OP_READ, slot_address(0, 0, 0x00), 0, 0xFFFFFFFF))
     case.during.append((OP_WRITE, tile_address(1, 0x00C), 0x66666666, 0))
+    for tile in range(2, 8):
+        case.during.append((OP_READ, tile_address(tile, 0x00C), 0, 0xFFFFFFFF))
+        case.during.append((OP_READ, slot_address(tile, 0, 0x00), 0, 0xFFFFFFFF))
 
     snap_after(case)
-    for tile in (0, 1, 2):
+    for tile in range(8):
         counter_reads(case, tile)
         case.after.append((OP_READ, tile_address(tile, 0x00C), 0, 0xFFFFFFFF))
         slot_reads(case, tile, range(2))
@@ -1095,6 +1324,10 @@ def case_registers():
         traffic(case, port, rng, 600, lengths=(12, 100), escapes=0.1)
         port.flags(40 * LANES)
         port.add_regular_gaps(rng, spacing=85, start=4 + 6 * index)
+
+    # Before the stimulus the timebase has counted from 0 to less than its value of cycle 0.
+    case.before.append((OP_READ_SPAN, TOP + 0x004, 0, m.START_CYCLES - m.RESET_RELEASE_CYCLES - 1))
+    case.before.append((OP_READ_SPAN, TOP + 0x008, 0, 0))
 
     # cross-connect: tile 0 on ports 0, 3 and 5, tile 2 on port 6
     case.before.append((OP_READ, TOP + 0x000, 0, 0xFFFFFFFF))
@@ -1143,6 +1376,16 @@ def case_registers():
     after.append((OP_READ, TOP + 0x004, 0, 0xFFF00000, "fixed"))
     after.append((OP_READ, TOP + 0x008, 0x1234, 0xFFFFFFFF, "fixed"))
 
+    # A TIME_LO read captures all 48 bits. The low half is loaded so that it carries after the
+    # first TIME_LO read and before the TIME_HI read that follows it.
+    high, low = 0x7FFF, (1 << 32) - TIME_CARRY_AHEAD
+    write(TOP + 0x004, low)
+    write(TOP + 0x008, high)
+    after.append((OP_READ_SPAN, TOP + 0x004, low + ELAPSED[0], ELAPSED[1] - ELAPSED[0]))
+    after.append((OP_READ, TOP + 0x008, high, 0xFFFFFFFF, "fixed"))
+    after.append((OP_READ_SPAN, TOP + 0x004, (low + 3 * ELAPSED[0]) & 0xFFFFFFFF, 3 * (ELAPSED[1] - ELAPSED[0])))
+    after.append((OP_READ, TOP + 0x008, high + 1, 0xFFFFFFFF, "fixed"))
+
     # tile reset values
     for offset in list(range(0x000, 0x050, 4)) + [0x080, 0x084, 0x088]:
         read(tile_address(0, offset), 0 if offset == 0x01C else 0xFFFFFFFF)
@@ -1182,15 +1425,85 @@ def case_registers():
         read(tile_address(tile, 0x00C))
         after.append((OP_READ_ERROR, tile_address(tile, 0x400), 0, 0))
 
+    # other tiles as tile 0
+    rng = random.Random(8100)
+    for tile in range(1, 8):
+        pattern = 0x11111111 * tile
+        for offset in [0x004, 0x008, 0x010, 0x014, 0x018] + list(range(0x020, 0x050, 4)) + [0x080, 0x084, 0x088]:
+            read(tile_address(tile, offset))
+        after.append((OP_READ, tile_address(tile, 0x01C), 0, 0xFFFFFFFF, "fixed"))
+        for slot in range(m.NUM_SLOTS):
+            for register in range(0, 0x1C, 4):
+                read(slot_address(tile, slot, register))
+        for value in (0xFFFFFFFD ^ pattern, pattern & 0xFFFFFFFC):
+            for offset in (0x004, 0x00C, 0x018):
+                write(tile_address(tile, offset), value)
+                read(tile_address(tile, offset))
+        for slot in range(m.NUM_SLOTS):
+            for register in range(0, 0x10, 4):
+                write(slot_address(tile, slot, register), rng.getrandbits(32))
+                read(slot_address(tile, slot, register))
+            write(slot_address(tile, slot, 0x00), 0)
+        for offset in (0x000, 0x008, 0x010, 0x028, 0x04C, 0x084, 0x110 + 0x20 * (tile % m.NUM_SLOTS)):
+            write(tile_address(tile, offset), 0xFFFFFFFF)
+            read(tile_address(tile, offset))
+        for offset in (0x050, 0x08C, 0x0FC, 0x11C + 0x20 * (tile % m.NUM_SLOTS), 0x100 + 0x20 * m.NUM_SLOTS):
+            after.append((OP_READ_ERROR, tile_address(tile, offset), 0, 0))
+        after.append((OP_WRITE_ERROR, tile_address(tile, 0x07C), 1, 0))
+
     # process monitor count over 977 cycles, about 120 edges of osc_div
     write(tile_address(0, 0x018), 977)
     write(tile_address(0, 0x004), 3)
     after.append((OP_READ, tile_address(0, 0x008), 0x100, 0x11F, "fixed"))
-    after.append((OP_WAIT, 0, 2000, 0))
+
+    # process monitor of the other tiles, each with its own window, and a start without enable
+    windows = procmon_windows(rng, 7)
+    for tile, window in zip(range(1, 8), windows):
+        write(tile_address(tile, 0x018), window)
+        write(tile_address(tile, 0x004), 2)
+        after.append((OP_READ, tile_address(tile, 0x008), 0, 0x100, "fixed"))
+        write(tile_address(tile, 0x004), 3)
+        after.append((OP_READ, tile_address(tile, 0x008), 0x100, 0x100, "fixed"))
+    after.append((OP_WAIT, 0, max(windows) + 200, 0))
     after.append((OP_READ, tile_address(0, 0x008), 0, 0x11F, "fixed"))
     after.append((OP_READ, tile_address(0, 0x01C), 0x70, 0xFFFFFFF0, "fixed"))
     read(tile_address(0, 0x004))
+    for tile, window in zip(range(1, 8), windows):
+        low, high = procmon_span(window)
+        after.append((OP_READ, tile_address(tile, 0x008), 0, 0x100, "fixed"))
+        after.append((OP_READ_SPAN, tile_address(tile, 0x01C), low, high - low))
+        read(tile_address(tile, 0x004))
+
+    # a window of 0 clears the count at once
+    write(tile_address(7, 0x018), 0)
+    write(tile_address(7, 0x004), 3)
+    after.append((OP_READ, tile_address(7, 0x01C), 0, 0xFFFFFFFF, "fixed"))
+    after.append((OP_READ, tile_address(7, 0x008), 0, 0x100, "fixed"))
     return case
+
+
+# The divided monitor output rises every 7.4 ns in simulation, so a window counts its length over
+# 7.4 ns within one edge (interface specification, section Control and process monitor).
+MONITOR_EDGE_NS = 7.4
+CORE_PERIOD_NS = 0.909
+
+
+def procmon_span(window):
+    edges = window * CORE_PERIOD_NS / MONITOR_EDGE_NS
+    return math.ceil(edges - 1), math.floor(edges + 1)
+
+
+def procmon_windows(rng, count):
+    """Windows of 1,500 to 3,000 cycles whose counts are far enough from an integer that 16
+    cycles more or less leave the allowed span."""
+    chosen = []
+    while len(chosen) < count:
+        window = rng.randrange(1500, 3000)
+        fraction = (window * CORE_PERIOD_NS / MONITOR_EDGE_NS) % 1
+        if window & 0x10 or not 0.35 < fraction < 0.65 or window in chosen:
+            continue
+        chosen.append(window)
+    return chosen
 
 
 CASES = {

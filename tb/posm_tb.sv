@@ -36,6 +36,7 @@ module posm_tb;
   localparam logic [3:0] OP_WRITE_CUT = 4'd6;
   localparam logic [3:0] OP_READ_CUT  = 4'd7;
   localparam logic [3:0] OP_WRITE_ERR = 4'd8;
+  localparam logic [3:0] OP_READ_SPAN = 4'd9;
   localparam logic [3:0] OP_END       = 4'd15;
 
   // DUT SIGNALS
@@ -401,10 +402,24 @@ module posm_tb;
         if ((read_data & mask) !== (value & mask))
           fail($sformatf("%s: read 0x%08h, expected 0x%08h under mask 0x%08h", where, read_data, value, mask));
       end
+      OP_READ_SPAN: begin
+        apb_access(1'b0, address, 32'h0, read_data, error);
+        if (error !== 1'b0)
+          fail($sformatf("%s: PSLVERR %b, expected 0", where, error));
+        if ($isunknown(read_data) || {1'b0, read_data} < {1'b0, value}
+            || {1'b0, read_data} > {1'b0, value} + {1'b0, mask})
+          fail($sformatf("%s: read 0x%08h, expected 0x%08h to 0x%08h", where, read_data, value,
+                         value + mask));
+      end
       OP_WAIT: begin
         repeat (value) @(posedge core_clk);
       end
+      // The model places the accesses after this wait in cycles that it has chosen, so an access
+      // list that reaches the wait late breaks the case.
       OP_WAIT_STIM: begin
+        if (core_count > RELEASE_AT + START_CYCLES + stall_cycles + longint'(value))
+          fail($sformatf("%s: stimulus already at cycle %0d", where,
+                         core_count - RELEASE_AT - START_CYCLES - stall_cycles));
         while (core_count < RELEASE_AT + START_CYCLES + stall_cycles + longint'(value)) @(posedge core_clk);
       end
       OP_WRITE_CUT, OP_READ_CUT: begin
