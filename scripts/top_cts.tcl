@@ -26,6 +26,33 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
+# TILE CLOCK PINS
+# The tree reached the tiles' core_clk pins 78 ps apart at FF (tiles 2 and 3 beside the root
+# earliest), which sign-off of the top and flat timing count as skew between the tiles. Each pin
+# that is early gets buffers ahead of it until it lies within half a buffer of the latest.
+set stage_ps 20.0
+set arrivals {}
+foreach k {0 1 2 3 4 5 6 7} {
+  dict set arrivals $k [get_property [get_pins u_tile$k/core_clk] arrival_max_rise]
+}
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+foreach k {0 1 2 3 4 5 6 7} {
+  set pin [get_pins u_tile$k/core_clk]
+  # The channels hold no rows, so the buffers go beside the driver of the pin's net.
+  set driver [[[[ord::get_db_block] findInst u_tile$k] findITerm core_clk] getNet]
+  set box [[[$driver getFirstOutput] getInst] getBBox]
+  set place [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  set added 0
+  while {[get_property $pin arrival_max_rise] < $latest - $stage_ps / 2 && $added < 8} {
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pin -location $place \
+      -buffer_name tile_clock_delay -net_name tile_clock_delay
+    estimate_parasitics -placement
+    incr added
+  }
+  puts [format "u_tile%d/core_clk: %.1f ps, %d buffers ahead, now %.1f ps" $k [dict get $arrivals $k] $added \
+    [get_property $pin arrival_max_rise]]
+}
+
 source [file join [file dirname $::env(POST_CTS_TCL)] top_late_sinks.tcl]
 # A second pass takes a sink that is still late one more buffer up.
 posm_move_late_sinks core_clk 30 25 40 24
