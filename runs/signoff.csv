@@ -4,20 +4,20 @@ posm_tile,bench_latency_cycles,24
 posm_tile,bench_shift_window_from_ns,646.339
 posm_tile,bench_shift_window_to_ns,647.589
 posm_tile,bench_throughput_pct,100
-posm_tile,cell_area_um2,8085.63
-posm_tile,core_area_um2,15358.6
-posm_tile,die_area_um2,15898.7
+posm_tile,cell_area_um2,8075.54
+posm_tile,core_area_um2,15898.7
+posm_tile,die_area_um2,16448.1
 posm_tile,excepted_endpoints,4768
 posm_tile,exceptions,28
-posm_tile,hold_slack_ns,0.007613
+posm_tile,hold_slack_ns,0.003008
 posm_tile,max_delays_ns,0.909
 posm_tile,period_ns,0.909
-posm_tile,power_mw,20.1818
-posm_tile,setup_slack_ns,0.009876
+posm_tile,power_mw,20.2047
+posm_tile,setup_slack_ns,0.010796
 posm_tile,synth_cells,42969
 posm_tile,tile_aspect,1
 posm_tile,timed_endpoints,66950
-posm_tile,wire_length_um,271552
+posm_tile,wire_length_um,278746
 posm_top,bench_cycles,3000
 posm_top,bench_latency_cycles,24
 posm_top,bench_shift_window_from_ns,646.339
