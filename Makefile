@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF_JOBS ?= 4
 
 .PHONY: all top cases model-check bench mutants xcheck capture-sim shift-sim early floorplan-check \
-        targets ci signoff signoff-tile signoff-top clean
+        targets images ci signoff signoff-tile signoff-top clean
 
 all: tile-abstract top
 
@@ -83,6 +83,12 @@ targets: flat-clocks
 	  $(foreach lef,$(ASAP7_LEFS) build/tile/final/posm_tile.lef,--lef $(lef)) \
 	  --clock-report $(FLAT_WORK)/clock_top_SS.rpt || status=1; \
 	exit $$status
+
+# LAYOUT PICTURES FOR THE DOCUMENTS
+# Scaled-down copies of the flow's pictures of the routed tile and top (ImageMagick).
+images: tile-final top-final
+	convert build/tile/final/posm_tile.png -resize 700x -colors 256 doc/images/posm_tile.png
+	convert build/top/final/posm_top.png -resize 160x -colors 256 doc/images/posm_top.png
 
 # CONTINUOUS INTEGRATION
 # The flow runs through placement of the tile, whose placed netlist is proved equal to the RTL.

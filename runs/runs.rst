@@ -118,3 +118,25 @@ count. Area is placed standard-cell area. Records of the runs are beside this fi
      - 0
      - 8,086
      - ``03_tile_budgets_from_top.rst``
+   * - Core 126.09 um for 52% utilization, whole run
+     - tile
+     - ``db61fda``
+     - sign-off, SIGNOFF PASS
+     - +10.8 (sign-off)
+     - 0
+     - +3.0 (sign-off)
+     - 2 tracks over the adjusted capacity
+     - 0
+     - 8,076
+     - ``05_second_pass.rst``
+   * - Clock at mid-height, time stages, pulse gate delay, tile pins balanced
+     - top
+     - ``db61fda``
+     - sign-off timing groups
+     - +20.2 (sign-off)
+     - 0
+     - +12.3 (sign-off)
+     - 3 tracks over the adjusted capacity
+     - 0
+     - 3,945 (top's own)
+     - ``05_second_pass.rst``
