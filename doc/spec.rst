@@ -800,10 +800,14 @@ then gets at least that much, rounded up:
      - 1.5 ns each
 
 Minimum delays are 0 throughout. The rx wire is short, because each ``rx`` pin of the top faces its
-tile pin, but the ingress paths carry hold buffers. The tile's registers lie later on the clock
-than the top's mean arrival by the tile's own insertion delay, and with the 5% early derate on the
-top's tree of about 850 ps, an input that may change right at the mean arrival needs two to four
-buffers to keep hold at FF.
+tile pin, but the paths across the tile boundary carry hold buffers. The tile's pins and the top's
+registers share only the root of the top's tree, and with the 5% derates on the rest of it a path
+that may change right at the other side's clock edge needs three to five buffers to keep hold at
+FF.
+
+These budgets were measured on the top with ``core_clk`` on the south edge. The top with the clock
+at mid-height and the tile's 126.09 um core was signed off against the same tile views, so they
+were not measured again.
 
 With these budgets the tile's repair keeps 10 ps of setup and 15 ps of hold in hand, because with
 no setup margin one ingress path ended 0.04 ps short at sign-off.
