@@ -116,3 +116,43 @@ Test cases
 
 Every tile now gets its own traffic, slot settings and register reads. The mutant run of the top
 caught 29 of 30 and 18 of 20 (before: 15 and 12), the tile's 30 of 30 and 20 of 20.
+
+Whole runs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Commit
+     - Verdict
+     - Setup SS / hold (ps)
+     - Drop, functional / shift
+     - Mutants
+   * - tile
+     - ``db61fda``
+     - SIGNOFF PASS
+     - +10.8 / +3.0
+     - 0.36% / 0.23%
+     - 30 of 30, 20 of 20
+   * - top
+     - ``2e4fc8c``
+     - SIGNOFF PASS
+     - +20.2 / +12.3
+     - 0.88% / 1.17%
+     - 29 of 30, 18 of 20
+
+From the top's report::
+
+    PASS  slack        63 of 63 items passed, 153 s
+    PASS  ir           2 of 2 items passed, 1364 s
+    PASS  mutants      2 of 2 items passed, 2907 s
+    PASS  drc          3 of 3 items passed, 3553 s
+            note: the deck ran on 404 of the die's 2016 windows; --seed draws others
+    SIGNOFF PASS posm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The project's scripts on the same layouts: flat timing passes in every mode (setup +18.2 ps,
+hold +1.4 ps), 8 of 8 tile chains and 68 of 68 top chains shift as mapped, all nine pulse
+controllers give two pulses on the same edges, the four-state reset check passes, both
+equivalence proofs hold, and the layout targets pass except the top's hold buffer share (15.5%).
+DRC of the top ran on a fifth of its windows, as the command draws them.

@@ -140,3 +140,14 @@ count. Area is placed standard-cell area. Records of the runs are beside this fi
      - 0
      - 3,945 (top's own)
      - ``05_second_pass.rst``
+   * - Second pass, whole run
+     - top
+     - ``2e4fc8c``
+     - sign-off, SIGNOFF PASS
+     - +20.2 (sign-off)
+     - 0
+     - +12.3 (sign-off)
+     - 3 tracks over the adjusted capacity
+     - 0
+     - 3,945 (top's own)
+     - ``05_second_pass.rst``

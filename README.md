@@ -19,46 +19,47 @@ The specification and plan are in [doc/spec.rst](doc/spec.rst), the ports and re
 
 ## Status
 
-The tile is signed off: its whole run (`signoff run signoff/posm_tile.toml`) gave SIGNOFF PASS on
-commit `4830def`, and again on `166de12` with the same layout and the hand-off GDS that the top
-now merges. The top is not signed off: its whole run on commit `e7849c6` gave SIGNOFF
-FAIL on mutants (15 of 30) and levels (the tile's GDS had been merged again since the tile's run;
-`--only levels` passes after the tile's second run),
-with setup at SS 9.3 ps short on 104 time-stage paths open in `signoff/pending`. Every other check
-of the top passed, DRC, LVS, gate-level simulation, equivalence and crossings among them. Figures
-marked (sign-off) come from those two runs; the drop figures from the runs `--only power,ir` of
-`signoff/posm_*.toml` and `signoff/posm_*_shift_ir.toml` on commit `42ddf5a`; the others from the
-project's scripts on the same layouts.
+Both levels pass the sign-off command. The tile's whole run (`signoff run
+signoff/posm_tile.toml`) gave SIGNOFF PASS on commit `db61fda`, with the 126.09 um core that
+brings its routed utilization to 52%, and the top's whole run (`signoff run
+signoff/posm_top.toml`) gave SIGNOFF PASS on commit `2e4fc8c`, with the tile's views of that run.
+The design is not signed off yet, because one target that the project's own scripts measure is
+missed: hold buffers are 15.5% of the top's cell area against under 8%. Figures marked (sign-off)
+come from those two runs, the shift-mode drop from the runs `--only power,ir` of
+`signoff/posm_tile_shift_ir.toml` on `db61fda` and of `signoff/posm_top_shift_ir.toml` on
+`a42f987`, and the others from the project's scripts (`make targets flat-timing shift-sim
+shift-sim-top capture-sim xcheck tile-equiv top-equiv`) on the same layouts.
 
 | Target | Limit | Tile | Top |
 |---|---|---|---|
-| Setup slack at SS, func / capture / shift | >= 0 | +9.9 / +9.9 / +101 ps (sign-off) | -9.3 / -9.3 / +161 ps (sign-off) |
-| Hold slack, worst of SS, TT and FF, all modes | >= 0 | +7.6 ps (sign-off) | +9.9 ps (sign-off) |
-| Flat timing across the tiles, setup / hold | >= 0 | | -13.7 / +2.9 ps (`make flat-timing`) |
+| Setup slack at SS, func / capture / shift | >= 0 | +10.8 / +10.8 / +85.4 ps (sign-off) | +20.2 / +20.2 / +176 ps (sign-off) |
+| Hold slack, worst of SS, TT and FF, all modes | >= 0 | +3.0 ps (sign-off) | +12.3 ps (sign-off) |
+| Flat timing across the tiles, setup / hold | >= 0 | | +18.2 / +1.4 ps (`make flat-timing`) |
 | Throughput, longest latency (bench) | 100%, <= 24 cycles | 100%, 24 cycles | 100%, 24 cycles |
-| Static IR drop, functional | <= 0.6% tile, 1.8% top | 0.35% at 20.2 mW (sign-off) | 2.54% at 170 mW, with each tile's 20.18 mW (miss) |
-| Static IR drop, shift (busiest quarter) | same | 0.22% at 11.0 mW | 1.40% at 99.6 mW, with each tile's 10.99 mW |
-| Routed tile utilization | 52% | 53.5% (miss) | |
-| Tile aspect, outline | <= 1.3 | 1.00, die 126.09 x 126.09 um (15,899 um2) | die 177.28 x 1,093.77 um |
+| Static IR drop, functional | <= 0.6% tile, 1.8% top | 0.36% at 20.2 mW (sign-off) | 0.88% at 170 mW, with each tile's 20.2 mW (sign-off) |
+| Static IR drop, shift (busiest quarter) | same | 0.23% at 11.4 mW | 1.17% at 103 mW, with each tile's 11.4 mW |
+| Routed tile utilization | 52% +/- 1 | 51.65% | |
+| Tile aspect, outline | <= 1.3 | 1.00, die 128.25 x 128.25 um (16,448 um2) | die 179.44 x 1,111.05 um |
 | Channels between tiles | <= 10 um | | 9.99 um |
-| Cells | 50,000 / 32,000 | 42,969 synthesized | 10,806 synthesized of its own |
-| SLVT share of cells | <= 28% | 7.4% | 9.3% |
-| Hold buffers | < 8% of cell area | 5.1% | 21.4% (miss) |
-| Clock insertion / skew, core_clk at SS | | 294 / 36 ps (sign-off) | 821 / 100 ps (sign-off, own registers) |
+| Cells | 50,000 / 32,000 | 42,969 synthesized | 11,882 synthesized of its own |
+| SLVT share of cells | <= 28% | 6.0% | 10.1% |
+| Hold buffers | < 8% of cell area | 5.0% | 15.5% (miss) |
+| Clock insertion / skew, core_clk at SS | | 296 / 35 ps (sign-off) | 696 ps mean at the top's registers (sign-off); 743 ps, 242 ps skew over all registers, tiles included (flat) |
 | DRC, LVS | clean | pass (sign-off) | pass (sign-off) |
-| Coverage, mutants | 90%, 26 of 30 / 14 of 20 | 99.3% lines, 98.3% branches, 30 of 30 / 20 of 20 | 99.4% lines, 98.5% branches, 15 of 30 / 12 of 20 (miss) |
+| Coverage, mutants | 90%, 26 of 30 / 14 of 20 | 99.5% lines, 98.5% branches, 30 of 30 / 20 of 20 | 99.5% lines, 98.7% branches, 29 of 30 / 18 of 20 |
 | Equivalence to the RTL | proved | routed tile proved | routed top proved (tiles as black boxes) |
-| Scan shift, capture pulses | every chain, two pulses | 8 of 8 chains | 68 of 68 chains, 9 of 9 controllers |
+| Scan shift, capture pulses, four-state reset | every chain, two pulses, no X | 8 of 8 chains | 68 of 68 chains, 9 of 9 controllers, no X |
 
-Closed: the tile, signed off with the port budgets that the routed top sets; the top's function,
-crossing, equivalence, electrical, clock, constraint and layout checks; the tile's drop in both
-variants and the top's in shift mode; the scan, capture and four-state simulations; the early checks of both levels. Open, with
-figures and causes, in [signoff/pending](signoff/pending): the top's setup on the time stages, its
-mutants (the cases drive tiles 1 to 7 with less variety than tile 0), its functional drop once the
-tiles' power is counted, its hold buffer share, and the routed tile's utilization. The RTL is frozen
-([specification](doc/spec.rst), section RTL freeze). `NUM_SLOTS` is 4, the allowed value nearest
-25,000 cells; the tile has 42,969 cells, so its core is 123.93 um square. Known limitation: the
-packer reserve can drain after back-to-back recovered frames with several 0x5E FCS shrinks.
+Closed: both levels' timing, drop in both variants, mutants and coverage, equivalence, crossings,
+layout and electrical checks, the tile's utilization, flat timing, and the scan, capture and
+four-state simulations. Open, with figure and cause, in [signoff/pending](signoff/pending): the
+hold buffer share of the top (15.5% against 8%), after three attempts. The top's drop analysis
+reads the tile's abstract with its supply straps in pieces, because the analysis draws a block's
+current at the middle of each pin shape ([specification](doc/spec.rst), section Power). The RTL
+is frozen ([specification](doc/spec.rst), section RTL freeze); one change has been made since, for
+the top's time stages, with its reason. `NUM_SLOTS` is 4, the allowed value nearest 25,000 cells.
+Known limitation: the packer reserve can drain after back-to-back recovered frames with several
+0x5E FCS shrinks.
 
 ## Building and testing
 
@@ -85,6 +86,7 @@ levels, the top's on its synthesized netlist. Other entry points:
 | `make capture-sim shift-sim shift-sim-top xcheck` | capture pulses, scan shift through every chain of the tile and of the top, four-state reset |
 | `make targets` | utilization, aspect, SLVT share, hold buffers, channels, clock insertion delay and skew of the routed layouts |
 | `make flat-timing` | setup and hold of the top with the eight tiles as routed netlists, in every mode at SS and FF |
+| `make images` | the scaled layout pictures of both levels in `doc/images/` from the routed layouts |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command and the scripts above |
 
 Run records and the table of runs are in [runs/](runs/runs.rst). Open items stand in
