@@ -4,7 +4,8 @@ FLOW_HOME ?= /opt/orfs/flow
 
 TOP_BUILD := build/top
 TOP_BUILD_ABS := $(abspath $(TOP_BUILD))
-TOP_THREADS ?= 4
+# The layout repeats exactly only at a fixed thread count.
+TOP_THREADS ?= 8
 TOP_LAYPNR ?= /usr/local/bin/laypnr
 TOP_GATESYN ?= gatesyn
 TOP_OPENROAD ?= openroad
