@@ -156,3 +156,6 @@ hold +1.4 ps), 8 of 8 tile chains and 68 of 68 top chains shift as mapped, all n
 controllers give two pulses on the same edges, the four-state reset check passes, both
 equivalence proofs hold, and the layout targets pass except the top's hold buffer share (15.5%).
 DRC of the top ran on a fifth of its windows, as the command draws them.
+
+A clean clone of commit ``64a4e70`` rebuilt both layouts with ``make top`` in 7 minutes, and the
+tile's and the top's DEF files came out byte for byte equal to the ones signed off.
