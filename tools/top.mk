@@ -67,6 +67,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile
   TOP_TILE_FAST_LIB=$(abspath $(TOP_TILE_FAST_LIB)) TOP_TILE_GDS=$(abspath $(TOP_TILE_GDS)) \
   TOP_BUMPS=$(abspath $(TOP_BUILD)/bumps) \
   PRE_FLOORPLAN_TCL=$(TOP_BUILD_ABS)/hooks/dont_use.tcl \
+  TOP_HOLD_REPAIR_TCL=$(TOP_BUILD_ABS)/hooks/hold_repair.tcl \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC)
@@ -90,14 +91,36 @@ set_opt_config -close_reachable 1
 endef
 export TOP_REPAIR_HOOK
 
-$(TOP_BUILD)/hooks/dont_use.tcl $(TOP_BUILD)/hooks/repair.tcl: tools/top.mk
+# HOLD REPAIR
+# laypnr's hold repair also pads ends that already meet the hold margin. In the top's global route
+# step it found 527 ends short of the 15 ps margin and added 4,773 buffers, after which most of
+# them stood on paths with 80 to 140 ps of hold slack at FF. With -hold_missed_only it pads only
+# the ends that miss the margin: 738 buffers for the same ends, all at 15 ps or more (same step,
+# same database). The clock tree, global route and ECO scripts source this hook before they
+# repair, and it adds the option to every call of repair_timing that repairs hold.
+define TOP_HOLD_REPAIR_HOOK
+if {[info commands ::posm_padding_repair_timing] eq ""} {
+  rename ::repair_timing ::posm_padding_repair_timing
+  proc ::repair_timing {args} {
+    if {"-hold_missed_only" ni $$args && ("-hold" in $$args || "-setup" ni $$args)} {
+      lappend args -hold_missed_only
+    }
+    uplevel 1 [list ::posm_padding_repair_timing {*}$$args]
+  }
+}
+endef
+export TOP_HOLD_REPAIR_HOOK
+
+TOP_HOOKS := $(TOP_BUILD)/hooks/dont_use.tcl $(TOP_BUILD)/hooks/repair.tcl $(TOP_BUILD)/hooks/hold_repair.tcl
+$(TOP_HOOKS): tools/top.mk
 	mkdir -p $(TOP_BUILD)/hooks
 	echo "$$TOP_DONT_USE_HOOK" > $(TOP_BUILD)/hooks/dont_use.tcl
 	echo "$$TOP_REPAIR_HOOK" > $(TOP_BUILD)/hooks/repair.tcl
+	echo "$$TOP_HOLD_REPAIR_HOOK" > $(TOP_BUILD)/hooks/hold_repair.tcl
 
 .PHONY: top-floorplan top-place top-cts top-grt top-route top-final top-place-report top-check top-scan-map \
   top-bumps
-top-floorplan: $(TOP_RESULTS)/1_2_yosys.v $(TOP_BUILD)/hooks/dont_use.tcl $(TOP_BUILD)/hooks/repair.tcl
+top-floorplan: $(TOP_RESULTS)/1_2_yosys.v $(TOP_HOOKS)
 	$(TOP_ORFS) floorplan > $(TOP_BUILD)/floorplan.log 2>&1 || { tail -30 $(TOP_BUILD)/floorplan.log; exit 1; }
 
 TOP_PLACED := 3_6_place_repair_timing
@@ -109,13 +132,13 @@ top-place: top-floorplan
 
 # The clock tree step starts from 3_place, which the flow copies from before the last repair, so
 # the repaired placement is put in its place.
-top-cts:
+top-cts: $(TOP_HOOKS)
 	cp $(TOP_RESULTS)/$(TOP_PLACED).odb $(TOP_RESULTS)/3_place.odb
 	$(TOP_ORFS) cts > $(TOP_BUILD)/cts.log 2>&1 || { tail -30 $(TOP_BUILD)/cts.log; exit 1; }
 	$(MAKE) -f tools/top.mk TOP_STAGE=4_cts top-place-report
 
 # Global routing is judged on its own first, since an overflow makes detailed routing futile.
-top-grt:
+top-grt: $(TOP_HOOKS)
 	$(TOP_ORFS) grt > $(TOP_BUILD)/grt.log 2>&1 || { tail -30 $(TOP_BUILD)/grt.log; exit 1; }
 	grep -E "Total +[0-9]+ +[0-9]+ +[0-9.]+% +[0-9]+ +/" $(TOP_BUILD)/grt.log || \
 	  grep -iE "overflow" $(TOP_BUILD)/grt.log | tail -3
@@ -130,7 +153,7 @@ top-route:
 # of the routed database before finishing.
 .PHONY: top-eco
 # It runs once for each detailed route, which a stamp newer than 5_2_route.odb records.
-top-eco:
+top-eco: $(TOP_HOOKS)
 	if [ -f $(TOP_RESULTS)/5_4_eco.done ] && [ $(TOP_RESULTS)/5_4_eco.done -nt $(TOP_RESULTS)/5_2_route.odb ]; then \
 	  echo "top-eco: the routed database already has its ECO"; \
 	else \
