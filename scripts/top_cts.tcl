@@ -1,5 +1,11 @@
 # Port budgets follow the built tree, so the constraints are read again with the tree marked as built
 # and timing is repaired here rather than inside the clock tree step.
+
+# HOLD REPAIR SETTINGS
+# The calling make passes the router's settings for hold repair as a hook (see tools/): the repair
+# pads only the ends that miss the hold margin.
+source_env_var_if_exists TOP_HOLD_REPAIR_TCL
+
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
@@ -57,6 +63,13 @@ source [file join [file dirname $::env(POST_CTS_TCL)] top_late_sinks.tcl]
 # A second pass takes a sink that is still late one more buffer up.
 posm_move_late_sinks core_clk 30 25 40 24
 posm_move_late_sinks core_clk 30 25 40 24
+
+# RESET RELEASE
+# The core reset synchronizer stays where the tree builder put it. It was once clocked two buffers
+# earlier, because its synchronous reset tree missed setup by 18 ps at SS, measured with the hold
+# buffers that the repair then padded onto every end. With only missed ends repaired, the earlier
+# launch cost about 40 ps of hold on every reset path and 365 hold buffers (3,660 against 3,295 at
+# the same settings), and without it sign-off's setup slack at SS was 15.2 ps.
 
 repair_timing_helper
 detailed_placement

@@ -5,6 +5,12 @@
 # repair then mends what is left. Reads and writes 5_route.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# HOLD REPAIR SETTINGS
+# The calling make passes the router's settings for hold repair as a hook (see tools/): the repair
+# pads only the ends that miss the hold margin.
+source_env_var_if_exists TOP_HOLD_REPAIR_TCL
+
 read_db $::env(RESULTS_DIR)/5_route.odb
 source $::env(LAYER_PARASITICS_FILE)
 
@@ -80,35 +86,6 @@ foreach pin [all_registers -clock_pins] {
   replace_cell $driver [lindex $leaf_sizes [expr {$size + 1}]]
   lappend resized $name
   puts [format "clock slew %.1f ps at %s: %s made %s" $slew [get_full_name $pin] $name [lindex $leaf_sizes [expr {$size + 1}]]]
-}
-
-# RESET RELEASE
-# The top's core reset synchronizer drives the synchronous reset of every register of the top
-# through a buffer tree, which sign-off found 18 ps short of setup. The synchronizer sits at the
-# end of a chain of small buffers that the tree builder laid to balance it, so its two flops are
-# clocked two buffers earlier, which gains about 40 ps. Three buffers earlier, with the clock root
-# at mid-height, put them on a trunk net whose slew at the flops was 105 ps at TT.
-foreach name {u_core_reset.release_meta$_DFF_PN0_ u_core_reset.release_sync$_DFF_PN0_} {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} {
-    error "top_eco: no register $name"
-  }
-  set clock_pin [$inst findITerm CLK]
-  for {set level 0} {$level < 2} {incr level} {
-    set net [$clock_pin getNet]
-    set driver [[$net getFirstOutput] getInst]
-    if {![string match "clkbuf*" [$driver getName]]} {
-      break
-    }
-    foreach other [$driver getITerms] {
-      if {[$other isInputSignal]} {
-        set parent [$other getNet]
-      }
-    }
-    $clock_pin disconnect
-    $clock_pin connect $parent
-    puts "reset release: $name moved from [$net getName] to [$parent getName]"
-  }
 }
 
 # REPAIR

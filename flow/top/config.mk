@@ -101,5 +101,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_ROOT)/scripts/top_cts.tcl
 # Buffers ahead of the pulse gate, each about 15 ps at FF and 25 ps at SS
 export TOP_GATE_DELAY_STAGES = 5
+# Hold is repaired to 15 ps at the tree and at global route, and the ECO keeps 5 on extracted
+# wires. With 10 here the top's hold buffers fell from 3,295 to 2,915 cells, but sign-off's hold
+# slack fell from 8.8 to 4.0 ps.
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
