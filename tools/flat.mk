@@ -13,7 +13,7 @@ FLAT_IN        := $(FLAT_WORK)/in
 FLAT_INPUTS    := $(FLAT_IN)/inputs.md5 scripts/flat_design.tcl
 FLAT_PROCMON_SS := views/posm_procmon_ss.lib
 FLAT_PROCMON_FF := views/posm_procmon_ff.lib
-FLAT_VIEWS     := build/signoff/top-timing/timing
+FLAT_VIEWS     := build/signoff/posm_top/timing
 FLAT_TILE_ALONE := build/signoff/posm_tile/timing
 
 # One session: level, corner, mode, SDC, Tcl script and output stem. A failed or timed-out session
