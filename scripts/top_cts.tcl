@@ -19,7 +19,9 @@ report_worst_slack -min
 # reaches the top's registers. With the pulse gate reached as early as the tile pins, the tiles'
 # registers lay about 75 ps (FF) after the top's mean arrival, so every rx input and every time
 # stage output into a tile needed four to six hold buffers. A chain of buffers ahead of the pulse
-# gate moves the top's registers that much later.
+# gate moves the top's registers later. The later they are, the more hold buffers the tile-to-top
+# paths into the cross-connect stages need, so the chain's length (TOP_GATE_DELAY_STAGES) weighs
+# those 768 paths against the 776 rx inputs.
 set gate_pin [get_pins u_clock_ctrl.u_pulse_gate.u_icg/CLK]
 set gate_box [[[ord::get_db_block] findInst u_clock_ctrl.u_pulse_gate.u_icg] getBBox]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]

@@ -33,8 +33,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # INGRESS HOLD
 # Sign-off, timing one corner at a time, found 17 ingress paths 4.7 ps short of hold at FF where
-# this session's timing saw them met. Ingress hold is therefore repaired against 15 ps less.
-set_input_delay {*}[at_mean_arrival core_clk] -min -15 [get_ports {rx*_data[*] rx*_valid}]
+# this session's timing saw them met. Ingress hold is therefore repaired against less than the
+# budget's minimum delay of 0, by TOP_INGRESS_HOLD_MARGIN (see the flow settings for its value).
+set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$::env(TOP_INGRESS_HOLD_MARGIN)}] \
+  [get_ports {rx*_data[*] rx*_valid}]
 
 puts "before the ECO"
 report_worst_slack -max -digits 1

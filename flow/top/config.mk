@@ -99,10 +99,16 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -apply
   -root_buf BUFx24_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_ROOT)/scripts/top_cts.tcl
-# Buffers ahead of the pulse gate, each about 15 ps at FF and 25 ps at SS
-export TOP_GATE_DELAY_STAGES = 5
+# Buffers ahead of the pulse gate, each about 15 ps at FF and 25 ps at SS. With hold repaired only
+# where an end misses, four left 3,004 hold buffers where five left 3,295, because the tile-to-top
+# paths into the cross-connect stages gained more than the rx inputs lost.
+export TOP_GATE_DELAY_STAGES = 4
 # Hold is repaired to 15 ps at the tree and at global route, and the ECO keeps 5 on extracted
 # wires. With 10 here the top's hold buffers fell from 3,295 to 2,915 cells, but sign-off's hold
 # slack fell from 8.8 to 4.0 ps.
 export HOLD_SLACK_MARGIN = 15
+# The ECO repairs ingress hold against a minimum input delay this far below 0 (ps). Timed flat,
+# against the mean arrival of every register, tiles' included, the rx inputs came 3.3 ps short of
+# hold at FF with 15 here (81 endpoints) and met with 25, for 272 more hold buffers.
+export TOP_INGRESS_HOLD_MARGIN = 25
 export SETUP_SLACK_MARGIN = 0
