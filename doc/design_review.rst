@@ -165,9 +165,9 @@ while the specification was written. All five cases are fixed.
 Changes from the layout
 -----------------------
 
-The sign-off runs of the routed top showed three cases that the plan had not foreseen. Each change
-below follows from a failing figure of those runs, and the change to the plan is stated in the
-specification. No separate review of these changes has been held.
+The sign-off runs and layout targets of the routed top showed four cases that the plan had not
+foreseen. Each change below follows from a failing figure of those runs or targets, and the change
+to the plan is stated in the specification. No separate review of these changes has been held.
 
 .. list-table::
    :header-rows: 1
@@ -198,3 +198,12 @@ specification. No separate review of these changes has been held.
        after the core had been sized.
      - The core grows to 126.09 um square, which keeps the channels at 9.99 um.
      - layout targets (utilization, channels)
+   * - L4
+     - medium
+     - Hold buffers were 15.5% of the top's cell area against under 8%. The router's hold repair
+       padded ends that already met the margin, and most of its buffers stood on paths with 80 to
+       140 ps of hold slack at FF.
+     - Hold repair adds buffers only where an end misses the margin. The core reset synchronizer
+       stays on its leaf, the pulse gate has four buffers ahead of it, and the ECO repairs ingress
+       hold 25 ps below the budget, which flat timing needs.
+     - layout targets (hold buffers), flat timing, sign-off slack

@@ -801,9 +801,8 @@ then gets at least that much, rounded up:
 
 Minimum delays are 0 throughout. The rx wire is short, because each ``rx`` pin of the top faces its
 tile pin, but the paths across the tile boundary carry hold buffers. The tile's pins and the top's
-registers share only the root of the top's tree, and with the 5% derates on the rest of it a path
-that may change right at the other side's clock edge needs three to five buffers to keep hold at
-FF.
+registers share only the root of the top's tree, and with the 5% derates on the rest of it a
+tile-to-top path into a cross-connect stage needs up to four buffers to keep hold at FF.
 
 These budgets were measured on the top with ``core_clk`` on the south edge. The top with the clock
 at mid-height and the tile's 126.09 um core was signed off against the same tile views, so they
@@ -842,9 +841,30 @@ extracted layout that left ingress paths up to 47 ps short of setup in ``func`` 
 the hold buffers in front of them, and tile-to-top paths 8 ps short of hold at FF. A scripted ECO
 on the routed top (``scripts/top_eco.tcl``) therefore times ``func`` at both corners on extracted
 wires, repairs setup with 40 ps in hand and then hold, and routes the changed nets again before
-the top is finished. In the same step the top's core reset synchronizer is clocked three buffers
-earlier, because the synchronous reset tree that it drives missed setup by 18 ps, and a clock
-leaf buffer whose sinks see more than 45 ps of slew is made one size larger.
+the top is finished. In the same step a clock leaf buffer whose sinks see more than 45 ps of slew
+is made one size larger.
+
+Hold buffers. The router's hold repair also pads ends that already meet the hold margin. In the
+top's global route step it found 527 ends short of the 15 ps margin and added 4,773 buffers, after
+which most of them stood on paths with 80 to 140 ps of hold slack at FF; hold buffers were then
+15.5% of the top's cell area. Every hold repair of the top (after the tree, at global route and in
+the ECO) now adds buffers only where an end misses the margin (see the tools folder's notes), which
+added 738 buffers in that step on the same database. Three settings then follow from the counts
+and from sign-off:
+
+- The core reset synchronizer is no longer clocked two buffers earlier than the tree builder put
+  it. That move had mended an 18 ps setup miss of the synchronous reset tree, measured with the
+  padded hold buffers in place; with them gone, it cost about 40 ps of hold on every reset path and
+  365 buffers, and the tree meets setup without it.
+- The pulse gate has four buffers ahead of it, not five. The later the top's registers are
+  clocked, the more buffers the 768 tile-to-top paths into the cross-connect stages need, and the
+  fewer the 776 ``rx`` inputs need: four left 3,004 hold buffers where five left 3,295.
+- The ECO repairs ingress hold against a minimum input delay of -25 ps rather than -15. Flat
+  timing counts the mean arrival over every register, the tiles' included, and found 81 ``rx``
+  inputs up to 3.3 ps short of hold at FF with -15; at -25 they meet, for 272 more buffers.
+
+The top then holds 3,276 hold buffers, 7.72% of its cell area (``make targets``). The tile was laid
+out before this change and keeps the padded repair; its hold buffers are 5.0% of its cell area.
 
 After the tree is built, a register of the top that lies more than 30 ps after the mean arrival is
 moved to an earlier net of its own group root. Without this, one time-stage register at the south

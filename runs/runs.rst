@@ -151,3 +151,25 @@ count. Area is placed standard-cell area. Records of the runs are beside this fi
      - 0
      - 3,945 (top's own)
      - ``05_second_pass.rst``
+   * - Hold repair of missed ends only, reset synchronizer on its leaf
+     - top
+     - ``1a7ca87``
+     - sign-off timing groups
+     - +15.2 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     -
+     -
+     - 3,574 (top's own)
+     - ``06_hold_repair.rst``
+   * - Four buffers ahead of the pulse gate, ingress hold 25 ps below the budget, whole run
+     - top
+     - ``0cd74ea``
+     - sign-off, SIGNOFF PASS
+     - +28.2 (sign-off)
+     - 0
+     - +5.0 (sign-off)
+     - 0
+     - 0
+     - 3,578 (top's own)
+     - ``06_hold_repair.rst``

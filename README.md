@@ -19,47 +19,53 @@ The specification and plan are in [doc/spec.rst](doc/spec.rst), the ports and re
 
 ## Status
 
-Both levels pass the sign-off command. The tile's whole run (`signoff run
-signoff/posm_tile.toml`) gave SIGNOFF PASS on commit `db61fda`, with the 126.09 um core that
-brings its routed utilization to 52%, and the top's whole run (`signoff run
-signoff/posm_top.toml`) gave SIGNOFF PASS on commit `2e4fc8c`, with the tile's views of that run.
-The design is not signed off yet, because one target that the project's own scripts measure is
-missed: hold buffers are 15.5% of the top's cell area against under 8%. Figures marked (sign-off)
+Both levels pass the sign-off command, and every target that the project's own scripts measure is
+met. The tile's whole run (`signoff run signoff/posm_tile.toml`) gave SIGNOFF PASS on commit
+`db61fda`, with the 126.09 um core that brings its routed utilization to 52%. The top's whole run
+(`signoff run signoff/posm_top.toml`) gave SIGNOFF PASS on commit `0cd74ea`, with the tile's views
+of the tile's run; its first whole run on that commit passed every check but the record of figures,
+whose cell area had fallen by 9%, and the run with `--record` renewed it. Figures marked (sign-off)
 come from those two runs, the shift-mode drop from the runs `--only power,ir` of
 `signoff/posm_tile_shift_ir.toml` on `db61fda` and of `signoff/posm_top_shift_ir.toml` on
-`a42f987`, and the others from the project's scripts (`make targets flat-timing shift-sim
-shift-sim-top capture-sim xcheck tile-equiv top-equiv`) on the same layouts.
+`0cd74ea`, and the others from the project's scripts (`make targets flat-timing shift-sim
+shift-sim-top capture-sim xcheck tile-equiv top-equiv`) on the same layouts; for the tile these
+are the runs of the second pass ([runs/05_second_pass.rst](runs/05_second_pass.rst)), for the top
+those of [runs/06_hold_repair.rst](runs/06_hold_repair.rst).
 
 | Target | Limit | Tile | Top |
 |---|---|---|---|
-| Setup slack at SS, func / capture / shift | >= 0 | +10.8 / +10.8 / +85.4 ps (sign-off) | +20.2 / +20.2 / +176 ps (sign-off) |
-| Hold slack, worst of SS, TT and FF, all modes | >= 0 | +3.0 ps (sign-off) | +12.3 ps (sign-off) |
-| Flat timing across the tiles, setup / hold | >= 0 | | +18.2 / +1.4 ps (`make flat-timing`) |
+| Setup slack at SS, func / capture / shift | >= 0 | +10.8 / +10.8 / +85.4 ps (sign-off) | +28.2 / +28.2 / +164 ps (sign-off) |
+| Hold slack, worst of SS, TT and FF, all modes | >= 0 | +3.0 ps (sign-off) | +5.0 ps (sign-off) |
+| Flat timing across the tiles, setup / hold | >= 0 | | +20.1 / +4.8 ps (`make flat-timing`) |
 | Throughput, longest latency (bench) | 100%, <= 24 cycles | 100%, 24 cycles | 100%, 24 cycles |
-| Static IR drop, functional | <= 0.6% tile, 1.8% top | 0.36% at 20.2 mW (sign-off) | 0.88% at 170 mW, with each tile's 20.2 mW (sign-off) |
+| Static IR drop, functional | <= 0.6% tile, 1.8% top | 0.36% at 20.2 mW (sign-off) | 0.89% at 170 mW, with each tile's 20.2 mW (sign-off) |
 | Static IR drop, shift (busiest quarter) | same | 0.23% at 11.4 mW | 1.17% at 103 mW, with each tile's 11.4 mW |
 | Routed tile utilization | 52% +/- 1 | 51.65% | |
 | Tile aspect, outline | <= 1.3 | 1.00, die 128.25 x 128.25 um (16,448 um2) | die 179.44 x 1,111.05 um |
 | Channels between tiles | <= 10 um | | 9.99 um |
 | Cells | 50,000 / 32,000 | 42,969 synthesized | 11,882 synthesized of its own |
-| SLVT share of cells | <= 28% | 6.0% | 10.1% |
-| Hold buffers | < 8% of cell area | 5.0% | 15.5% (miss) |
-| Clock insertion / skew, core_clk at SS | | 296 / 35 ps (sign-off) | 696 ps mean at the top's registers (sign-off); 743 ps, 242 ps skew over all registers, tiles included (flat) |
+| SLVT share of cells | <= 28% | 6.0% | 11.4% |
+| Hold buffers | < 8% of cell area | 5.0% | 7.72% (3,276 cells, 276 of 3,578 um2) |
+| Clock insertion / skew, core_clk at SS | | 296 / 35 ps (sign-off) | 670 ps mean at the top's registers (sign-off); 713 ps, 158 ps skew over all registers, tiles included (flat) |
 | DRC, LVS | clean | pass (sign-off) | pass (sign-off) |
 | Coverage, mutants | 90%, 26 of 30 / 14 of 20 | 99.5% lines, 98.5% branches, 30 of 30 / 20 of 20 | 99.5% lines, 98.7% branches, 29 of 30 / 18 of 20 |
 | Equivalence to the RTL | proved | routed tile proved | routed top proved (tiles as black boxes) |
 | Scan shift, capture pulses, four-state reset | every chain, two pulses, no X | 8 of 8 chains | 68 of 68 chains, 9 of 9 controllers, no X |
 
 Closed: both levels' timing, drop in both variants, mutants and coverage, equivalence, crossings,
-layout and electrical checks, the tile's utilization, flat timing, and the scan, capture and
-four-state simulations. Open, with figure and cause, in [signoff/pending](signoff/pending): the
-hold buffer share of the top (15.5% against 8%), after three attempts. The top's drop analysis
-reads the tile's abstract with its supply straps in pieces, because the analysis draws a block's
-current at the middle of each pin shape ([specification](doc/spec.rst), section Power). The RTL
-is frozen ([specification](doc/spec.rst), section RTL freeze); one change has been made since, for
-the top's time stages, with its reason. `NUM_SLOTS` is 4, the allowed value nearest 25,000 cells.
-Known limitation: the packer reserve can drain after back-to-back recovered frames with several
-0x5E FCS shrinks.
+layout and electrical checks, the tile's utilization, flat timing, the scan, capture and four-state
+simulations, and the top's hold buffer share. The share had stood at 15.5%, because the router's
+hold repair also padded ends that already met the hold margin; the top now repairs only ends that
+miss it ([specification](doc/spec.rst), section Closure at the top). Nothing stands open in
+[signoff/pending](signoff/pending). The tile was laid out before that change and keeps its padded
+hold buffers (5.0%). The top's drop analysis reads the tile's abstract with its supply straps in
+pieces, because the analysis draws a block's current at the middle of each pin shape
+([specification](doc/spec.rst), section Power). DRC of the top ran on 404 of its 2,016 windows, as
+the command draws them. The RTL is frozen ([specification](doc/spec.rst), section RTL freeze); one
+change has been made since, for the top's time stages, with its reason. `NUM_SLOTS` is 4, the
+allowed value nearest 25,000 cells. Known limitation: the packer reserve can drain after
+back-to-back recovered frames with several 0x5E FCS shrinks. Weaknesses listed with their reasons
+in [doc/verification.rst](doc/verification.rst): three surviving mutants of the top.
 
 ## Building and testing
 
