@@ -148,3 +148,6 @@ edges, the four-state reset check passes, the routed top is proved equivalent to
 layout target passes (hold buffers 7.72%, SLVT 11.4%, channels 9.99 um; flat ``core_clk``
 insertion 713 ps with 158 ps of skew at SS). Global routing ended with no overflow and detailed
 routing with no violation.
+
+A clean clone of commit ``a0b0294`` rebuilt both layouts with ``make top`` in 7 minutes, and the
+tile's and the top's DEF files came out byte for byte equal to the ones signed off.
