@@ -173,7 +173,8 @@ is a 32-bit word at a multiple of 4.
 
 - ``apb_pready`` stays low while the access crosses into the core domain and back. An access takes
   five to six APB cycles in all: the setup cycle, two synchronizer stages each way and the
-  registered response. Register changes take effect in the core domain from the next word after the
+  registered response. ``apb_pready`` is 1 only in the last cycle of an access phase, so it is 0
+  in the setup phase of a transfer that follows another back to back. Register changes take effect in the core domain from the next word after the
   write arrives there.
 - An address that maps to no register completes with ``apb_pslverr = 1`` and reads 0. This includes
   addresses that are not a multiple of 4, gaps in the maps below and slots at or above

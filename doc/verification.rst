@@ -13,7 +13,8 @@ Testbench and cases
 ``tb/posm_tb.sv`` drives the top, eight ports wide, from the files of one case in
 ``tests/cases/``, which ``model/gen_cases.py`` writes from the Python reference model. It compares
 every output word with the model's, and measures throughput and latency on frame starts without
-the model.
+the model. In every APB cycle outside an APB reset it also checks that ``apb_pready`` is 1 only in
+an access phase and that ``apb_prdata`` is 0 while ``apb_pready`` is 0.
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +75,7 @@ in the top, in the reset of one time stage beside a tile and in the ``TIME_LO`` 
    * - top, control logic
      - 14 of 20
      - 12 of 20
-     - 18 of 20
+     - 19 of 20
    * - tile, all modules
      - 26 of 30
      - 30 of 30
@@ -86,8 +87,20 @@ in the top, in the reset of one time stage beside a tile and in the ``TIME_LO`` 
 
 After the time stages took a registered feed, the draw of the top no longer holds the reset of
 a time stage. It holds their load select instead, which ``snapshot`` catches. A simulation with
-the time stage of tile 2 held in reset by hand fails in ``events`` and ``snapshot``. We found no
-test for the three survivors, because none of them changes what the ports show:
+the time stage of tile 2 held in reset by hand fails in ``events`` and ``snapshot``.
+
+The whole sign-off run of the top on ``0cd74ea`` left three survivors (18 of 20 in control
+logic). One of them does change a port. With
+``core_running_seen`` held at 1 in the bridge of tile 3, an access that meets the one APB cycle in
+which the synchronized core reset is low while the core side still reports ready is both refused
+and issued. The issued half then completes again with an error in the next cycle, so
+``apb_pready`` rises a second time, in the setup phase of a transfer that follows back to back.
+The ``resets`` case now starts two reads of tile 3 back to back at that APB edge, and the bench
+checks ``apb_pready`` outside access phases. A simulation with that change in every bridge fails
+on the second read's setup phase, and passes with the RTL as it is. The sign-off command's mutant
+check on the new bench (``--only lock,design,bench,coverage,mutants``) then caught it, with the
+other draws unchanged. We found no test for the other two, because neither changes what the ports
+show:
 
 - Bit 0 of the droppable count stuck at 0 in the compare of ``backlog_next`` (injector of tile
   7). For an odd count the compare also fires when the change equals the count, and then sets
@@ -95,10 +108,6 @@ test for the three survivors, because none of them changes what the ports show:
 - ``req_addr`` of the bridge of tile 4 loading in every core cycle. The held address changes
   only when the APB side issues an access, which waits for the acknowledge of the one before, so
   ``req_addr`` equals it whenever the register file reads it.
-- The bridge of tile 3 issuing an access while the core reset is seen. Issue also needs the core
-  side's ready flag, which falls one core cycle after the reset, so the mutant can act only in
-  an APB cycle in which the two synchronized flags differ. A refused access then also toggles the
-  request, and the handshake clears it after the reset.
 
 Equivalence
 -----------

@@ -25,6 +25,7 @@ OP_WRITE_CUT = 6
 OP_READ_CUT = 7
 OP_WRITE_ERROR = 8
 OP_READ_SPAN = 9
+OP_READ_RACE = 10
 OP_END = 15
 
 PHASE_BEFORE = 0
@@ -272,6 +273,8 @@ class Case:
             if callable(item):
                 item = item(self)
             op, address, data, mask = item
+            if op == OP_WAIT_STIM and data % m.APB_PERIOD_CORE:
+                raise m.ModelError("%s waits for cycle %d, which has no APB edge" % (self.name, data))
             if op == OP_WRITE and address == TOP + 0x00C:
                 self.top.write(address, data)
             self.lines_during.append((op, address, data, mask))
@@ -1202,7 +1205,10 @@ def shadow_read(case, tile, offset, snap):
 
 def case_resets():
     case = Case("resets", 4200, 707)
-    reset_start, reset_end = 1500, 2400
+    # the core reset falls in a cycle with an APB rising edge, which the race reads below need
+    reset_start, reset_end = 1540, 2440
+    if reset_start % m.APB_PERIOD_CORE:
+        raise m.ModelError("resets case: core reset at %d has no APB edge" % reset_start)
     for index in range(8):
         port = case.ports[index]
         rng = random.Random(7000 + index)
@@ -1272,13 +1278,17 @@ def case_resets():
     # last access of tile 0 before the core reset is a write
     case.during.append((OP_WRITE, tile_address(0, 0x00C), 0x5CA7C4ED, 0))
 
+    # two reads of tile 3 back to back from the APB edge in the first cycle of the core reset
+    case.during.append((OP_WAIT_STIM, 0, reset_start - 2 * m.APB_PERIOD_CORE, 0))
+    case.during.append((OP_READ_RACE, tile_address(3, 0x00C), 0, 0))
+
     # core reset: accesses fail while it lasts, the first one after it runs
     case.during.append((OP_WAIT_STIM, 0, reset_start + 110, 0))
     case.during.append((OP_READ_ERROR, tile_address(1, 0x00C), 0, 0))
     case.during.append((OP_READ_ERROR, TOP + 0x040, 0, 0))
     for tile in range(2, 8):
         case.during.append((OP_READ_ERROR, tile_address(tile, 0x00C), 0, 0))
-    case.during.append((OP_WAIT_STIM, 0, reset_end, 0))
+    case.during.append((OP_WAIT_STIM, 0, -(-reset_end // m.APB_PERIOD_CORE) * m.APB_PERIOD_CORE, 0))
     case.during.append((OP_READ, tile_address(0, 0x00C), 0, 0xFFFFFFFF))
     case.during.append((OP_READ, tile_address(1, 0x00C), 0, 0xFFFFFFFF))
     case.during.append((OP_READ, tile_address(0, 0x080), 0, 0xFFFFFFFF))

@@ -37,6 +37,7 @@ module posm_tb;
   localparam logic [3:0] OP_READ_CUT  = 4'd7;
   localparam logic [3:0] OP_WRITE_ERR = 4'd8;
   localparam logic [3:0] OP_READ_SPAN = 4'd9;
+  localparam logic [3:0] OP_READ_RACE = 4'd10;
   localparam logic [3:0] OP_END       = 4'd15;
 
   // DUT SIGNALS
@@ -141,6 +142,8 @@ module posm_tb;
   int           op_index;
   logic [2:0]   port_source [PORTS];      // cross-connect selects as written
   longint       stall_cycles  = 0;        // core cycles spent in capture windows beyond their two lines
+  bit           apb_held      = 1'b0;     // PSEL kept high, the next access's setup phase has begun
+  real          core_edge_ns  = 0.0;      // time of the last core rising edge
 
   // THROUGHPUT AND LATENCY
   int           window_start;
@@ -195,6 +198,7 @@ module posm_tb;
     forever begin
       #(core_low_ns);
       core_count++;
+      core_edge_ns = $realtime;
       core_clk = 1'b1;
       #(core_high_ns);
       core_clk = 1'b0;
@@ -296,11 +300,17 @@ module posm_tb;
   // Inputs change 1 ns after the rising edge and outputs are sampled at the falling edge, so every
   // sampled value is the one that the next rising edge sees. The setup phase of an access starts
   // at the first APB rising edge after the call, and the design samples it one APB cycle later.
+  // With back_to_back set, PSEL stays high after the access, and the next access's setup phase
+  // starts in the cycle after the completion, as APB allows.
   task automatic apb_access(input logic write, input logic [15:0] address, input logic [31:0] data,
-                            output logic [31:0] read_data, output logic error);
+                            output logic [31:0] read_data, output logic error,
+                            input bit back_to_back = 1'b0);
     int waited;
-    @(posedge apb_clk);
-    #1;
+    if (!apb_held) begin
+      @(posedge apb_clk);
+      #1;
+    end
+    apb_held    = 1'b0;
     apb_psel    = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite  = write;
@@ -322,12 +332,52 @@ module posm_tb;
     error     = apb_pslverr;
     @(posedge apb_clk);
     #1;
-    apb_psel    = 1'b0;
     apb_penable = 1'b0;
-    apb_pwrite  = 1'b0;
-    apb_paddr   = 16'h0;
-    apb_pwdata  = 32'h0;
+    if (back_to_back) begin
+      apb_held = 1'b1;
+    end
+    else begin
+      apb_psel   = 1'b0;
+      apb_pwrite = 1'b0;
+      apb_paddr  = 16'h0;
+      apb_pwdata = 32'h0;
+    end
   endtask
+
+  // Two reads back to back whose setup phase starts at the APB edge that falls in the first cycle
+  // of a core reset. That edge samples the synchronized core reset low while the bridge's core side
+  // still reports ready, so for one APB cycle the two flags that cross into the APB domain differ.
+  // Both reads must complete once, with PSLVERR.
+  task automatic apb_reset_race(input logic [15:0] address, input string where);
+    real         fall_ns;
+    logic [31:0] read_data;
+    logic        error;
+    if (core_rst_n !== 1'b1) abort_run($sformatf("%s: the core is already in reset", where));
+    @(negedge core_rst_n);
+    fall_ns = $realtime;
+    @(posedge apb_clk);
+    if (core_edge_ns > fall_ns)
+      abort_run($sformatf("%s: no APB edge in the core cycle in which the reset falls", where));
+    #1;
+    apb_held = 1'b1;
+    apb_access(1'b0, address, 32'h0, read_data, error, 1'b1);
+    if (error !== 1'b1) fail($sformatf("%s: first read PSLVERR %b, expected 1", where, error));
+    apb_access(1'b0, address, 32'h0, read_data, error);
+    if (error !== 1'b1) fail($sformatf("%s: second read PSLVERR %b, expected 1", where, error));
+  endtask
+
+  // APB RESPONSE OUTSIDE AN ACCESS
+  // PREADY may rise only in an access phase, and PRDATA is 0 whenever PREADY is low. Checked at the
+  // falling edge, where the master samples, outside APB resets and shift.
+  always @(negedge apb_clk) begin
+    if (reset_done && !is_shift() && apb_rst_n === 1'b1) begin
+      if (apb_pready === 1'b1 && !(apb_psel === 1'b1 && apb_penable === 1'b1))
+        fail($sformatf("PREADY high outside an access phase (PSEL %b, PENABLE %b, address 0x%04h)",
+                       apb_psel, apb_penable, apb_paddr));
+      if (apb_pready === 1'b0 && apb_prdata !== 32'h0)
+        fail($sformatf("PRDATA 0x%08h while PREADY is low (address 0x%04h)", apb_prdata, apb_paddr));
+    end
+  end
 
   // An access that apb_rst_n cuts: the reset falls a given number of APB cycles after the setup
   // phase starts, and the access is dropped without a check.
@@ -413,6 +463,9 @@ module posm_tb;
       end
       OP_WAIT: begin
         repeat (value) @(posedge core_clk);
+      end
+      OP_READ_RACE: begin
+        apb_reset_race(address, where);
       end
       // The model places the accesses after this wait in cycles that it has chosen, so an access
       // list that reaches the wait late breaks the case.
