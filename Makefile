@@ -18,6 +18,7 @@ include tools/flow.mk
 include tools/top.mk
 include tools/equiv.mk
 include tools/flat.mk
+include tools/budgets.mk
 
 # REFERENCE MODEL AND TEST CASES
 cases:
