@@ -13,9 +13,9 @@ all flops except those listed under `Scan`_ are on a scan chain. The tile is har
 placed eight times.
 
 This document is the plan and the specification. The ports, registers and their behaviour are in
-the interface specification. The RTL is not yet frozen. The pipeline depths below are those of the
-current RTL, and the tile port budgets are still open. The test cases, their runs and what each one
-covers are listed in the test vectors document (``tests/cases/README.rst``, section Cases).
+the interface specification. The RTL is frozen (see `RTL freeze`_), and the pipeline depths below
+are those of the frozen RTL. The test cases, their runs and what each one covers are listed in the
+test vectors document (section Cases).
 
 Levels and names
 ----------------
@@ -804,9 +804,48 @@ tile pin, but the paths across the tile boundary carry hold buffers. The tile's 
 registers share only the root of the top's tree, and with the 5% derates on the rest of it a
 tile-to-top path into a cross-connect stage needs up to four buffers to keep hold at FF.
 
-These budgets were measured on the top with ``core_clk`` on the south edge. The top with the clock
-at mid-height and the tile's 126.09 um core was signed off against the same tile views, so they
-were not measured again.
+These budgets were measured by hand on the top with ``core_clk`` on the south edge. ``make
+tile-budgets`` now measures them on the routed top by script, in the same way, with an output's
+figure taken without the setup uncertainty that the tile's own check also takes off. On the
+signed-off top four groups need more than their budget:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile ports
+     - Needed by the signed-off top
+     - Tile budget
+     - Tile's own setup slack at SS
+   * - ``rx_data``, ``rx_valid``
+     - 638 ps
+     - 650 ps
+     - +11 ps
+   * - ``time_count``, ``time_snap``
+     - 478 ps
+     - 470 ps
+     - +171 ps
+   * - ``capture_start``
+     - 471 ps
+     - 470 ps
+     - +175 ps
+   * - ``tx_data``, ``tx_valid``
+     - 683 ps
+     - 620 ps
+     - +73 ps
+   * - APB inputs
+     - 6.35 ns
+     - 6.5 ns
+     - +2.99 ns
+   * - APB outputs
+     - 5.91 ns
+     - 5.6 ns
+     - +4.17 ns
+
+The tile's slack covers every group, so the top's timing with the tile's views and the flat timing
+pass. Budgets set to the new figures gave a tile that met them, but the top synthesized on that
+tile's views came out with a clock tree 360 to 400 ps later and missed setup by 138 ps, so the
+budgets stay as they are and the miss is an open item (run record "Tile port budgets measured on
+the signed-off top").
 
 With these budgets the tile's repair keeps 10 ps of setup and 15 ps of hold in hand, because with
 no setup margin one ingress path ended 0.04 ps short at sign-off.

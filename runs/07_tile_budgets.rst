@@ -1,8 +1,8 @@
 Tile port budgets measured on the signed-off top
 ================================================
 
-The tile's port budgets were set from an earlier top, with ``core_clk`` on the south edge
-(``03_tile_budgets_from_top.rst``). ``make tile-budgets`` now measures them on the routed top by
+The tile's port budgets were set from an earlier top, with ``core_clk`` on the south edge (run
+record "Tile port budgets from the routed top"). ``make tile-budgets`` now measures them on the routed top by
 script: one session at SS in ``func``, with the tile as its slow Liberty view, reading at every
 tile pin the latest input arrival or the time that the top needs after an output, against the mean
 core (or APB) clock arrival of the top's own registers. An output figure leaves out the setup
