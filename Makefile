@@ -109,7 +109,7 @@ signoff-top: top signoff-tile
 	signoff run signoff/posm_top_shift_ir.toml --only power,ir -j $(SIGNOFF_JOBS)
 
 signoff: signoff-top
-	$(MAKE) -k tile-equiv top-equiv shift-sim shift-sim-top capture-sim xcheck targets flat-timing
+	$(MAKE) -k tile-equiv top-equiv shift-sim shift-sim-top capture-sim xcheck targets flat-timing tile-budgets
 
 clean:
 	rm -rf build/tile build/top build/signoff build/equiv
