@@ -165,7 +165,7 @@ while the specification was written. All five cases are fixed.
 Changes from the layout
 -----------------------
 
-The sign-off runs and layout targets of the routed top showed four cases that the plan had not
+The sign-off runs and layout targets of the routed top showed five cases that the plan had not
 foreseen. Each change below follows from a failing figure of those runs or targets, and the change
 to the plan is stated in the specification. No separate review of these changes has been held.
 
@@ -207,3 +207,13 @@ to the plan is stated in the specification. No separate review of these changes 
        stays on its leaf, the pulse gate has four buffers ahead of it, and the ECO repairs ingress
        hold 25 ps below the budget, which flat timing needs.
      - layout targets (hold buffers), flat timing, sign-off slack
+   * - L5
+     - low
+     - Measured by script on the signed-off top, the tile's port budgets are below what the top
+       needs for ``time_count`` (478 against 470 ps), ``capture_start`` (471 against 470 ps),
+       ``tx`` (683 against 620 ps) and the APB outputs (5.91 against 5.6 ns). The tile's own slack
+       covers each.
+     - Open. Budgets set to the new figures gave a tile that met them, but the top synthesized on
+       its views came out with a clock tree 360 to 400 ps later and missed setup by 138 ps, so the
+       budgets were put back.
+     - tile budgets target (failing), flat timing

@@ -84,6 +84,23 @@ without the data paths in view. We did not find what in the netlist does it. The
 back to their old values, and the tile and top rebuilt from them came out byte for byte as
 signed off.
 
+Sign-off of the rebuilt layouts
+-------------------------------
+
+Both levels were run whole again on the rebuilt layouts, with the testbench's new APB checks. The
+tile's run on ``fe972a1`` and the top's run (with ``--record``, which left the figures as they
+were) on ``ecb4670`` gave SIGNOFF PASS. From the top's run:
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed, 374 s
+   PASS  mutants      2 of 2 items passed, 2859 s
+           note: survivor 19 (all): rtl/posm_pkg.sv:144: u_tile7.u_injector.s4_droppable[0] stuck at 0 ...
+           note: survivor 107 (control): rtl/posm_apb_bridge.sv:208: u_tile4.u_apb_bridge.request_edge stuck at 1 ...
+   PASS  drc          3 of 3 items passed, 3389 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS posm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
 Open
 ----
 

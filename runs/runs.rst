@@ -173,3 +173,47 @@ count. Area is placed standard-cell area. Records of the runs are beside this fi
      - 0
      - 3,578 (top's own)
      - ``06_hold_repair.rst``
+   * - Port budgets of the tile set again from the top (500 / 700 ps, 60%)
+     - tile
+     - ``44d0751``
+     - GDS
+     - +11.0
+     - 0
+     -
+     - 0
+     - 0
+     - 8,296
+     - ``07_tile_budgets.rst``
+   * - Top on the tile of that row
+     - top
+     - ``44d0751``
+     - GDS
+     - -137.8
+     - -59,340
+     -
+     -
+     -
+     -
+     - ``07_tile_budgets.rst``
+   * - Budgets put back, layout rebuilt byte for byte, whole run
+     - tile
+     - ``fe972a1``
+     - sign-off, SIGNOFF PASS
+     - +10.8 (sign-off)
+     - 0
+     - +3.0 (sign-off)
+     - 0
+     - 0
+     - 8,280
+     - ``07_tile_budgets.rst``
+   * - Layout rebuilt byte for byte, testbench with the APB checks, whole run
+     - top
+     - ``ecb4670``
+     - sign-off, SIGNOFF PASS
+     - +28.2 (sign-off)
+     - 0
+     - +5.0 (sign-off)
+     - 0
+     - 0
+     - 3,578 (top's own)
+     - ``07_tile_budgets.rst``

@@ -20,17 +20,20 @@ The specification and plan are in [doc/spec.rst](doc/spec.rst), the ports and re
 ## Status
 
 Both levels pass the sign-off command, and every target that the project's own scripts measure is
-met. The tile's whole run (`signoff run signoff/posm_tile.toml`) gave SIGNOFF PASS on commit
-`db61fda`, with the 126.09 um core that brings its routed utilization to 52%. The top's whole run
-(`signoff run signoff/posm_top.toml`) gave SIGNOFF PASS on commit `0cd74ea`, with the tile's views
-of the tile's run; its first whole run on that commit passed every check but the record of figures,
-whose cell area had fallen by 9%, and the run with `--record` renewed it. Figures marked (sign-off)
-come from those two runs, the shift-mode drop from the runs `--only power,ir` of
-`signoff/posm_tile_shift_ir.toml` on `db61fda` and of `signoff/posm_top_shift_ir.toml` on
-`0cd74ea`, and the others from the project's scripts (`make targets flat-timing shift-sim
-shift-sim-top capture-sim xcheck tile-equiv top-equiv`) on the same layouts; for the tile these
-are the runs of the second pass ([runs/05_second_pass.rst](runs/05_second_pass.rst)), for the top
-those of [runs/06_hold_repair.rst](runs/06_hold_repair.rst).
+met but one: the tile's port budgets, which the routed top now measures, are below what the top
+needs in four pin groups (see below). The tile's whole run (`signoff run signoff/posm_tile.toml`)
+gave SIGNOFF PASS on commit `fe972a1`, with the 126.09 um core that brings its routed utilization
+to 52%. The top's whole run (`signoff run signoff/posm_top.toml --record`) gave SIGNOFF PASS on
+commit `ecb4670`, with the tile's views of the tile's run. Both layouts are those first signed off
+on `db61fda` (tile) and `0cd74ea` (top): the flow rebuilt them byte for byte, and the runs were
+repeated for the testbench's new APB checks. Figures marked (sign-off) come from those two runs,
+the shift-mode drop from the runs `--only power,ir` of `signoff/posm_tile_shift_ir.toml` on
+`db61fda` and of `signoff/posm_top_shift_ir.toml` on `0cd74ea`, and the others from the project's
+scripts (`make targets flat-timing shift-sim shift-sim-top capture-sim xcheck tile-equiv
+top-equiv tile-budgets`) on the same layouts; for the tile these are the runs of the second pass
+([runs/05_second_pass.rst](runs/05_second_pass.rst)), for the top those of
+[runs/06_hold_repair.rst](runs/06_hold_repair.rst) and
+[runs/07_tile_budgets.rst](runs/07_tile_budgets.rst).
 
 | Target | Limit | Tile | Top |
 |---|---|---|---|
@@ -48,7 +51,8 @@ those of [runs/06_hold_repair.rst](runs/06_hold_repair.rst).
 | Hold buffers | < 8% of cell area | 5.0% | 7.72% (3,276 cells, 276 of 3,578 um2) |
 | Clock insertion / skew, core_clk at SS | | 296 / 35 ps (sign-off) | 670 ps mean at the top's registers (sign-off); 713 ps, 158 ps skew over all registers, tiles included (flat) |
 | DRC, LVS | clean | pass (sign-off) | pass (sign-off) |
-| Coverage, mutants | 90%, 26 of 30 / 14 of 20 | 99.5% lines, 98.5% branches, 30 of 30 / 20 of 20 | 99.5% lines, 98.7% branches, 29 of 30 / 18 of 20 |
+| Coverage, mutants | 90%, 26 of 30 / 14 of 20 | 99.5% lines, 98.5% branches, 30 of 30 / 20 of 20 | 99.5% lines, 98.7% branches, 29 of 30 / 19 of 20 |
+| Tile port budgets against the routed top (`make tile-budgets`) | top's need within the budget | time_count 478 / 470 ps, capture_start 471 / 470 ps, tx 683 / 620 ps, APB outputs 5.91 / 5.6 ns: over, each covered by the tile's own slack; rx 638 / 650 ps, APB inputs 6.35 / 6.5 ns: met | |
 | Equivalence to the RTL | proved | routed tile proved | routed top proved (tiles as black boxes) |
 | Scan shift, capture pulses, four-state reset | every chain, two pulses, no X | 8 of 8 chains | 68 of 68 chains, 9 of 9 controllers, no X |
 
@@ -56,16 +60,24 @@ Closed: both levels' timing, drop in both variants, mutants and coverage, equiva
 layout and electrical checks, the tile's utilization, flat timing, the scan, capture and four-state
 simulations, and the top's hold buffer share. The share had stood at 15.5%, because the router's
 hold repair also padded ends that already met the hold margin; the top now repairs only ends that
-miss it ([specification](doc/spec.rst), section Closure at the top). Nothing stands open in
-[signoff/pending](signoff/pending). The tile was laid out before that change and keeps its padded
-hold buffers (5.0%). The top's drop analysis reads the tile's abstract with its supply straps in
+miss it ([specification](doc/spec.rst), section Closure at the top). The tile was laid out before
+that change and keeps its padded hold buffers (5.0%).
+
+Open: the tile's port budgets, the one row in [signoff/pending](signoff/pending). They were set
+from an earlier top, and measured again by script on the signed-off top, four groups need more
+than their budget. The tile's own slack covers each, so the top's timing and the flat timing
+pass. Budgets set to the new figures gave a tile that met them, but the top synthesized on that
+tile's views came out with a clock tree 360 to 400 ps later and missed setup by 138 ps, so the
+budgets were put back ([specification](doc/spec.rst), section Tile port budgets). The top's drop analysis reads the tile's abstract with its supply straps in
 pieces, because the analysis draws a block's current at the middle of each pin shape
 ([specification](doc/spec.rst), section Power). DRC of the top ran on 404 of its 2,016 windows, as
 the command draws them. The RTL is frozen ([specification](doc/spec.rst), section RTL freeze); one
 change has been made since, for the top's time stages, with its reason. `NUM_SLOTS` is 4, the
 allowed value nearest 25,000 cells. Known limitation: the packer reserve can drain after
 back-to-back recovered frames with several 0x5E FCS shrinks. Weaknesses listed with their reasons
-in [doc/verification.rst](doc/verification.rst): three surviving mutants of the top.
+in [doc/verification.rst](doc/verification.rst): two surviving mutants of the top. The third
+survivor of the run on `0cd74ea` (the bridge of tile 3 issuing an access in the first APB cycle of
+a core reset) did change `apb_pready`, and the testbench now catches it.
 
 ## Building and testing
 
@@ -92,6 +104,7 @@ levels, the top's on its synthesized netlist. Other entry points:
 | `make capture-sim shift-sim shift-sim-top xcheck` | capture pulses, scan shift through every chain of the tile and of the top, four-state reset |
 | `make targets` | utilization, aspect, SLVT share, hold buffers, channels, clock insertion delay and skew of the routed layouts |
 | `make flat-timing` | setup and hold of the top with the eight tiles as routed netlists, in every mode at SS and FF |
+| `make tile-budgets` | what the routed top delivers to or needs from each group of tile pins, against the tile's port budgets |
 | `make images` | the scaled layout pictures of both levels in `doc/images/` from the routed layouts |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command and the scripts above |
 
