@@ -68,16 +68,18 @@ from an earlier top, and measured again by script on the signed-off top, four gr
 than their budget. The tile's own slack covers each, so the top's timing and the flat timing
 pass. Budgets set to the new figures gave a tile that met them, but the top synthesized on that
 tile's views came out with a clock tree 360 to 400 ps later and missed setup by 138 ps, so the
-budgets were put back ([specification](doc/spec.rst), section Tile port budgets). The top's drop analysis reads the tile's abstract with its supply straps in
-pieces, because the analysis draws a block's current at the middle of each pin shape
-([specification](doc/spec.rst), section Power). DRC of the top ran on 404 of its 2,016 windows, as
-the command draws them. The RTL is frozen ([specification](doc/spec.rst), section RTL freeze); one
-change has been made since, for the top's time stages, with its reason. `NUM_SLOTS` is 4, the
-allowed value nearest 25,000 cells. Known limitation: the packer reserve can drain after
-back-to-back recovered frames with several 0x5E FCS shrinks. Weaknesses listed with their reasons
-in [doc/verification.rst](doc/verification.rst): two surviving mutants of the top. The third
-survivor of the run on `0cd74ea` (the bridge of tile 3 issuing an access in the first APB cycle of
-a core reset) did change `apb_pready`, and the testbench now catches it.
+budgets were put back ([specification](doc/spec.rst), section Tile port budgets).
+
+The top's drop analysis reads the tile's abstract with its supply straps in pieces, because the
+analysis draws a block's current at the middle of each pin shape ([specification](doc/spec.rst),
+section Power). DRC of the top ran on 404 of its 2,016 windows, as the command draws them. The RTL
+is frozen ([specification](doc/spec.rst), section RTL freeze); one change has been made since, for
+the top's time stages, with its reason. `NUM_SLOTS` is 4, the allowed value nearest 25,000 cells.
+Known limitation: the packer reserve can drain after back-to-back recovered frames with several 0x5E
+FCS shrinks. Weaknesses listed with their reasons in [doc/verification.rst](doc/verification.rst):
+two surviving mutants of the top. The third survivor of the run on `0cd74ea` (the bridge of tile 3
+issuing an access in the first APB cycle of a core reset) did change `apb_pready`, and the testbench
+now catches it.
 
 ## Building and testing
 
