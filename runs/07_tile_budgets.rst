@@ -6,7 +6,10 @@ record "Tile port budgets from the routed top"). ``make tile-budgets`` now measu
 script: one session at SS in ``func``, with the tile as its slow Liberty view, reading at every
 tile pin the latest input arrival or the time that the top needs after an output, against the mean
 core (or APB) clock arrival of the top's own registers. An output figure leaves out the setup
-uncertainty, which the tile's own check takes off as well.
+uncertainty, which the tile's own check takes off as well. The check was seen to fail on a copy of
+the tile's constraints with the ``rx`` budget lowered to 500 ps (margin -138.0 ps), on a missing
+SPEF, on an unreadable delay and on a pin group that no path reached, and to pass on a copy with
+the four short budgets raised to 480 ps, 710 ps and 5.94 ns.
 
 On the signed-off top (``0cd74ea``, tile of ``db61fda``):
 
