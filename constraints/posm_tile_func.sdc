@@ -26,11 +26,11 @@ set_input_delay {*}$core_in -min 0 [get_ports {rx_data[*] rx_valid}]
 
 # EGRESS
 set core_out [at_mean_arrival core_clk]
-set_output_delay {*}$core_out -max 620 [get_ports {tx_data[*] tx_valid}]
+set_output_delay {*}$core_out -max 700 [get_ports {tx_data[*] tx_valid}]
 set_output_delay {*}$core_out -min 0 [get_ports {tx_data[*] tx_valid}]
 
 # TIMEBASE AND CAPTURE START
-set_input_delay {*}$core_in -max 470 [get_ports {time_count[*] time_snap capture_start}]
+set_input_delay {*}$core_in -max 500 [get_ports {time_count[*] time_snap capture_start}]
 set_input_delay {*}$core_in -min 0 [get_ports {time_count[*] time_snap capture_start}]
 
 # SCAN PORTS
@@ -48,7 +48,7 @@ set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwda
 set_input_delay {*}$apb_in -max 6500 $apb_inputs
 set_input_delay {*}$apb_in -min 0 $apb_inputs
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-set_output_delay {*}$apb_in -max 5600 $apb_outputs
+set_output_delay {*}$apb_in -max 6000 $apb_outputs
 set_output_delay {*}$apb_in -min 0 $apb_outputs
 
 # RESETS

@@ -47,7 +47,7 @@ set_output_delay {*}$shift_out -min 0 $data_outputs
 # The top registers capture_start on core_clk in every mode, and the pulse controller that reads it
 # runs on the ungated core clock.
 set core_in [at_mean_arrival core_clk]
-set_input_delay {*}$core_in -max 470 [get_ports capture_start]
+set_input_delay {*}$core_in -max 500 [get_ports capture_start]
 set_input_delay {*}$core_in -min 0 [get_ports capture_start]
 
 # RESETS

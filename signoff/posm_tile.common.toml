@@ -37,16 +37,16 @@ input_ns = [0.0, 0.65]
 [[timing.port]]
 name = "tx_*"
 modes = ["func", "capture"]
-output_ns = [0.0, 0.62]
+output_ns = [0.0, 0.70]
 
 [[timing.port]]
 name = "time_*"
 modes = ["func", "capture"]
-input_ns = [0.0, 0.47]
+input_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "capture_start"
-input_ns = [0.0, 0.47]
+input_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "scan_in*"
@@ -62,7 +62,7 @@ output_ns = [0.0, 0.1]
 name = "apb_*"
 modes = ["func", "capture"]
 input_pct = [0.0, 65.0]
-output_pct = [0.0, 56.0]
+output_pct = [0.0, 60.0]
 
 [[timing.port]]
 name = "scan_in*"
