@@ -75,7 +75,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/scripts/top_fastroute.tcl
 # The top's own flops form chains 64 to 67, swapped after the floorplan and stitched by location
 # after global placement like the tile's.
 export POST_FLOORPLAN_TCL = $(TOP_ROOT)/scripts/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/scripts/scan_stitch.tcl
+# GLOBAL PLACEMENT
+# The west rows are kept out of global placement, and the egress stage registers moved towards
+# their tiles before the chains are stitched (see the two scripts).
+export PRE_GLOBAL_PLACE_TCL = $(TOP_ROOT)/scripts/top_west_keepout.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/scripts/top_global_place_post.tcl
 export SCAN_CHAINS = 4
 export SCAN_FIRST_PORT = 64
 
