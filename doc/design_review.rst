@@ -213,7 +213,9 @@ to the plan is stated in the specification. No separate review of these changes 
        needs for ``time_count`` (478 against 470 ps), ``capture_start`` (471 against 470 ps),
        ``tx`` (683 against 620 ps) and the APB outputs (5.91 against 5.6 ns). The tile's own slack
        covers each.
-     - Open. Budgets set to the new figures gave a tile that met them, but the top synthesized on
-       its views came out with a clock tree 360 to 400 ps later and missed setup by 138 ps, so the
-       budgets were put back.
-     - tile budgets target (failing), flat timing
+     - Closed. The late tree came from registers that the global placer put into the rows west of
+       the tile column, which are now kept out of global placement; the top's ``tx`` need came from
+       the egress stage registers standing beside the output multiplexers, which are now moved a
+       quarter of the way towards their tiles. The budgets are set to 500 ps, 700 ps and 60%, the
+       rebuilt tile meets them, and the routed top needs at most 624 ps for ``tx``.
+     - tile budgets target (passing), flat timing

@@ -648,6 +648,16 @@ Top
   it cost 21% of the top's cell area in hold buffers.
 - Each tile's south pins are reached through the channel below it. Vertical trunks run on M3 and M5
   in the strip, with a counted share on M7 over the tiles.
+- The rows west of the column hold the rx hold buffers, which the repairs after global placement put
+  in. They are kept out of global placement, because registers that the placer put there (time and
+  capture stages, a lockup latch) drew a branch of the clock tree round the tiles, and balancing
+  padded the whole core tree to match (latency up to 1,058 ps against about 710).
+- Each cross-connect stage register, with its reset gate, is moved after global placement a quarter
+  of the way from where the placer put it, beside the output multiplexers, towards the tile pin
+  that it samples. The 480 um from an end tile to the multiplexers is then shared between the
+  tile's cycle and the stage's, and the tile's ``tx`` budget holds (`Tile port budgets`_). Beside
+  the tile, the stages' synchronous reset from mid-height missed setup and each short tile path
+  took up to ten hold buffers; halfway, the tree builder delayed the whole core tree by 350 ps.
 
 The strip width comes from the trunks. Each tile's egress bus (97 bits) runs as a trunk to the
 cross-connect at mid-height, about 3.5 tile pitches (476 um) from the end tiles. A 37.8 um strip
@@ -762,36 +772,38 @@ all, or 572 ps with the 5% derate. That leaves about 310 ps of the 882 ps.
 Tile port budgets
 ~~~~~~~~~~~~~~~~~
 
-The tile's budgets are set from the routed top. We timed the top in ``func`` at SS with the tile's
-views and read, at each tile pin, the latest arrival of an input and the time that the top needs
-after an output, both against the mean core (or APB) clock arrival of the top's registers. The tile
-then gets at least that much, rounded up:
+The tile's budgets are set from the routed top. ``make tile-budgets`` times the top in ``func`` at
+SS with the tile's slow view and reads, at each tile pin, the latest arrival of an input and the
+time that the top needs after an output, both against the mean core (or APB) clock arrival of the
+top's own registers. An output's figure leaves out the setup uncertainty, which the tile's own
+check also takes off. Each budget is the figure of the worst pin in its group, rounded up, with
+some margin for the next layout of the top:
 
 .. list-table::
    :header-rows: 1
 
    * - Tile ports
-     - Measured in the routed top
+     - Needed by the routed top (worst pin)
      - Tile budget
    * - ``rx_data``, ``rx_valid``
-     - the top's 455 ps plus up to 195 ps of pin-to-pin wire and hold buffers (``rx_valid`` of
-       tile 6)
+     - 553 ps: the top's 455 ps of input delay plus the pin-to-pin wire and hold buffers
+       (``rx_data[2]`` of tile 5)
      - input 650 ps
-   * - ``tx_data``, ``tx_valid``
-     - the register beside the tile needs the data 614 ps before the next edge (tile 0)
-     - output 620 ps
    * - ``time_count``, ``time_snap``
-     - 404 ps after the edge, from the register stage beside each tile (tile 0)
-     - input 470 ps
+     - 430 ps after the edge, from the register stage beside each tile (tile 0)
+     - input 500 ps
    * - ``capture_start``
-     - 464 ps (tile 0)
-     - input 470 ps
+     - 411 ps (tile 0)
+     - input 500 ps
    * - APB inputs
-     - the top's 4 ns plus up to 2.4 ns along the column to tile 0
+     - 6.07 ns: the top's 4 ns plus the way along the column to tile 0
      - input 65% of 10 ns
+   * - ``tx_data``, ``tx_valid``
+     - the egress stage register needs the data 624 ps before the next edge (tile 7)
+     - output 700 ps
    * - APB outputs
-     - the top needs 5.55 ns after the pin (tile 0)
-     - output 56% of 10 ns
+     - the top needs 5.65 ns after the pin (tile 0)
+     - output 60% of 10 ns
    * - ``scan_in``, ``scan_out`` in ``func`` and ``capture``
      - no function there, bounded at the top by one shift period
      - 100 ps each
@@ -802,50 +814,17 @@ then gets at least that much, rounded up:
 Minimum delays are 0 throughout. The rx wire is short, because each ``rx`` pin of the top faces its
 tile pin, but the paths across the tile boundary carry hold buffers. The tile's pins and the top's
 registers share only the root of the top's tree, and with the 5% derates on the rest of it a
-tile-to-top path into a cross-connect stage needs up to four buffers to keep hold at FF.
+tile-to-top path into a cross-connect stage needs hold buffers at FF unless its wire is long.
 
-These budgets were measured by hand on the top with ``core_clk`` on the south edge. ``make
-tile-budgets`` now measures them on the routed top by script, in the same way, with an output's
-figure taken without the setup uncertainty that the tile's own check also takes off. On the
-signed-off top four groups need more than their budget:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Tile ports
-     - Needed by the signed-off top
-     - Tile budget
-     - Tile's own setup slack at SS
-   * - ``rx_data``, ``rx_valid``
-     - 638 ps
-     - 650 ps
-     - +11 ps
-   * - ``time_count``, ``time_snap``
-     - 478 ps
-     - 470 ps
-     - +171 ps
-   * - ``capture_start``
-     - 471 ps
-     - 470 ps
-     - +175 ps
-   * - ``tx_data``, ``tx_valid``
-     - 683 ps
-     - 620 ps
-     - +73 ps
-   * - APB inputs
-     - 6.35 ns
-     - 6.5 ns
-     - +2.99 ns
-   * - APB outputs
-     - 5.91 ns
-     - 5.6 ns
-     - +4.17 ns
-
-The tile's slack covers every group, so the top's timing with the tile's views and the flat timing
-pass. Budgets set to the new figures gave a tile that met them, but the top synthesized on that
-tile's views came out with a clock tree 360 to 400 ps later and missed setup by 138 ps, so the
-budgets stay as they are and the miss is an open item (run record "Tile port budgets measured on
-the signed-off top").
+The ``tx`` budget is the one that the tile can least afford: its tx registers launch about 65 ps
+after its mean clock arrival and reach the pin 118 ps later, so it cannot give much more than
+700 ps. What the top needs there depends on where the cross-connect's stage registers stand (see
+`Floorplan`_): left to the global placer, they sat beside the output multiplexers, and the top
+needed 683 to 740 ps. The figures above come from the top laid out with the west rows kept out of
+global placement and the stage registers moved a quarter of the way towards their tiles (run
+record "Top placement kept out of the west rows, egress stages moved, tile budgets set"). The
+budgets before that (470 ps for the timebase and ``capture_start``, 620 ps for ``tx`` and 56% for
+the APB outputs) came from an earlier top with ``core_clk`` on the south edge.
 
 With these budgets the tile's repair keeps 10 ps of setup and 15 ps of hold in hand, because with
 no setup margin one ingress path ended 0.04 ps short at sign-off.
@@ -902,8 +881,9 @@ and from sign-off:
   timing counts the mean arrival over every register, the tiles' included, and found 81 ``rx``
   inputs up to 3.3 ps short of hold at FF with -15; at -25 they meet, for 272 more buffers.
 
-The top then holds 3,276 hold buffers, 7.72% of its cell area (``make targets``). The tile was laid
-out before this change and keeps the padded repair; its hold buffers are 5.0% of its cell area.
+The top then held 3,276 hold buffers, 7.72% of its cell area. With the west rows kept out of global
+placement and the egress stages moved (see `Floorplan`_), it holds 2,814, 6.50% (``make
+targets``). The tile's flow keeps the padded repair; its hold buffers are 5.07% of its cell area.
 
 After the tree is built, a register of the top that lies more than 30 ps after the mean arrival is
 moved to an earlier net of its own group root. Without this, one time-stage register at the south

@@ -111,3 +111,7 @@ The four budgets stay below what the current top needs. ``make tile-budgets`` fa
 the miss is listed in ``signoff/pending``. The tile meets the top's needs through its slack, and
 flat timing across the tiles passes in every mode and corner. Setting the budgets again needs the
 tree builder's padding on the new netlist understood first.
+
+The cause of the late tree was found afterwards, and the budgets were set again with a top that
+meets them (run record "Top placement kept out of the west rows, egress stages moved, tile budgets
+set").

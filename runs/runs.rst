@@ -3,7 +3,7 @@ Runs
 
 One row for each layout run that decided something. Times are SS setup and the worst hold at SS
 or FF as the flow read them; overflow is global-route overflow and DRC is the router's violation
-count. Area is placed standard-cell area. Records of the runs are beside this file.
+count. Area is placed standard-cell area. Records of the runs are beside this table, each under the title named in its row.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,7 @@ count. Area is placed standard-cell area. Records of the runs are beside this fi
      - 1
      - 0
      - 9,030
-     - ``01_tile_eight_slots.rst``
+     - "Tile with eight slots: first synthesis and layout"
    * - Four slots, core 136.9 um
      - tile
      - ``15439ed``
@@ -40,7 +40,7 @@ count. Area is placed standard-cell area. Records of the runs are beside this fi
      - 0
      -
      -
-     - ``01_tile_eight_slots.rst``
+     - "Tile with eight slots: first synthesis and layout"
    * - Stand-in tile, first top placement
      - top
      - ``90ee760``
@@ -51,7 +51,7 @@ count. Area is placed standard-cell area. Records of the runs are beside this fi
      -
      -
      - 2,202 (top's own)
-     - ``02_top_scan_budget.rst``
+     - "Top placement against a stand-in tile: scan port budgets"
    * - Four slots rebuilt from an empty build folder
      - tile
      - ``0c8481b``
@@ -62,7 +62,7 @@ count. Area is placed standard-cell area. Records of the runs are beside this fi
      - 0
      - 0
      - 7,931
-     - ``03_tile_budgets_from_top.rst``
+     - "Tile port budgets from the routed top"
    * - Port budgets from the top, repair margins 10 / 15 ps
      - tile
      - ``4830def``
@@ -73,7 +73,7 @@ count. Area is placed standard-cell area. Records of the runs are beside this fi
      - 0
      - 0
      - 8,086
-     - ``03_tile_budgets_from_top.rst``
+     - "Tile port budgets from the routed top"
    * - Top rebuilt from an empty build folder
      - top
      - ``0c8481b``
@@ -84,7 +84,7 @@ count. Area is placed standard-cell area. Records of the runs are beside this fi
      - 0
      - 0
      - 3,515 (top's own)
-     - ``04_top_closure.rst``
+     - "Top timing closure"
    * - Constraints by mode, late sinks, ECO, tile with new budgets
      - top
      - ``9d2847b``
@@ -95,7 +95,7 @@ count. Area is placed standard-cell area. Records of the runs are beside this fi
      - 1 edge, 1 track over the adjusted capacity
      - 0
      - 3,738 (top's own)
-     - ``04_top_closure.rst``
+     - "Top timing closure"
    * - Reset release and setup margin in the ECO, whole run
      - top
      - ``e7849c6``
@@ -106,7 +106,7 @@ count. Area is placed standard-cell area. Records of the runs are beside this fi
      - 1 edge, 1 track over the adjusted capacity
      - 0
      - 4,150 (top's own)
-     - ``04_top_closure.rst``
+     - "Top timing closure"
    * - Same tile, whole run repeated on the stable hand-off GDS
      - tile
      - ``166de12``
@@ -117,7 +117,7 @@ count. Area is placed standard-cell area. Records of the runs are beside this fi
      - 0
      - 0
      - 8,086
-     - ``03_tile_budgets_from_top.rst``
+     - "Tile port budgets from the routed top"
    * - Core 126.09 um for 52% utilization, whole run
      - tile
      - ``db61fda``
@@ -128,7 +128,7 @@ count. Area is placed standard-cell area. Records of the runs are beside this fi
      - 2 tracks over the adjusted capacity
      - 0
      - 8,076
-     - ``05_second_pass.rst``
+     - "Second pass of both levels"
    * - Clock at mid-height, time stages, pulse gate delay, tile pins balanced
      - top
      - ``db61fda``
@@ -139,7 +139,7 @@ count. Area is placed standard-cell area. Records of the runs are beside this fi
      - 3 tracks over the adjusted capacity
      - 0
      - 3,945 (top's own)
-     - ``05_second_pass.rst``
+     - "Second pass of both levels"
    * - Second pass, whole run
      - top
      - ``2e4fc8c``
@@ -150,7 +150,7 @@ count. Area is placed standard-cell area. Records of the runs are beside this fi
      - 3 tracks over the adjusted capacity
      - 0
      - 3,945 (top's own)
-     - ``05_second_pass.rst``
+     - "Second pass of both levels"
    * - Hold repair of missed ends only, reset synchronizer on its leaf
      - top
      - ``1a7ca87``
@@ -161,7 +161,7 @@ count. Area is placed standard-cell area. Records of the runs are beside this fi
      -
      -
      - 3,574 (top's own)
-     - ``06_hold_repair.rst``
+     - "Hold buffers of the top"
    * - Four buffers ahead of the pulse gate, ingress hold 25 ps below the budget, whole run
      - top
      - ``0cd74ea``
@@ -172,7 +172,7 @@ count. Area is placed standard-cell area. Records of the runs are beside this fi
      - 0
      - 0
      - 3,578 (top's own)
-     - ``06_hold_repair.rst``
+     - "Hold buffers of the top"
    * - Port budgets of the tile set again from the top (500 / 700 ps, 60%)
      - tile
      - ``44d0751``
@@ -183,7 +183,7 @@ count. Area is placed standard-cell area. Records of the runs are beside this fi
      - 0
      - 0
      - 8,296
-     - ``07_tile_budgets.rst``
+     - "Tile port budgets measured on the signed-off top"
    * - Top on the tile of that row
      - top
      - ``44d0751``
@@ -194,7 +194,7 @@ count. Area is placed standard-cell area. Records of the runs are beside this fi
      -
      -
      -
-     - ``07_tile_budgets.rst``
+     - "Tile port budgets measured on the signed-off top"
    * - Budgets put back, layout rebuilt byte for byte, whole run
      - tile
      - ``fe972a1``
@@ -205,7 +205,7 @@ count. Area is placed standard-cell area. Records of the runs are beside this fi
      - 0
      - 0
      - 8,280
-     - ``07_tile_budgets.rst``
+     - "Tile port budgets measured on the signed-off top"
    * - Layout rebuilt byte for byte, testbench with the APB checks, whole run
      - top
      - ``ecb4670``
@@ -216,4 +216,26 @@ count. Area is placed standard-cell area. Records of the runs are beside this fi
      - 0
      - 0
      - 3,578 (top's own)
-     - ``07_tile_budgets.rst``
+     - "Tile port budgets measured on the signed-off top"
+   * - Budgets 500 / 700 ps, 60%, rebuilt byte for byte in the checkout, whole run
+     - tile
+     - ``e1c6017``
+     - sign-off, SIGNOFF PASS
+     - +21.9 (sign-off)
+     - 0
+     - +3.7 (sign-off)
+     - 0
+     - 0
+     - 8,296
+     - "Top placement kept out of the west rows, egress stages moved, tile budgets set"
+   * - West rows kept out of global placement, egress stages moved a quarter of the way, whole run
+     - top
+     - ``e1c6017``
+     - sign-off, all but levels (run order)
+     - +45.1 (sign-off)
+     - 0
+     - +4.1 (sign-off)
+     - 0
+     - 0
+     - 3,538 (top's own)
+     - "Top placement kept out of the west rows, egress stages moved, tile budgets set"

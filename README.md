@@ -19,56 +19,58 @@ The specification and plan are in [doc/spec.rst](doc/spec.rst), the ports and re
 
 ## Status
 
-Both levels pass the sign-off command, and every target that the project's own scripts measure is
-met but one: the tile's port budgets, which the routed top now measures, are below what the top
-needs in four pin groups (see below). The tile's whole run (`signoff run signoff/posm_tile.toml`)
-gave SIGNOFF PASS on commit `fe972a1`, with the 126.09 um core that brings its routed utilization
-to 52%. The top's whole run (`signoff run signoff/posm_top.toml --record`) gave SIGNOFF PASS on
-commit `ecb4670`, with the tile's views of the tile's run. Both layouts are those first signed off
-on `db61fda` (tile) and `0cd74ea` (top): the flow rebuilt them byte for byte, and the runs were
-repeated for the testbench's new APB checks. Figures marked (sign-off) come from those two runs,
-the shift-mode drop from the runs `--only power,ir` of `signoff/posm_tile_shift_ir.toml` on
-`db61fda` and of `signoff/posm_top_shift_ir.toml` on `0cd74ea`, and the others from the project's
-scripts (`make targets flat-timing shift-sim shift-sim-top capture-sim xcheck tile-equiv
-top-equiv tile-budgets`) on the same layouts; for the tile these are the runs of the second pass
-([runs/05_second_pass.rst](runs/05_second_pass.rst)), for the top those of
-[runs/06_hold_repair.rst](runs/06_hold_repair.rst) and
-[runs/07_tile_budgets.rst](runs/07_tile_budgets.rst).
+Both levels were laid out again this session, and the tile's port budgets are now met by the routed
+top. The top's floorplan keeps the rows west of the tile column out of global placement and moves
+the cross-connect's stage registers towards their tiles, which cured a clock tree that balancing had
+padded by about 350 ps and brought the top's `tx` need within the tile's budget
+([specification](doc/spec.rst), sections Floorplan and Tile port budgets). Two items are open:
+
+- Flat timing across the tiles misses on port paths: 2 `tx` outputs by 3.8 ps of setup at SS, and
+  the `rx` inputs into the tiles by up to 10.6 ps of hold at SS and 24.1 ps at FF (640 endpoints).
+  Flat timing counts port delays from the mean clock arrival of every register, the tiles'
+  included, which on this layout lies about 80 ps (at SS) before that of the top's own registers,
+  against which the top's sign-off and its repair count them.
+- The top's whole run passed every check but `levels`, because it started while the tile's whole
+  run was still writing its results. The check passes in a run of its own on the same layout
+  (`signoff run signoff/posm_top.toml --only levels`); the whole run is to be repeated.
+
+The tile's whole run (`signoff run signoff/posm_tile.toml --record`) gave SIGNOFF PASS on commit
+`e1c6017`, with the tile laid out from commit `c52943a` (its budgets); the checkout rebuilt it
+byte for byte. The top's whole
+run (`signoff run signoff/posm_top.toml --record`) on commit `e1c6017`, with the tile's views of that
+run, passed 28 checks and failed `levels` as above. Figures marked (sign-off) come from those two
+runs, the shift-mode drop from the runs `--only power,ir` of `signoff/posm_tile_shift_ir.toml` and
+`signoff/posm_top_shift_ir.toml` on the same layouts, and the others from the project's scripts
+(`make targets flat-timing shift-sim shift-sim-top capture-sim xcheck tile-equiv top-equiv
+tile-budgets`) on the same layouts ([runs](runs/runs.rst), record "Top placement kept out of the
+west rows, egress stages moved, tile budgets set").
 
 | Target | Limit | Tile | Top |
 |---|---|---|---|
-| Setup slack at SS, func / capture / shift | >= 0 | +10.8 / +10.8 / +85.4 ps (sign-off) | +28.2 / +28.2 / +164 ps (sign-off) |
-| Hold slack, worst of SS, TT and FF, all modes | >= 0 | +3.0 ps (sign-off) | +5.0 ps (sign-off) |
-| Flat timing across the tiles, setup / hold | >= 0 | | +20.1 / +4.8 ps (`make flat-timing`) |
+| Setup slack at SS, func / capture / shift | >= 0 | +21.9 / +21.9 / +112.3 ps (sign-off) | +45.1 / +45.1 / +83.9 ps (sign-off) |
+| Hold slack, worst of SS, TT and FF, all modes | >= 0 | +3.7 ps (sign-off) | +4.1 ps (sign-off) |
+| Flat timing across the tiles, setup / hold | >= 0 | | -3.8 / -24.1 ps on port paths, missed; inside the tiles +17.8 / +2.2, across the boundary +138.8 / +20.2, the top's own +44.1 / +13.5 ps (`make flat-timing`) |
 | Throughput, longest latency (bench) | 100%, <= 24 cycles | 100%, 24 cycles | 100%, 24 cycles |
-| Static IR drop, functional | <= 0.6% tile, 1.8% top | 0.36% at 20.2 mW (sign-off) | 0.89% at 170 mW, with each tile's 20.2 mW (sign-off) |
-| Static IR drop, shift (busiest quarter) | same | 0.23% at 11.4 mW | 1.17% at 103 mW, with each tile's 11.4 mW |
-| Routed tile utilization | 52% +/- 1 | 51.65% | |
+| Static IR drop, functional | <= 0.6% tile, 1.8% top | 0.43% at 20.2 mW (sign-off) | 1.02% at 170 mW, with each tile's 20.2 mW (sign-off) |
+| Static IR drop, shift (busiest quarter) | same | 0.24% at 11.1 mW | 0.98% at 98.7 mW, with each tile's 11.1 mW |
+| Routed tile utilization | 52% +/- 1 | 51.75% | |
 | Tile aspect, outline | <= 1.3 | 1.00, die 128.25 x 128.25 um (16,448 um2) | die 179.44 x 1,111.05 um |
 | Channels between tiles | <= 10 um | | 9.99 um |
-| Cells | 50,000 / 32,000 | 42,969 synthesized | 11,882 synthesized of its own |
-| SLVT share of cells | <= 28% | 6.0% | 11.4% |
-| Hold buffers | < 8% of cell area | 5.0% | 7.72% (3,276 cells, 276 of 3,578 um2) |
-| Clock insertion / skew, core_clk at SS | | 296 / 35 ps (sign-off) | 670 ps mean at the top's registers (sign-off); 713 ps, 158 ps skew over all registers, tiles included (flat) |
+| Cells | 50,000 / 32,000 | 42,969 synthesized | 11,646 synthesized of its own |
+| SLVT share of cells | <= 28% | 6.7% | 8.7% |
+| Hold buffers | < 8% of cell area | 5.07% | 6.50% (2,814 cells, 230 of 3,538 um2) |
+| Clock insertion / skew, core_clk at SS | | 295 / 39 ps (sign-off) | 787 / 180 ps at the top's registers (sign-off); 793 ps, 160 ps skew over all registers, tiles included (flat) |
 | DRC, LVS | clean | pass (sign-off) | pass (sign-off) |
 | Coverage, mutants | 90%, 26 of 30 / 14 of 20 | 99.5% lines, 98.5% branches, 30 of 30 / 20 of 20 | 99.5% lines, 98.7% branches, 29 of 30 / 19 of 20 |
-| Tile port budgets against the routed top (`make tile-budgets`) | top's need within the budget | time_count 478 / 470 ps, capture_start 471 / 470 ps, tx 683 / 620 ps, APB outputs 5.91 / 5.6 ns: over, each covered by the tile's own slack; rx 638 / 650 ps, APB inputs 6.35 / 6.5 ns: met | |
+| Tile port budgets against the routed top (`make tile-budgets`) | top's need within the budget | rx 553 / 650 ps, time_count 430 / 500 ps, capture_start 411 / 500 ps, APB inputs 6.07 / 6.5 ns, tx 624 / 700 ps, APB outputs 5.65 / 6.0 ns: all met | |
 | Equivalence to the RTL | proved | routed tile proved | routed top proved (tiles as black boxes) |
 | Scan shift, capture pulses, four-state reset | every chain, two pulses, no X | 8 of 8 chains | 68 of 68 chains, 9 of 9 controllers, no X |
 
-Closed: both levels' timing, drop in both variants, mutants and coverage, equivalence, crossings,
-layout and electrical checks, the tile's utilization, flat timing, the scan, capture and four-state
-simulations, and the top's hold buffer share. The share had stood at 15.5%, because the router's
-hold repair also padded ends that already met the hold margin; the top now repairs only ends that
-miss it ([specification](doc/spec.rst), section Closure at the top). The tile was laid out before
-that change and keeps its padded hold buffers (5.0%).
-
-Open: the tile's port budgets, the one row in [signoff/pending](signoff/pending). They were set
-from an earlier top, and measured again by script on the signed-off top, four groups need more
-than their budget. The tile's own slack covers each, so the top's timing and the flat timing
-pass. Budgets set to the new figures gave a tile that met them, but the top synthesized on that
-tile's views came out with a clock tree 360 to 400 ps later and missed setup by 138 ps, so the
-budgets were put back ([specification](doc/spec.rst), section Tile port budgets).
+Closed: both levels' timing in their own sign-off, drop in both variants, mutants and coverage,
+equivalence, crossings, layout and electrical checks, the tile's utilization, the tile's port
+budgets, the scan, capture and four-state simulations, and the top's hold buffer share. The top's
+hold repair adds buffers only where an end misses the margin ([specification](doc/spec.rst),
+section Closure at the top); the tile's flow keeps the padded repair (5.07%).
 
 The top's drop analysis reads the tile's abstract with its supply straps in pieces, because the
 analysis draws a block's current at the middle of each pin shape ([specification](doc/spec.rst),
