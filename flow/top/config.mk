@@ -105,8 +105,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_ROOT)/scripts/top_cts.tcl
 # Buffers ahead of the pulse gate, each about 15 ps at FF and 25 ps at SS. With hold repaired only
 # where an end misses, four left 3,004 hold buffers where five left 3,295, because the tile-to-top
-# paths into the cross-connect stages gained more than the rx inputs lost.
-export TOP_GATE_DELAY_STAGES = 4
+# paths into the cross-connect stages gained more than the rx inputs lost. Since the west rows are
+# kept out of global placement and the egress stages moved, the tree reaches the top's registers
+# later against the tiles' own: with four, the top's mean arrival lay 81 ps after that of all
+# registers at SS, and flat timing, which counts port delays from the latter, missed rx hold by
+# 24.1 ps at FF and tx setup by 3.8 ps. Two pass flat timing with 2,241 hold buffers.
+export TOP_GATE_DELAY_STAGES = 2
 # Hold is repaired to 15 ps at the tree and at global route, and the ECO keeps 5 on extracted
 # wires. With 10 here the top's hold buffers fell from 3,295 to 2,915 cells, but sign-off's hold
 # slack fell from 8.8 to 4.0 ps.
