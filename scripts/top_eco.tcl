@@ -3,6 +3,10 @@
 # paths that cost them their setup margin in functional mode. Here both corners are judged in
 # functional mode on extracted wires: setup repair may take buffers out where hold allows, and hold
 # repair then mends what is left. Reads and writes 5_route.odb.
+#
+# A second session (TOP_ECO_MODE = shift) then repairs hold alone in shift mode, at both corners,
+# on the scan paths that the first leaves as they are: with two buffers ahead of the pulse gate,
+# sign-off found five scan inputs of the egress stages up to 9.5 ps short of hold at FF.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
@@ -11,6 +15,13 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 # pads only the ends that miss the hold margin.
 source_env_var_if_exists TOP_HOLD_REPAIR_TCL
 
+# MODE
+set eco_mode [expr {[info exists ::env(TOP_ECO_MODE)] ? $::env(TOP_ECO_MODE) : "func"}]
+if {$eco_mode ni {func shift}} {
+  error "top_eco: TOP_ECO_MODE must be func or shift, not $eco_mode"
+}
+set spef_stem [expr {$eco_mode eq "func" ? "5_4_eco" : "5_4_eco_shift"}]
+
 read_db $::env(RESULTS_DIR)/5_route.odb
 source $::env(LAYER_PARASITICS_FILE)
 
@@ -18,14 +29,14 @@ source $::env(LAYER_PARASITICS_FILE)
 # The extracted wires reach the timer only through a SPEF file.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
-read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+write_spef $::env(RESULTS_DIR)/${spef_stem}_before.spef
+read_spef $::env(RESULTS_DIR)/${spef_stem}_before.spef
 
-# FUNCTIONAL MODE CONSTRAINTS
+# CONSTRAINTS OF THE MODE
 # Read after the wires, because the port budgets count from the mean clock arrival, which the
 # wires move.
 set ::clock_tree_built 1
-source $::env(TOP_FUNC_SDC)
+source [expr {$eco_mode eq "func" ? $::env(TOP_FUNC_SDC) : $::env(TOP_SHIFT_SDC)}]
 foreach clock [all_clocks] {
   set_propagated_clock $clock
 }
@@ -35,8 +46,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Sign-off, timing one corner at a time, found 17 ingress paths 4.7 ps short of hold at FF where
 # this session's timing saw them met. Ingress hold is therefore repaired against less than the
 # budget's minimum delay of 0, by TOP_INGRESS_HOLD_MARGIN (see the flow settings for its value).
-set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$::env(TOP_INGRESS_HOLD_MARGIN)}] \
-  [get_ports {rx*_data[*] rx*_valid}]
+if {$eco_mode eq "func"} {
+  set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$::env(TOP_INGRESS_HOLD_MARGIN)}] \
+    [get_ports {rx*_data[*] rx*_valid}]
+}
 
 puts "before the ECO"
 report_worst_slack -max -digits 1
@@ -71,7 +84,12 @@ global_route -start_incremental
 # limit of 60 ps, so a leaf buffer whose sinks see more than 45 ps here is made one size larger.
 set leaf_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set resized {}
-foreach pin [all_registers -clock_pins] {
+# In shift mode the clock network is that of the functional session, and is left as it is.
+set slew_pins {}
+if {$eco_mode eq "func"} {
+  set slew_pins [all_registers -clock_pins]
+}
+foreach pin $slew_pins {
   if {[catch {get_property $pin slew_max} slew] || ![string is double -strict $slew] || $slew <= 45} {
     continue
   }
@@ -91,8 +109,12 @@ foreach pin [all_registers -clock_pins] {
 }
 
 # REPAIR
-repair_timing -setup -setup_margin 40 -skip_gate_cloning -skip_remap -verbose
-repair_timing -hold -hold_margin 5 -verbose
+if {$eco_mode eq "func"} {
+  repair_timing -setup -setup_margin 40 -skip_gate_cloning -skip_remap -verbose
+}
+# In shift mode sign-off read the scan paths between the APB bridge and the egress stages up to
+# 13 ps worse at FF than this session did (-9.5 against +3.6 ps), so they are repaired to 20 ps.
+repair_timing -hold -hold_margin [expr {$eco_mode eq "func" ? 5 : 20}] -verbose
 detailed_placement
 check_placement -verbose
 
@@ -124,8 +146,8 @@ check_placement -verbose
 
 # TIMING AFTER THE ECO
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
-read_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+write_spef $::env(RESULTS_DIR)/${spef_stem}_after.spef
+read_spef $::env(RESULTS_DIR)/${spef_stem}_after.spef
 puts "after the ECO"
 report_worst_slack -max -digits 1
 report_tns -digits 1
