@@ -159,9 +159,13 @@ top-eco: $(TOP_HOOKS)
 	else \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(abspath scripts/top_eco.tcl) TOP_FUNC_SDC=$(abspath constraints/posm_top_func.sdc) \
 	    RUN_LOG_NAME_STEM=5_4_eco > $(TOP_BUILD)/eco.log 2>&1 || { tail -30 $(TOP_BUILD)/eco.log; exit 1; }; \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(abspath scripts/top_eco.tcl) TOP_ECO_MODE=shift \
+	    TOP_SHIFT_SDC=$(abspath constraints/posm_top_shift.sdc) RUN_LOG_NAME_STEM=5_4_eco_shift \
+	    > $(TOP_BUILD)/eco_shift.log 2>&1 || { tail -30 $(TOP_BUILD)/eco_shift.log; exit 1; }; \
 	  touch $(TOP_RESULTS)/5_4_eco.done; \
 	fi
 	grep -A1 -E "^(before|after) the ECO|^worst slack|^tns|nets to route again" $(TOP_BUILD)/eco.log | grep -v "^--"
+	grep -A1 -E "^(before|after) the ECO|^worst slack|^tns|nets to route again" $(TOP_BUILD)/eco_shift.log | grep -v "^--"
 
 # FINAL VIEWS
 # Sign-off reads the DEF and the GDS with the eight tiles merged in, from build/top/final.
