@@ -102,11 +102,11 @@ ci: bench model-check xcheck floorplan-check
 # of a shift cycle. The project's own scripts follow.
 signoff-tile: tile-abstract
 	signoff run signoff/posm_tile.toml -j $(SIGNOFF_JOBS)
-	signoff run signoff/posm_tile_shift_ir.toml --only power,ir -j $(SIGNOFF_JOBS)
+	signoff run signoff/posm_tile_shift_ir.toml --only power,ir --out build/signoff/tile-shift-ir -j $(SIGNOFF_JOBS)
 
 signoff-top: top signoff-tile
 	signoff run signoff/posm_top.toml -j $(SIGNOFF_JOBS)
-	signoff run signoff/posm_top_shift_ir.toml --only power,ir -j $(SIGNOFF_JOBS)
+	signoff run signoff/posm_top_shift_ir.toml --only power,ir --out build/signoff/top-shift-ir -j $(SIGNOFF_JOBS)
 
 signoff: signoff-top
 	$(MAKE) -k tile-equiv top-equiv shift-sim shift-sim-top capture-sim xcheck targets flat-timing tile-budgets
