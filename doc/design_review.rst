@@ -204,7 +204,7 @@ to the plan is stated in the specification. No separate review of these changes 
        padded ends that already met the margin, and most of its buffers stood on paths with 80 to
        140 ps of hold slack at FF.
      - Hold repair adds buffers only where an end misses the margin. The core reset synchronizer
-       stays on its leaf, the pulse gate has four buffers ahead of it, and the ECO repairs ingress
+       stays on its leaf, the pulse gate has two buffers ahead of it, and the ECO repairs ingress
        hold 25 ps below the budget, which flat timing needs.
      - layout targets (hold buffers), flat timing, sign-off slack
    * - L5
@@ -217,5 +217,5 @@ to the plan is stated in the specification. No separate review of these changes 
        the tile column, which are now kept out of global placement; the top's ``tx`` need came from
        the egress stage registers standing beside the output multiplexers, which are now moved a
        quarter of the way towards their tiles. The budgets are set to 500 ps, 700 ps and 60%, the
-       rebuilt tile meets them, and the routed top needs at most 624 ps for ``tx``.
+       rebuilt tile meets them, and the routed top needs at most 585 ps for ``tx``.
      - tile budgets target (passing), flat timing

@@ -786,23 +786,23 @@ some margin for the next layout of the top:
      - Needed by the routed top (worst pin)
      - Tile budget
    * - ``rx_data``, ``rx_valid``
-     - 553 ps: the top's 455 ps of input delay plus the pin-to-pin wire and hold buffers
+     - 609 ps: the top's 455 ps of input delay plus the pin-to-pin wire and hold buffers
        (``rx_data[2]`` of tile 5)
      - input 650 ps
    * - ``time_count``, ``time_snap``
-     - 430 ps after the edge, from the register stage beside each tile (tile 0)
+     - 475 ps after the edge, from the register stage beside each tile (tile 7)
      - input 500 ps
    * - ``capture_start``
-     - 411 ps (tile 0)
+     - 414 ps (tile 0)
      - input 500 ps
    * - APB inputs
-     - 6.07 ns: the top's 4 ns plus the way along the column to tile 0
+     - 6.12 ns: the top's 4 ns plus the way along the column to tile 0
      - input 65% of 10 ns
    * - ``tx_data``, ``tx_valid``
-     - the egress stage register needs the data 624 ps before the next edge (tile 7)
+     - the egress stage register needs the data 585 ps before the next edge (tile 7)
      - output 700 ps
    * - APB outputs
-     - the top needs 5.65 ns after the pin (tile 0)
+     - the top needs 5.67 ns after the pin (tile 0)
      - output 60% of 10 ns
    * - ``scan_in``, ``scan_out`` in ``func`` and ``capture``
      - no function there, bounded at the top by one shift period
@@ -821,8 +821,12 @@ after its mean clock arrival and reach the pin 118 ps later, so it cannot give m
 700 ps. What the top needs there depends on where the cross-connect's stage registers stand (see
 `Floorplan`_): left to the global placer, they sat beside the output multiplexers, and the top
 needed 683 to 740 ps. The figures above come from the top laid out with the west rows kept out of
-global placement and the stage registers moved a quarter of the way towards their tiles (run
-record "Top placement kept out of the west rows, egress stages moved, tile budgets set"). The
+global placement, the stage registers moved a quarter of the way towards their tiles, two buffers
+ahead of the pulse gate and the ECO's shift-mode session (run record "Top placement kept out of the
+west rows, egress stages moved, tile budgets set", section "Two buffers ahead of the pulse gate").
+With two buffers instead of four, the top's registers are clocked earlier against the tile pins,
+so ``rx`` and ``time_count`` arrive later (609 against 553 ps, 475 against 430 ps) and ``tx`` is
+needed later (585 against 624 ps). The
 budgets before that (470 ps for the timebase and ``capture_start``, 620 ps for ``tx`` and 56% for
 the APB outputs) came from an earlier top with ``core_clk`` on the south edge.
 
@@ -874,16 +878,27 @@ and from sign-off:
   it. That move had mended an 18 ps setup miss of the synchronous reset tree, measured with the
   padded hold buffers in place; with them gone, it cost about 40 ps of hold on every reset path and
   365 buffers, and the tree meets setup without it.
-- The pulse gate has four buffers ahead of it, not five. The later the top's registers are
-  clocked, the more buffers the 768 tile-to-top paths into the cross-connect stages need, and the
-  fewer the 776 ``rx`` inputs need: four left 3,004 hold buffers where five left 3,295.
+- The pulse gate has two buffers ahead of it. The later the top's registers are clocked, the more
+  buffers the 768 tile-to-top paths into the cross-connect stages need, and the fewer the 776
+  ``rx`` inputs need: four left 3,004 hold buffers where five left 3,295. Once the west rows were
+  kept out of global placement, four buffers clocked the top's registers 81 ps after the mean
+  arrival of all registers at SS, the tiles' included, from which flat timing counts the port
+  delays; flat timing then missed ``rx`` hold by 24.1 ps at FF and ``tx`` setup by 3.8 ps at SS.
+  Two buffers pass flat timing in every mode, and the top needs fewer hold buffers.
 - The ECO repairs ingress hold against a minimum input delay of -25 ps rather than -15. Flat
   timing counts the mean arrival over every register, the tiles' included, and found 81 ``rx``
   inputs up to 3.3 ps short of hold at FF with -15; at -25 they meet, for 272 more buffers.
 
+The ECO has a second session in ``shift``. With two buffers ahead of the pulse gate, sign-off
+found five scan inputs of the egress stages, fed from the APB bridge, up to 9.5 ps short of hold
+in ``shift`` at FF, a mode that the first session does not time. The second session reads the
+shift constraints, keeps the clock network and setup as they are and repairs hold alone, to 20 ps,
+because sign-off read these paths about 13 ps worse than the session did.
+
 The top then held 3,276 hold buffers, 7.72% of its cell area. With the west rows kept out of global
-placement and the egress stages moved (see `Floorplan`_), it holds 2,814, 6.50% (``make
-targets``). The tile's flow keeps the padded repair; its hold buffers are 5.07% of its cell area.
+placement, the egress stages moved (see `Floorplan`_), two buffers ahead of the pulse gate and the
+shift-mode session, it holds 2,334, 5.53% (``make targets``). The tile's flow keeps the padded
+repair; its hold buffers are 5.07% of its cell area.
 
 After the tree is built, a register of the top that lies more than 30 ps after the mean arrival is
 moved to an earlier net of its own group root. Without this, one time-stage register at the south

@@ -169,3 +169,68 @@ the top all pass (worst +17.8 / +2.2 ps, +138.8 / +20.2 ps and +44.1 / +13.5 ps)
 counts port delays from the mean clock arrival over every register, the tiles' included (673.2 ps
 at SS), and the top's sign-off and its ECO from that of the top's own registers, which lies at
 754.1 ps on this layout (``make tile-budgets``), 81 ps later. The ECO's ingress hold margin of 25 ps was set for a smaller distance.
+
+Two buffers ahead of the pulse gate
+-----------------------------------
+
+The flat-timing misses above come from where the top's own registers are clocked: 81 ps after the
+mean arrival of all registers at SS. The pulse gate had four buffers ahead of it, set when the
+top's tree was later than it is now. Commit ``7a68623`` sets two. On a layout built in a scratch
+folder, flat timing then passed in ``func`` at SS and FF (setup +17.8 / +251.0 ps, hold +7.2 /
++1.0 ps), every tile budget was met, and the top took 2,241 hold buffers against 2,814.
+
+On that layout, the top's sign-off slack check (``--only slack``) found five scan inputs of the
+egress stages, fed from the APB bridge, up to 9.5 ps short of hold in ``shift`` at FF, a mode the
+ECO did not time. Commit ``cf7dddb`` gives the ECO a second session in ``shift``, which keeps the
+clock network and setup and repairs hold alone, to 20 ps, since sign-off read these paths about
+13 ps worse than the session; the slack check then passed 63 of 63 items, for 93 more buffers.
+
+``make`` on commit ``1c7c8fa`` rebuilt both levels from an empty build folder; the tile came out
+byte for byte as before. The top's flow after the ECO: setup +40.7 ps, hold +5.2 ps in ``func``,
+hold +20.1 ps in ``shift``, no router violations, 2,334 hold buffers (5.53% of cell area, ``make
+targets``), SLVT 7.8% of cells.
+
+``make tile-budgets`` on this layout:
+
+.. code-block:: text
+
+   group rx input clock core_clk measured 609.47 budget 650.00 margin 40.53 tile u_tile5 pin rx_data[2] pins 776 unmeasured 0 PASS
+   group timebase input clock core_clk measured 475.49 budget 500.00 margin 24.51 tile u_tile7 pin time_count[47] pins 392 unmeasured 0 PASS
+   group capture input clock core_clk measured 413.68 budget 500.00 margin 86.32 tile u_tile0 pin capture_start pins 8 unmeasured 0 PASS
+   group apb_in input clock apb_clk measured 6121.88 budget 6500.00 margin 378.12 tile u_tile0 pin apb_pwdata[31] pins 376 unmeasured 0 PASS
+   group tx output clock core_clk measured 584.99 budget 700.00 margin 115.01 tile u_tile7 pin tx_data[8] pins 776 unmeasured 0 PASS
+   group apb_out output clock apb_clk measured 5665.39 budget 6000.00 margin 334.61 tile u_tile0 pin apb_pslverr pins 272 unmeasured 0 PASS
+
+``make flat-timing``:
+
+.. code-block:: text
+
+   Mode     Corner  Setup WNS  Setup TNS  Failing   Hold WNS   Hold TNS  Failing
+   func     SS           17.8        0.0        0        7.2        0.0        0
+   func     FF          245.8        0.0        0        1.0        0.0        0
+   capture  SS           17.8        0.0        0        7.2        0.0        0
+   capture  FF          245.8        0.0        0        1.0        0.0        0
+   shift    SS           77.2        0.0        0       24.8        0.0        0
+   shift    FF          437.6        0.0        0        2.8        0.0        0
+   FLAT TIMING READ: 6 sessions, 0 MISS
+
+Sign-off of the rebuilt layouts
+-------------------------------
+
+Both whole runs were made on commit ``e276d8e``, one after the other: the tile's first (34 minutes
+at six cores), then the top's (62 minutes at eight). Both wrote their figures with ``--record``.
+
+.. code-block:: text
+
+   SIGNOFF PASS posm_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 3685 s
+   SIGNOFF PASS posm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The tile's figures equal those of the run on ``e1c6017``: setup +21.9 ps, hold +3.7 ps, drop 0.43%
+at 20.19 mW. The top's: setup +52.0 ps in ``func`` and ``capture`` and +99.0 ps in ``shift`` at SS,
+hold +2.8 ps (``func`` at FF), drop 1.04% at 169.5 mW, ``core_clk`` latency 777 ps and skew 120 ps,
+29 of 30 and 19 of 20 mutants killed (the same two survivors). The shift-mode drop, from the runs
+``--only power,ir`` of the shift variants, was 0.24% at 11.08 mW (tile) and 0.98% at 98.89 mW (top).
+The top's scan shift (68 of 68 chains), the capture pulses (9 of 9 controllers), the four-state
+reset check and both equivalence proofs passed on the same layouts.

@@ -239,3 +239,25 @@ count. Area is placed standard-cell area. Records of the runs are beside this ta
      - 0
      - 3,538 (top's own)
      - "Top placement kept out of the west rows, egress stages moved, tile budgets set"
+   * - Two buffers ahead of the pulse gate, shift-mode hold in the ECO, rebuilt from an empty build folder, whole run
+     - tile
+     - ``e276d8e``
+     - sign-off, SIGNOFF PASS
+     - +21.9 (sign-off)
+     - 0
+     - +3.7 (sign-off)
+     - 0
+     - 0
+     - 8,296
+     - "Top placement kept out of the west rows, egress stages moved, tile budgets set"
+   * - Two buffers ahead of the pulse gate, shift-mode hold in the ECO, whole run
+     - top
+     - ``e276d8e``
+     - sign-off, SIGNOFF PASS
+     - +52.0 (sign-off)
+     - 0
+     - +2.8 (sign-off)
+     - 0
+     - 0
+     - 3,460 (top's own)
+     - "Top placement kept out of the west rows, egress stages moved, tile budgets set"

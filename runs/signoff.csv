@@ -23,16 +23,16 @@ posm_top,bench_latency_cycles,24
 posm_top,bench_shift_window_from_ns,646.339
 posm_top,bench_shift_window_to_ns,647.589
 posm_top,bench_throughput_pct,100
-posm_top,cell_area_um2,3537.69
+posm_top,cell_area_um2,3460.24
 posm_top,core_area_um2,196586
 posm_top,die_area_um2,199369
 posm_top,excepted_endpoints,11201
 posm_top,exceptions,32
-posm_top,hold_slack_ns,0.004132
+posm_top,hold_slack_ns,0.002837
 posm_top,max_delays_ns,7.727
 posm_top,period_ns,0.909
-posm_top,power_mw,169.505
-posm_top,setup_slack_ns,0.045089
+posm_top,power_mw,169.491
+posm_top,setup_slack_ns,0.051953
 posm_top,synth_cells,11638
 posm_top,timed_endpoints,22700
-posm_top,wire_length_um,763333
+posm_top,wire_length_um,760126

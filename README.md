@@ -19,57 +19,49 @@ The specification and plan are in [doc/spec.rst](doc/spec.rst), the ports and re
 
 ## Status
 
-Both levels were laid out again this session, and the tile's port budgets are now met by the routed
-top. The top's floorplan keeps the rows west of the tile column out of global placement and moves
-the cross-connect's stage registers towards their tiles, which cured a clock tree that balancing had
-padded by about 350 ps and brought the top's `tx` need within the tile's budget
-([specification](doc/spec.rst), sections Floorplan and Tile port budgets). Two items are open:
+Both levels are signed off: the whole run of the sign-off command gave SIGNOFF PASS at the tile and
+at the top, every project script passes, and no item is open ([signoff/pending](signoff/pending) is
+empty). The top's floorplan keeps the rows west of the tile column out of global placement, moves
+the cross-connect's stage registers towards their tiles, and puts two buffers ahead of the pulse
+gate, so that flat timing across the tiles passes on the port paths; its ECO repairs hold in
+`shift` as well as in `func` ([specification](doc/spec.rst), sections Floorplan, Tile port budgets
+and Closure at the top).
 
-- Flat timing across the tiles misses on port paths: 2 `tx` outputs by 3.8 ps of setup at SS, and
-  the `rx` inputs into the tiles by up to 10.6 ps of hold at SS and 24.1 ps at FF (640 endpoints).
-  Flat timing counts port delays from the mean clock arrival of every register, the tiles'
-  included, which on this layout lies about 80 ps (at SS) before that of the top's own registers,
-  against which the top's sign-off and its repair count them.
-- The top's whole run passed every check but `levels`, because it started while the tile's whole
-  run was still writing its results. The check passes in a run of its own on the same layout
-  (`signoff run signoff/posm_top.toml --only levels`); the whole run is to be repeated.
-
-The tile's whole run (`signoff run signoff/posm_tile.toml --record`) gave SIGNOFF PASS on commit
-`e1c6017`, with the tile laid out from commit `c52943a` (its budgets); the checkout rebuilt it
-byte for byte. The top's whole
-run (`signoff run signoff/posm_top.toml --record`) on commit `e1c6017`, with the tile's views of that
-run, passed 28 checks and failed `levels` as above. Figures marked (sign-off) come from those two
-runs, the shift-mode drop from the runs `--only power,ir` of `signoff/posm_tile_shift_ir.toml` and
-`signoff/posm_top_shift_ir.toml` on the same layouts, and the others from the project's scripts
-(`make targets flat-timing shift-sim shift-sim-top capture-sim xcheck tile-equiv top-equiv
-tile-budgets`) on the same layouts ([runs](runs/runs.rst), record "Top placement kept out of the
-west rows, egress stages moved, tile budgets set").
+The figures come from layouts built by `make` from commit `1c7c8fa` (the last commit that changes
+either layout; the tile's from `c52943a`, byte for byte as before) and from runs on commit
+`e276d8e`: the tile's whole run (`signoff run signoff/posm_tile.toml --record`) and then the top's
+(`signoff run signoff/posm_top.toml --record`), both SIGNOFF PASS. Figures marked (sign-off) come
+from those two runs, the shift-mode drop from the runs `--only power,ir` of
+`signoff/posm_tile_shift_ir.toml` and `signoff/posm_top_shift_ir.toml` on the same layouts, and the
+others from the project's scripts (`make targets flat-timing shift-sim shift-sim-top capture-sim
+xcheck tile-equiv top-equiv tile-budgets`) on the same layouts ([runs](runs/runs.rst), record "Top
+placement kept out of the west rows, egress stages moved, tile budgets set").
 
 | Target | Limit | Tile | Top |
 |---|---|---|---|
-| Setup slack at SS, func / capture / shift | >= 0 | +21.9 / +21.9 / +112.3 ps (sign-off) | +45.1 / +45.1 / +83.9 ps (sign-off) |
-| Hold slack, worst of SS, TT and FF, all modes | >= 0 | +3.7 ps (sign-off) | +4.1 ps (sign-off) |
-| Flat timing across the tiles, setup / hold | >= 0 | | -3.8 / -24.1 ps on port paths, missed; inside the tiles +17.8 / +2.2, across the boundary +138.8 / +20.2, the top's own +44.1 / +13.5 ps (`make flat-timing`) |
+| Setup slack at SS, func / capture / shift | >= 0 | +21.9 / +21.9 / +112.3 ps (sign-off) | +52.0 / +52.0 / +99.0 ps (sign-off) |
+| Hold slack, worst of SS, TT and FF, all modes | >= 0 | +3.7 ps (sign-off) | +2.8 ps (sign-off) |
+| Flat timing across the tiles, setup / hold | >= 0 | | +17.8 / +1.0 ps, all modes at SS and FF; inside the tiles +17.8 / +2.8, across the boundary +129.2 / +16.2, the top's own +40.6 / +14.9, port paths +58.4 / +1.0 ps (`make flat-timing`) |
 | Throughput, longest latency (bench) | 100%, <= 24 cycles | 100%, 24 cycles | 100%, 24 cycles |
-| Static IR drop, functional | <= 0.6% tile, 1.8% top | 0.43% at 20.2 mW (sign-off) | 1.02% at 170 mW, with each tile's 20.2 mW (sign-off) |
-| Static IR drop, shift (busiest quarter) | same | 0.24% at 11.1 mW | 0.98% at 98.7 mW, with each tile's 11.1 mW |
+| Static IR drop, functional | <= 0.6% tile, 1.8% top | 0.43% at 20.2 mW (sign-off) | 1.04% at 169.5 mW, with each tile's 20.2 mW (sign-off) |
+| Static IR drop, shift (busiest quarter) | same | 0.24% at 11.1 mW | 0.98% at 98.9 mW, with each tile's 11.1 mW |
 | Routed tile utilization | 52% +/- 1 | 51.75% | |
 | Tile aspect, outline | <= 1.3 | 1.00, die 128.25 x 128.25 um (16,448 um2) | die 179.44 x 1,111.05 um |
 | Channels between tiles | <= 10 um | | 9.99 um |
-| Cells | 50,000 / 32,000 | 42,969 synthesized | 11,646 synthesized of its own |
-| SLVT share of cells | <= 28% | 6.7% | 8.7% |
-| Hold buffers | < 8% of cell area | 5.07% | 6.50% (2,814 cells, 230 of 3,538 um2) |
-| Clock insertion / skew, core_clk at SS | | 295 / 39 ps (sign-off) | 787 / 180 ps at the top's registers (sign-off); 793 ps, 160 ps skew over all registers, tiles included (flat) |
+| Cells | 50,000 / 32,000 | 42,969 synthesized (sign-off) | 11,638 synthesized of its own (sign-off) |
+| SLVT share of cells | <= 28% | 6.7% | 7.8% |
+| Hold buffers | < 8% of cell area | 5.07% | 5.53% (2,334 cells, 191 of 3,460 um2) |
+| Clock insertion / skew, core_clk at SS | | 295 / 39 ps (sign-off) | 777 / 120 ps (sign-off); 743 ps, 115 ps skew over all registers, tiles included (flat) |
 | DRC, LVS | clean | pass (sign-off) | pass (sign-off) |
 | Coverage, mutants | 90%, 26 of 30 / 14 of 20 | 99.5% lines, 98.5% branches, 30 of 30 / 20 of 20 | 99.5% lines, 98.7% branches, 29 of 30 / 19 of 20 |
-| Tile port budgets against the routed top (`make tile-budgets`) | top's need within the budget | rx 553 / 650 ps, time_count 430 / 500 ps, capture_start 411 / 500 ps, APB inputs 6.07 / 6.5 ns, tx 624 / 700 ps, APB outputs 5.65 / 6.0 ns: all met | |
+| Tile port budgets against the routed top (`make tile-budgets`) | top's need within the budget | rx 609 / 650 ps, time_count 475 / 500 ps, capture_start 414 / 500 ps, APB inputs 6.12 / 6.5 ns, tx 585 / 700 ps, APB outputs 5.67 / 6.0 ns: all met | |
 | Equivalence to the RTL | proved | routed tile proved | routed top proved (tiles as black boxes) |
 | Scan shift, capture pulses, four-state reset | every chain, two pulses, no X | 8 of 8 chains | 68 of 68 chains, 9 of 9 controllers, no X |
 
-Closed: both levels' timing in their own sign-off, drop in both variants, mutants and coverage,
-equivalence, crossings, layout and electrical checks, the tile's utilization, the tile's port
-budgets, the scan, capture and four-state simulations, and the top's hold buffer share. The top's
-hold repair adds buffers only where an end misses the margin ([specification](doc/spec.rst),
+Closed: both levels' whole sign-off runs, flat timing in every mode, drop in both variants, mutants
+and coverage, equivalence, crossings, layout and electrical checks, the tile's utilization, the
+tile's port budgets, the scan, capture and four-state simulations, and the hold buffer shares. The
+top's hold repair adds buffers only where an end misses the margin ([specification](doc/spec.rst),
 section Closure at the top); the tile's flow keeps the padded repair (5.07%).
 
 The top's drop analysis reads the tile's abstract with its supply straps in pieces, because the
