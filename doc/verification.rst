@@ -98,8 +98,9 @@ and issued. The issued half then completes again with an error in the next cycle
 The ``resets`` case now starts two reads of tile 3 back to back at that APB edge, and the bench
 checks ``apb_pready`` outside access phases. A simulation with that change in every bridge fails
 on the second read's setup phase, and passes with the RTL as it is. The whole sign-off run of the
-top on ``ecb4670`` then caught it, with the other draws unchanged (29 of 30, 19 of 20). We found no test for the other two, because neither changes what the ports
-show:
+top on ``ecb4670`` then caught it, with the other draws unchanged (29 of 30, 19 of 20), and so
+did the whole run on ``e276d8e``. No test was found for the other two, because neither changes what
+the ports show:
 
 - Bit 0 of the droppable count stuck at 0 in the compare of ``backlog_next`` (injector of tile
   7). For an odd count the compare also fires when the change equals the count, and then sets
