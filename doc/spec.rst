@@ -111,7 +111,7 @@ Clocks and modes
      - 3.75, 6.25
      - ``shift``
 
-The core period comes from the OPU4 payload: 104.36 Gb/s over 96 bits is 1.087 GHz, which we round
+The core period comes from the OPU4 payload: 104.36 Gb/s over 96 bits is 1.087 GHz, rounded
 up to 1.1 GHz (909 ps). At that rate the words carry 105.6 Gb/s, so ``rx_valid`` is low in about
 1.2% of cycles. ``apb_clk`` is asynchronous to ``core_clk``.
 
@@ -420,7 +420,7 @@ surplus is counted as lost.
 Latency and backlog
 -------------------
 
-We fix the tile latency ``L = 20``, the packer reserve ``R = 4`` and the backlog bound ``B = 12``
+The tile latency is fixed at ``L = 20``, the packer reserve ``R = 4`` and the backlog bound ``B = 12``
 (``R`` included).
 
 - A word on ``rx_data`` in cycle ``c`` has its bytes on ``tx_data`` in cycle ``c + 20``, in the
@@ -590,11 +590,11 @@ Tile
 
 Size. The plan started from an estimate of the first synthesis: about 6,000 scan flops at 0.36 um2
 and 19,000 other cells at about 0.10 um2, 4,060 um2 in the scan netlist. The clock tree, hold
-buffers and repair add 8 to 24% on ASAP7, so we sized from 1.15 times that, 4,670 um2. At 52%
+buffers and repair add 8 to 24% on ASAP7, so the estimate sized from 1.15 times that, 4,670 um2. At 52%
 utilization this needed 8,980 um2, and with the keep-out a core of about 95.5 um square.
 
 The synthesized tile is much larger than that estimate, with nearly twice the flops and 1.6 times
-the other cells (see `Levels and names`_). We therefore size from the routed four-slot tile. Its
+the other cells (see `Levels and names`_). The core is therefore sized from the routed four-slot tile. Its
 first layout, in a core of 123.93 um, routed at 8,139 um2 of placed cells (53.5%), because repair
 with its setup and hold margins added 221 um2 after the core had been sized. At 52% that needs
 15,652 um2, and with the 146 um2 keep-out 15,798 um2, a core of 125.7 um. The core is 467 rows by
@@ -725,7 +725,7 @@ on each piece where a top strap crossed a join.
 
 IR budget. Static IR drop may be 3% per rail in total, and the drops of the two levels add.
 Functional IR must hold at 1.25 times the power of the virus workload (every byte escaped, every
-slot firing). Drop is linear in current, so we judge it at the virus workload's power against
+slot firing). Drop is linear in current, so it is judged at the virus workload's power against
 3% / 1.25 = 2.4%, split as 0.6% for the tile and 1.8% for the top. The top gets the larger share
 because the current of all eight tiles crosses its M7 to M9 straps from bumps 45 um apart. The
 limits files hold these two figures.
@@ -733,7 +733,7 @@ limits files hold these two figures.
 Shift IR is judged at the power of the busiest quarter of the shift cycle, taken from the shift
 simulation's activity, against the same figures. That is stricter than the requirement (2.4% where
 3% is allowed). With four balanced groups the busiest quarter carries the energy of one shift cycle
-spread over 5 ns, about a fifth to a third of the functional power, so we expect no cost. If shift
+spread over 5 ns, about a fifth to a third of the functional power, so no cost is expected. If shift
 IR ever binds, it is listed as pending with its figure against 3%.
 
 Timing budgets

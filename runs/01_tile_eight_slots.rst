@@ -54,7 +54,7 @@ The 44 failing endpoints came from three paths, each already in SLVT:
 Final utilization was 47.8% (``scripts/measure_targets.py``), SLVT 10.7% of cells, hold buffers
 1.6% of cell area.
 
-We set ``NUM_SLOTS`` to 4, the allowed value nearest 25,000 cells, which also removes most of the
+``NUM_SLOTS`` is set to 4, the allowed value nearest 25,000 cells, which also removes most of the
 depth of the first two paths. The four-slot trial with the same core met timing at placement
 (+20.8 ps), after the tree (+17.4 ps, hold +10.0 ps) and at global route (+12.7 ps), with no router
 violation. The tile stays well above the planned 25,000 cells, and the core grows from the plan's

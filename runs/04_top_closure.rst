@@ -3,7 +3,7 @@ Top timing closure
 
 The routed top of commit ``0c8481b``, rebuilt from an empty build folder, read -16.1 ps of setup and
 -12.1 ps of hold in the flow's report at SS. The flow times with ``test_mode`` and ``scan_en`` free,
-so we judged the top with sign-off's timing groups instead (``--only
+so the top was judged with sign-off's timing groups instead (``--only
 slack,clocks,electrical,sdc,constrained,exceptions``, about 13 minutes).
 
 First sign-off timing

@@ -9,7 +9,7 @@ cases, and ran both levels again.
 Tile outline
 ------------
 
-The routed tile filled 53.5% of a 123.93 um core against 52%. We grew the core to 126.09 um (467
+The routed tile filled 53.5% of a 123.93 um core against 52%. The core grew to 126.09 um (467
 rows by 2,335 sites), the size nearest 125.7 um at which the top's tile pitch (138.24 um) still
 leaves a 9.99 um channel. The routed tile then measured 51.65% (8,136 um2 over 15,899 - 146 um2),
 and its flow read +9.96 ps of setup.

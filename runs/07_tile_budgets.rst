@@ -83,7 +83,7 @@ Clock tree step alone, from the same floorplan and placement flow, eight threads
      - 680.8 - 1,057.7
 
 So the tile's views alone move the tree little, and the new netlist moves it a lot, with or
-without the data paths in view. We did not find what in the netlist does it. The budgets went
+without the data paths in view. What in the netlist does it was not found. The budgets went
 back to their old values, and the tile and top rebuilt from them came out byte for byte as
 signed off.
 
