@@ -234,3 +234,12 @@ hold +2.8 ps (``func`` at FF), drop 1.04% at 169.5 mW, ``core_clk`` latency 777 
 ``--only power,ir`` of the shift variants, was 0.24% at 11.08 mW (tile) and 0.98% at 98.89 mW (top).
 The top's scan shift (68 of 68 chains), the capture pulses (9 of 9 controllers), the four-state
 reset check and both equivalence proofs passed on the same layouts.
+
+Runs with the release bars (``--release``, each with its own ``--out``) followed on commit
+``e524e0b``, which changes only documents: the tile's (7 cores) and then the top's (8 cores) gave
+SIGNOFF PASS, the record check included, with nothing open.
+
+.. code-block:: text
+
+   SIGNOFF PASS posm_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS posm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults

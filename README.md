@@ -30,7 +30,8 @@ and Closure at the top).
 The figures come from layouts built by `make` from commit `1c7c8fa` (the last commit that changes
 either layout; the tile's from `c52943a`, byte for byte as before) and from runs on commit
 `e276d8e`: the tile's whole run (`signoff run signoff/posm_tile.toml --record`) and then the top's
-(`signoff run signoff/posm_top.toml --record`), both SIGNOFF PASS. Figures marked (sign-off) come
+(`signoff run signoff/posm_top.toml --record`), both SIGNOFF PASS. Runs with the release bars
+(`--release`) of both levels on commit `e524e0b`, which changes only documents, passed as well. Figures marked (sign-off) come
 from those two runs, the shift-mode drop from the runs `--only power,ir` of
 `signoff/posm_tile_shift_ir.toml` and `signoff/posm_top_shift_ir.toml` on the same layouts, and the
 others from the project's scripts (`make targets flat-timing shift-sim shift-sim-top capture-sim
