@@ -14,7 +14,7 @@
 MUTANT_PATCH ?= tests/mutants/19.patch
 MUTANT_TOP   ?= posm_injector
 MUTANT_RTL   ?= rtl/posm_pkg.sv rtl/posm_front_pkg.sv rtl/posm_injector.sv
-MUTANT_WORK   = $(realpath build)/mutants/$(basename $(notdir $(MUTANT_PATCH)))
+MUTANT_WORK   = $(shell mkdir -p build && realpath build)/mutants/$(basename $(notdir $(MUTANT_PATCH)))
 MUTANT_IN     = $(MUTANT_WORK)/in
 
 .PHONY: mutant-equiv
