@@ -5,6 +5,7 @@ PYTHON ?= python3
 SIGNOFF_JOBS ?= 4
 
 .PHONY: all top cases model-check bench mutants xcheck capture-sim shift-sim early floorplan-check \
+        bridge-stress bridge-stress-near-clocks mutant-formal \
         targets images ci signoff signoff-tile signoff-top clean
 
 all: tile-abstract top
@@ -19,6 +20,7 @@ include tools/top.mk
 include tools/equiv.mk
 include tools/flat.mk
 include tools/budgets.mk
+include tools/mutants.mk
 
 # REFERENCE MODEL AND TEST CASES
 cases:
@@ -32,6 +34,54 @@ model-check:
 bench: tile-final
 	signoff run signoff/posm_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench-tile
 	signoff run signoff/posm_top.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out build/signoff/bench-top
+
+# APB BRIDGE UNDER RESETS
+# Random resets of either domain against back-to-back reads through one tile's bridge, at the
+# specified clocks. bridge-stress-near-clocks runs it with a 10 ns core clock, where the reset
+# handshake is known to lose step (a listed weakness); it fails and is not part of signoff or CI.
+BRIDGE_STRESS_SEEDS ?= 200
+
+bridge-stress:
+	scripts/bridge_stress.sh $(BRIDGE_STRESS_SEEDS) 909
+
+bridge-stress-near-clocks:
+	scripts/bridge_stress.sh $(BRIDGE_STRESS_SEEDS) 10000
+
+# SURVIVING MUTANTS
+# The top's sign-off mutant run left two survivors. mutant-equiv (tools/mutants.mk) proves the
+# injector's. mutant-formal proves the bridge's, from a start of zeros, in two parts that must
+# both pass. Task lemma sets the bridge, register file and reset synchronizers of one tile beside
+# the same path with the mutated bridge, on free inputs and free reset timing with 10 to 12 core
+# edges in each APB period, and proves that both give the register file the same request, and
+# the same address in the two cycles that read it. Task regs proves that two register files given
+# such requests give the same outputs. Tasks any_ratio and lemma_any_ratio, with free clocks,
+# fail (the handshake weakness above).
+MUTANT_FORMAL_WORK    = build/mutants/107_formal
+MUTANT_FORMAL_TASKS  ?= lemma regs
+MUTANT_FORMAL_SECONDS ?= 5400
+
+mutant-formal:
+	rm -rf $(MUTANT_FORMAL_WORK) && mkdir -p $(MUTANT_FORMAL_WORK)/mutant/rtl $(MUTANT_FORMAL_WORK)/src
+	cp rtl/*.sv $(MUTANT_FORMAL_WORK)/mutant/rtl/
+	patch -d $(MUTANT_FORMAL_WORK)/mutant -p1 --no-backup-if-mismatch < tests/mutants/107.patch
+	cp rtl/*.sv tests/bridge/*.sv tests/bridge/*.v tests/bridge/posm_mutant_miter.sby $(MUTANT_FORMAL_WORK)/src/
+	sed 's/\<posm_apb_bridge\>/posm_apb_bridge_mutant/' $(MUTANT_FORMAL_WORK)/mutant/rtl/posm_apb_bridge.sv \
+	  > $(MUTANT_FORMAL_WORK)/src/posm_apb_bridge_mutant.sv
+	sed 's/\<posm_apb_bridge\>/posm_apb_bridge_mutant/; s/\<posm_regs_path\>/posm_regs_path_mutant/' \
+	  tests/bridge/posm_regs_path.sv > $(MUTANT_FORMAL_WORK)/src/posm_regs_path_mutant.sv
+	for task in $(MUTANT_FORMAL_TASKS); do \
+	  cp -r $(MUTANT_FORMAL_WORK)/src $(MUTANT_FORMAL_WORK)/$$task; \
+	  (cd $(MUTANT_FORMAL_WORK)/$$task && timeout $(MUTANT_FORMAL_SECONDS) sby -f posm_mutant_miter.sby $$task \
+	    > ../$$task.log 2>&1) & \
+	done; \
+	wait; \
+	status=0; \
+	for task in $(MUTANT_FORMAL_TASKS); do \
+	  echo "mutant-formal: task $$task:"; \
+	  grep "DONE\|failed assertion\|Elapsed clock" $(MUTANT_FORMAL_WORK)/$$task.log | tail -3; \
+	  grep -q "DONE (PASS" $(MUTANT_FORMAL_WORK)/$$task.log || status=1; \
+	done; \
+	exit $$status
 
 # TEST-MODE CHECKS
 xcheck:
@@ -93,7 +143,7 @@ images: tile-final top-final
 
 # CONTINUOUS INTEGRATION
 # The flow runs through placement of the tile, whose placed netlist is proved equal to the RTL.
-ci: bench model-check xcheck floorplan-check
+ci: bench model-check xcheck bridge-stress mutant-equiv floorplan-check
 	$(MAKE) tile-equiv EQ_STAGE=3_place
 	$(MAKE) early
 
@@ -109,7 +159,8 @@ signoff-top: top signoff-tile
 	signoff run signoff/posm_top_shift_ir.toml --only power,ir --out build/signoff/top-shift-ir -j $(SIGNOFF_JOBS)
 
 signoff: signoff-top
-	$(MAKE) -k tile-equiv top-equiv shift-sim shift-sim-top capture-sim xcheck targets flat-timing tile-budgets
+	$(MAKE) -k tile-equiv top-equiv shift-sim shift-sim-top capture-sim xcheck bridge-stress mutant-equiv mutant-formal \
+	  targets flat-timing tile-budgets
 
 clean:
 	rm -rf build/tile build/top build/signoff build/equiv

@@ -1,0 +1,191 @@
+// Random resets of either domain against back-to-back APB reads through one tile's bridge.
+`timescale 1ps/1ps
+module posm_bridge_stress_tb;
+  import posm_pkg::*;
+
+  localparam logic [31:0] TILE_ID = 32'h504F534D;
+  localparam int APB_HALF_PS = 5000;
+  localparam int RUN_PS = 400_000_000;
+  localparam int HANG_CYCLES = 2000;
+
+  // CLOCKS AND RESETS
+  logic apb_clk = 1'b0;
+  logic core_clk = 1'b0;
+  logic apb_rst_n = 1'b0;
+  logic core_rst_n = 1'b0;
+  int   core_period_ps;
+  time  core_reset_edge = 0;
+
+  // APB
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+
+  // RESULTS
+  int errors = 0;
+  int completed = 0;
+  int cut = 0;
+  int refused = 0;
+
+  posm_regs_path dut (
+    .apb_clk         (apb_clk),
+    .apb_rst_n       (apb_rst_n),
+    .apb_psel        (apb_psel),
+    .apb_penable     (apb_penable),
+    .apb_pwrite      (1'b0),
+    .apb_paddr       (apb_paddr),
+    .apb_pwdata      ('0),
+    .apb_prdata      (apb_prdata),
+    .apb_pready      (apb_pready),
+    .apb_pslverr     (apb_pslverr),
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .scan_en         (1'b0),
+    .slot_cfg        (),
+    .stat_open       ('0),
+    .stat_new        ('0),
+    .regen_late      (1'b0),
+    .lost_count      (4'd0),
+    .event_pop       (),
+    .head_valid      (1'b0),
+    .head_event      ('0),
+    .event_level     (5'd0),
+    .snap_frames     ('0),
+    .snap_bytes      ('0),
+    .snap_fcs_errors ('0),
+    .snap_aborts     ('0),
+    .snap_runts      ('0),
+    .snap_time       ('0),
+    .procmon_en      (),
+    .procmon_start   (),
+    .procmon_window  (),
+    .procmon_busy    (1'b0),
+    .procmon_count   (24'd0)
+  );
+
+  initial begin
+    if (!$value$plusargs("core_period_ps=%d", core_period_ps)) begin
+      core_period_ps = 909;
+    end
+  end
+
+  always #(APB_HALF_PS) apb_clk = !apb_clk;
+
+  initial begin
+    #($urandom_range(0, 900));
+    forever #(core_period_ps / 2) core_clk = !core_clk;
+  end
+
+  // RESET PULSES
+  // Each pulse resets one domain for 0.1 to 40 ns, so that its edges fall anywhere in the
+  // handshake of the bridge.
+  initial begin
+    #20000;
+    apb_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    core_reset_edge = $time;
+    forever begin
+      #($urandom_range(20000, 400000));
+      if ($urandom_range(0, 1) == 1) begin
+        apb_rst_n = 1'b0;
+        #($urandom_range(100, 40000));
+        apb_rst_n = 1'b1;
+      end else begin
+        core_rst_n = 1'b0;
+        core_reset_edge = $time;
+        #($urandom_range(100, 40000));
+        core_rst_n = 1'b1;
+        core_reset_edge = $time;
+      end
+    end
+  end
+
+  // APB MASTER AND CHECKS
+  // Reads alternate at random between TILE_ID and an unaligned address, so that a read that
+  // completes with the result of another shows. A read cut by an APB reset is abandoned, as the
+  // master is reset with the bridge. A read of TILE_ID may end with PSLVERR only near a core reset.
+  initial begin
+    bit  id_read;
+    bit  aborted;
+    time start;
+    int  waited;
+
+    @(posedge apb_rst_n);
+    forever begin
+      @(posedge apb_clk);
+      if (!apb_rst_n) begin
+        apb_psel <= 1'b0;
+        apb_penable <= 1'b0;
+        continue;
+      end
+
+      id_read = ($urandom_range(0, 1) == 1);
+      apb_psel <= 1'b1;
+      apb_penable <= 1'b0;
+      apb_paddr <= id_read ? 12'h000 : 12'h002;
+      start = $time;
+      aborted = 1'b0;
+      waited = 0;
+      @(posedge apb_clk);
+      apb_penable <= 1'b1;
+      aborted = !apb_rst_n;
+      while (!aborted) begin
+        @(posedge apb_clk);
+        aborted = !apb_rst_n;
+        if (apb_pready) begin
+          break;
+        end
+        waited++;
+        if (waited == HANG_CYCLES) begin
+          errors++;
+          $error("read started at %0t has no response after %0d APB cycles", start, HANG_CYCLES);
+          break;
+        end
+      end
+      apb_psel <= 1'b0;
+      apb_penable <= 1'b0;
+      if (aborted) begin
+        cut++;
+        continue;
+      end
+      if (waited == HANG_CYCLES) begin
+        continue;
+      end
+
+      completed++;
+      if (id_read && !apb_pslverr && apb_prdata != TILE_ID) begin
+        errors++;
+        $error("read of TILE_ID started at %0t returned %h", start, apb_prdata);
+      end
+      if (!id_read && !apb_pslverr) begin
+        errors++;
+        $error("unaligned read started at %0t completed without PSLVERR, data %h", start, apb_prdata);
+      end
+      if (id_read && apb_pslverr) begin
+        if (core_rst_n && core_reset_edge + 40 * core_period_ps < start) begin
+          errors++;
+          $error("read of TILE_ID started at %0t ended with PSLVERR; last core reset edge at %0t",
+                 start, core_reset_edge);
+        end else begin
+          refused++;
+        end
+      end
+    end
+  end
+
+  // END OF RUN
+  initial begin
+    #(RUN_PS);
+    $display("FIGURE reads %0d cut %0d refused %0d errors %0d", completed, cut, refused, errors);
+    if (errors == 0 && completed > 1000) begin
+      $display("BRIDGE STRESS PASS");
+    end else begin
+      $error("BRIDGE STRESS FAIL");
+    end
+    $finish;
+  end
+
+endmodule
