@@ -503,6 +503,17 @@ Reset of the APB domain alone.
 First access after a reset. Once the reset of either domain is released, the first access waits
 with ``apb_pready`` low until both sides report cleared, and then runs normally.
 
+Clock ratio. The reset handshake relies on the core clock being much faster than the APB clock.
+Each side acts on a view of the other's flags that is two of its own cycles old. At the specified
+clocks the core side follows every change of the APB side within a third of an APB cycle, long
+before the APB side can act again. With a core clock near the APB clock, a reset whose edges fall
+inside the handshake can leave the two sides out of step. The APB side can then go live on a stale
+``core_ready``, issue an access while the core side still runs the one cut by an APB reset, and
+complete it with the result of the other. A bridge for such clocks would need the APB side to
+acknowledge the core side's restart before the core side clears it. The bridge stress simulation
+(verification plan, section Bridge under resets) shows the fault with a 10 ns or 13 ns core
+clock against the 10 ns APB clock and not at the specified clocks.
+
 Test
 ----
 

@@ -99,15 +99,77 @@ The ``resets`` case now starts two reads of tile 3 back to back at that APB edge
 checks ``apb_pready`` outside access phases. A simulation with that change in every bridge fails
 on the second read's setup phase, and passes with the RTL as it is. The whole sign-off run of the
 top on ``ecb4670`` then caught it, with the other draws unchanged (29 of 30, 19 of 20), and so
-did the whole run on ``e276d8e``. No test was found for the other two, because neither changes what
-the ports show:
+did the whole run on ``e276d8e``. No test was found for the other two, and both are now proved
+not to change any output:
 
 - Bit 0 of the droppable count stuck at 0 in the compare of ``backlog_next`` (injector of tile
   7). For an odd count the compare also fires when the change equals the count, and then sets
-  the change to the value that it already has. The proof did not finish in its time.
-- ``req_addr`` of the bridge of tile 4 loading in every core cycle. The held address changes
-  only when the APB side issues an access, which waits for the acknowledge of the one before, so
-  ``req_addr`` equals it whenever the register file reads it.
+  the change to the value that it already has. The sign-off command's own proof did not finish
+  in its minute. ``make mutant-equiv`` applies ``tests/mutants/19.patch`` to a copy of the RTL,
+  synthesizes the mutated injector, and proves that netlist equal both to the injector's RTL and
+  to the mutant's own RTL, from a reset, with the equivalence checker (about a second each). With
+  bit 1 stuck at 0 instead (``tests/mutants/19_bit1.patch``) the first proof ends NOT-EQUIVALENT.
+- ``req_addr`` of the bridge of tile 4 loading in every core cycle. ``make mutant-formal`` proves
+  it in two parts with PDR in the formal tools, from a start of zeros, memories included. Task
+  ``lemma`` sets the bridge, register file and reset synchronizers of one tile
+  (``tests/bridge/posm_regs_path.sv``) beside the same path with the mutated bridge, on free APB
+  inputs, free raw resets of both domains and free register-file inputs, with 10 to 12 core edges
+  in each APB period (``tests/bridge/clock_ratio.v``, which covers 1.1 GHz against 100 MHz). It
+  proves that both copies give the register file the same request, and the same address in the
+  request cycle and the one after, which are the two cycles in which the register file reads it.
+  Task ``regs`` (``tests/bridge/posm_regs_miter.sv``) proves that two register files given the
+  same requests, with addresses that may differ outside those two cycles, give the same outputs.
+  Their responses are then the same, so both bridges stay in the same state and every output of
+  the two paths agrees. The equivalence checker gave no answer on this pair within its budget,
+  and a single PDR comparison of every output of the two paths proved five of the eight outputs
+  in 48 minutes and was stopped.
+
+On commit ``d58e179`` task ``lemma`` passed in 32 minutes and task ``regs`` in 16. With free clocks
+the comparison of every output fails (task ``any_ratio``, a counterexample of 39 steps), and so
+does the lemma (task ``lemma_any_ratio``, 38 steps). The counterexample is not an artefact of the
+mutant. At a core clock near the APB clock, short resets that meet the bridge's handshake let the
+APB side issue an access while the core side still runs the one cut by an APB reset, so the held
+address changes under the running access. The next section shows the fault at the ports.
+
+Bridge under resets
+-------------------
+
+``make bridge-stress`` runs ``tests/bridge/posm_bridge_stress_tb.sv`` in the simulator on the same
+path as above, 200 seeds of 400 us each (``BRIDGE_STRESS_SEEDS`` sets the count). The figures
+below are from commit ``d58e179``, through ``scripts/bridge_stress.sh`` with the core clock period
+given. Resets of either domain, 0.1 to 40 ns long, come every 20 to 400 ns, against back-to-back
+reads that alternate at random between ``TILE_ID`` and an unaligned address. A read that completes
+with the other kind's result fails the run, as does a ``TILE_ID`` read that ends with PSLVERR more
+than 40 core cycles from a core reset edge, or a read that gets no response in 2,000 APB cycles.
+A read cut by an APB reset is abandoned, as its master is reset too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core clock period (APB 10 ns)
+     - Seeds passed
+     - Reads checked
+   * - 909 ps (specified)
+     - 1,000 of 1,000
+     - 4,113,617
+   * - 2, 5 and 7 ns
+     - 200 of 200 each
+     - 728,496, 550,591, 481,454
+   * - 10 ns (``make bridge-stress-near-clocks``)
+     - 196 of 200
+     - 411,256
+   * - 13 ns
+     - 191 of 200
+     - 351,344
+   * - 20 ns
+     - 200 of 200
+     - 294,221
+
+At 10 and 13 ns the failing seeds show unaligned reads that complete without PSLVERR and return
+``TILE_ID``, and later reads one result behind. This is the handshake weakness that the
+specification describes (section Resets and the APB crossing). The bridge is not changed for it,
+because the specified clocks are fixed and neither the simulation nor the proofs above find it
+there.
 
 Equivalence
 -----------
@@ -177,5 +239,9 @@ Known weaknesses
 - The shift simulation is zero-delay. Its input-reach check covers the 32-cycle activity window.
 - The packer's assertions fire from a random start state before the reset reaches the tile's
   synchronizer, so the top's gate-level simulation runs the tile's routed netlist, not its RTL.
+- The APB bridge's reset handshake loses step at a core clock near the APB clock (section Bridge
+  under resets). ``make bridge-stress-near-clocks`` fails and stays in as a listed miss.
+- The bridge proofs and the stress simulation cover one tile's path in functional mode, with the
+  four APB group roots as one clock. The top's bridge, which has the same RTL, is not run alone.
 - Toggle counts are per net, without capacitance, and set only the window of the shift-mode drop
   analysis, whose power the sign-off command computes.

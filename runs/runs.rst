@@ -261,3 +261,7 @@ count. Area is placed standard-cell area. Records of the runs are beside this ta
      - 0
      - 3,460 (top's own)
      - "Top placement kept out of the west rows, egress stages moved, tile budgets set"
+
+Runs that build no layout have records of their own beside this table: "Surviving mutants of the
+top settled, and the bridge's handshake limited to the specified clocks" (proofs and simulations
+on the RTL, commit named in its text).

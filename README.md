@@ -20,7 +20,8 @@ The specification and plan are in [doc/spec.rst](doc/spec.rst), the ports and re
 ## Status
 
 Both levels are signed off: the whole run of the sign-off command gave SIGNOFF PASS at the tile and
-at the top, every project script passes, and no item is open ([signoff/pending](signoff/pending) is
+at the top, every project script passes (the bridge stress run with a core clock near the APB
+clock, outside the specified clocks, fails as a listed miss), and no item is open ([signoff/pending](signoff/pending) is
 empty). The top's floorplan keeps the rows west of the tile column out of global placement, moves
 the cross-connect's stage registers towards their tiles, and puts two buffers ahead of the pulse
 gate, so that flat timing across the tiles passes on the port paths; its ECO repairs hold in
@@ -58,6 +59,8 @@ placement kept out of the west rows, egress stages moved, tile budgets set").
 | Tile port budgets against the routed top (`make tile-budgets`) | top's need within the budget | rx 609 / 650 ps, time_count 475 / 500 ps, capture_start 414 / 500 ps, APB inputs 6.12 / 6.5 ns, tx 585 / 700 ps, APB outputs 5.67 / 6.0 ns: all met | |
 | Equivalence to the RTL | proved | routed tile proved | routed top proved (tiles as black boxes) |
 | Scan shift, capture pulses, four-state reset | every chain, two pulses, no X | 8 of 8 chains | 68 of 68 chains, 9 of 9 controllers, no X |
+| Survivors of the mutant runs | better test or proof | none | 2, both proved not to change any output at the specified clocks (`make mutant-equiv mutant-formal`) |
+| APB bridge under random resets of either domain (`make bridge-stress`) | every read answered with its own result | 1,000 of 1,000 seeds at the specified clocks (4.1 million reads); 196 and 191 of 200 with a 10 and a 13 ns core clock (listed weakness), on `d58e179` | same RTL, not run alone |
 
 Closed: both levels' whole sign-off runs, flat timing in every mode, drop in both variants, mutants
 and coverage, equivalence, crossings, layout and electrical checks, the tile's utilization, the
@@ -70,17 +73,25 @@ analysis draws a block's current at the middle of each pin shape ([specification
 section Power). DRC of the top ran on 404 of its 2,016 windows, as the command draws them. The RTL
 is frozen ([specification](doc/spec.rst), section RTL freeze); one change has been made since, for
 the top's time stages, with its reason. `NUM_SLOTS` is 4, the allowed value nearest 25,000 cells.
-Known limitation: the packer reserve can drain after back-to-back recovered frames with several 0x5E
-FCS shrinks. Weaknesses listed with their reasons in [doc/verification.rst](doc/verification.rst):
-two surviving mutants of the top. The third survivor of the run on `0cd74ea` (the bridge of tile 3
-issuing an access in the first APB cycle of a core reset) did change `apb_pready`, and the testbench
-now catches it.
+Known limitations: the packer reserve can drain after back-to-back recovered frames with several
+0x5E FCS shrinks, and the APB bridge's reset handshake can lose step when the core clock is near the
+APB clock, so that an access after short resets of both domains returns another access's result
+([specification](doc/spec.rst), section Resets and the APB crossing). The bridge stress simulation
+shows that fault with a 10 or 13 ns core clock and not at the specified 909 ps;
+`make bridge-stress-near-clocks` fails and stays in as a listed miss. The top's two surviving
+mutants are proved not to change any output at the specified clocks, the injector's by the
+equivalence checker and the bridge's in two PDR proofs, on commit `d58e179` ([runs](runs/runs.rst),
+record "Surviving mutants of the top settled, and the bridge's handshake limited to the specified
+clocks"). The third survivor of the run on `0cd74ea` (the bridge of tile 3 issuing an access in the
+first APB cycle of a core reset) did change `apb_pready`, and the testbench now catches it.
+Weaknesses are listed with their reasons in [doc/verification.rst](doc/verification.rst).
 
 ## Building and testing
 
 The project needs the installed sign-off command `signoff` (the project's sign-off: only SIGNOFF
 PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Verilator,
-Icarus Verilog and Python 3. Synthesis, place and route, simulation and equivalence run on the
+Icarus Verilog, Yosys with SymbiYosys and ABC (for the bridge's formal proof), GNU patch and
+Python 3. Synthesis, place and route, simulation and equivalence run on the
 team's tools, which are named, versioned and wrapped in [tools/](tools/README.rst) only.
 
 The test command, which CI runs (`.ci/run`):
@@ -88,7 +99,7 @@ The test command, which CI runs (`.ci/run`):
     make ci
 
 It runs the function checks of both levels (bench, mutants, coverage), the model's self-checks,
-the four-state reset check, the tile flow through placement with its floorplan and scan check, the
+the four-state reset check, the bridge stress simulation, the injector survivor's proof, the tile flow through placement with its floorplan and scan check, the
 equivalence proof of the placed tile against the RTL, and the early constraint checks of both
 levels, the top's on its synthesized netlist. Other entry points:
 
@@ -99,6 +110,8 @@ levels, the top's on its synthesized netlist. Other entry points:
 | `make top` | top from RTL to GDS with the eight tiles, the timing ECO included |
 | `make tile-equiv top-equiv` | equivalence of the routed tile and of the routed top against the RTL |
 | `make capture-sim shift-sim shift-sim-top xcheck` | capture pulses, scan shift through every chain of the tile and of the top, four-state reset |
+| `make bridge-stress` | random resets of either domain against APB reads through one tile's bridge, at the specified clocks |
+| `make mutant-equiv mutant-formal` | proofs that the two surviving mutants of the top's mutant run change no output |
 | `make targets` | utilization, aspect, SLVT share, hold buffers, channels, clock insertion delay and skew of the routed layouts |
 | `make flat-timing` | setup and hold of the top with the eight tiles as routed netlists, in every mode at SS and FF |
 | `make tile-budgets` | what the routed top delivers to or needs from each group of tile pins, against the tile's port budgets |
