@@ -33,3 +33,7 @@ max = 1.3
 [[goal]]
 figure = "bench_throughput_pct"
 min = 100.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 16449.0
