@@ -532,8 +532,9 @@ described in the specification (section Resets and the APB crossing).
    * - ``core_rst_n`` asserted
      - ``tx_valid`` and ``tx_data`` 0 at the tile and the top from the first core clock edge after
        ``core_rst_n`` falls (the cycle in which it falls still shows the old word), XC_SEL_p back to
-       ``p`` at that edge, ``rx`` ignored. Each APB access completes at once with PSLVERR and reads
-       0. An access that overlaps the reset also ends with PSLVERR and does not run.
+       ``p`` at that edge, ``rx`` ignored. Each new APB access completes at once with PSLVERR and
+       reads 0. An access in flight when the reset starts also ends with PSLVERR and leaves no
+       effect: if the core side had taken it, the reset undoes it.
    * - after ``core_rst_n`` releases
      - all registers, counters, shadows and slots at their reset values, event FIFO empty, timebase
        0, the tile hunting for a flag
@@ -541,9 +542,13 @@ described in the specification (section Resets and the APB crossing).
      - no access is accepted, ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0. An access
        cut by the reset may still run once on the core side, and its result is dropped (a write may
        take effect, an EVENT0 read may pop). Traffic, counters and registers carry on.
-   * - first access after either reset
-     - waits with ``apb_pready`` low until the bridge's two sides have both cleared, then runs
+   * - first access after ``apb_rst_n`` releases
+     - waits with ``apb_pready`` low until both sides of the bridge are live again, then runs
        normally
+   * - first access after ``core_rst_n`` releases
+     - refused with PSLVERR while the APB side still sees the core reset (at most two core and
+       three APB cycles after ``core_rst_n`` rises), then waits with ``apb_pready`` low until both sides of
+       the bridge are live, and runs normally
 
 Requests that meet
 ------------------
