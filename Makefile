@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF_JOBS ?= 4
 
 .PHONY: all top cases model-check bench mutants xcheck capture-sim shift-sim early floorplan-check \
-        bridge-stress bridge-stress-near-clocks mutant-formal \
+        bridge-stress bridge-stress-near-clocks mutant-formal bridge-formal \
         targets images ci signoff signoff-tile signoff-top clean
 
 all: tile-abstract top
@@ -36,16 +36,22 @@ bench: tile-final
 	signoff run signoff/posm_top.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out build/signoff/bench-top
 
 # APB BRIDGE UNDER RESETS
-# Random resets of either domain against back-to-back reads through one tile's bridge, at the
-# specified clocks. bridge-stress-near-clocks runs it with a 10 ns core clock, where the reset
-# handshake is known to lose step (a listed weakness); it fails and is not part of signoff or CI.
+# Random resets of either domain against back-to-back reads and writes through one tile's bridge, with the
+# specified core clock and with core clocks near and below the 10 ns APB clock, each in a work
+# folder of its own.
 BRIDGE_STRESS_SEEDS ?= 200
+BRIDGE_STRESS_NEAR_PERIODS ?= 10000 13000 25000 100000
 
 bridge-stress:
-	scripts/bridge_stress.sh $(BRIDGE_STRESS_SEEDS) 909
+	BRIDGE_STRESS_WORK=build/testmode/bridge_stress_909 scripts/bridge_stress.sh $(BRIDGE_STRESS_SEEDS) 909
 
 bridge-stress-near-clocks:
-	scripts/bridge_stress.sh $(BRIDGE_STRESS_SEEDS) 10000
+	status=0; \
+	for period in $(BRIDGE_STRESS_NEAR_PERIODS); do \
+	  BRIDGE_STRESS_WORK=build/testmode/bridge_stress_$$period scripts/bridge_stress.sh $(BRIDGE_STRESS_SEEDS) $$period \
+	    || status=1; \
+	done; \
+	exit $$status
 
 # SURVIVING MUTANTS
 # The top's sign-off mutant run left two survivors. mutant-equiv (tools/mutants.mk) proves the
@@ -82,6 +88,14 @@ mutant-formal:
 	  grep -q "DONE (PASS" $(MUTANT_FORMAL_WORK)/$$task.log || status=1; \
 	done; \
 	exit $$status
+
+# The bridge's handshake at any clock ratio: the same proofs with free clocks, so that either clock
+# may be the faster and their edges fall in any order.
+BRIDGE_FORMAL_SECONDS ?= 5400
+
+bridge-formal:
+	$(MAKE) mutant-formal MUTANT_FORMAL_WORK=build/mutants/107_any_ratio \
+	  MUTANT_FORMAL_TASKS="lemma_any_ratio any_ratio" MUTANT_FORMAL_SECONDS=$(BRIDGE_FORMAL_SECONDS)
 
 # TEST-MODE CHECKS
 xcheck:

@@ -1,4 +1,4 @@
-// Random resets of either domain against back-to-back APB reads through one tile's bridge.
+// Random resets of either domain against back-to-back APB accesses through one tile's bridge.
 `timescale 1ps/1ps
 module posm_bridge_stress_tb;
   import posm_pkg::*;
@@ -19,7 +19,9 @@ module posm_bridge_stress_tb;
   // APB
   logic        apb_psel = 1'b0;
   logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
   logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
   logic [31:0] apb_prdata;
   logic        apb_pready;
   logic        apb_pslverr;
@@ -29,15 +31,24 @@ module posm_bridge_stress_tb;
   int completed = 0;
   int cut = 0;
   int refused = 0;
+  int writes = 0;
+  int scratch_reads = 0;
+
+  // SCRATCH VALUES THAT A READ MAY RETURN
+  // An accepted write leaves one value, a write cut by an APB reset may or may not have run, and a
+  // core reset clears the register.
+  logic [31:0] scratch_allowed [$];
+  logic [31:0] write_value = 32'h0;
+  int          core_resets = 0;
 
   posm_regs_path dut (
     .apb_clk         (apb_clk),
     .apb_rst_n       (apb_rst_n),
     .apb_psel        (apb_psel),
     .apb_penable     (apb_penable),
-    .apb_pwrite      (1'b0),
+    .apb_pwrite      (apb_pwrite),
     .apb_paddr       (apb_paddr),
-    .apb_pwdata      ('0),
+    .apb_pwdata      (apb_pwdata),
     .apb_prdata      (apb_prdata),
     .apb_pready      (apb_pready),
     .apb_pslverr     (apb_pslverr),
@@ -96,6 +107,8 @@ module posm_bridge_stress_tb;
       end else begin
         core_rst_n = 1'b0;
         core_reset_edge = $time;
+        core_resets++;
+        scratch_allowed = '{32'h0};
         #($urandom_range(100, 40000));
         core_rst_n = 1'b1;
         core_reset_edge = $time;
@@ -104,15 +117,21 @@ module posm_bridge_stress_tb;
   end
 
   // APB MASTER AND CHECKS
-  // Reads alternate at random between TILE_ID and an unaligned address, so that a read that
-  // completes with the result of another shows. A read cut by an APB reset is abandoned, as the
-  // master is reset with the bridge. A read of TILE_ID may end with PSLVERR only near a core reset.
+  // Each access is, at random, a read of TILE_ID, a read of an unaligned address, a write of a new
+  // value to SCRATCH or a read of SCRATCH, so that an access that completes with the result of
+  // another, runs twice or runs with stale data shows. An access cut by an APB reset is abandoned,
+  // as the master is reset with the bridge. An access to a mapped register may end with PSLVERR
+  // only near a core reset.
   initial begin
-    bit  id_read;
-    bit  aborted;
-    time start;
-    int  waited;
+    int          kind;
+    bit          aborted;
+    time         start;
+    int          waited;
+    int          resets_before;
+    logic [31:0] allowed_before [$];
+    bit          found;
 
+    scratch_allowed = '{32'h0};
     @(posedge apb_rst_n);
     forever begin
       @(posedge apb_clk);
@@ -122,11 +141,16 @@ module posm_bridge_stress_tb;
         continue;
       end
 
-      id_read = ($urandom_range(0, 1) == 1);
+      kind = $urandom_range(0, 3);
+      write_value = write_value + 32'h1;
       apb_psel <= 1'b1;
       apb_penable <= 1'b0;
-      apb_paddr <= id_read ? 12'h000 : 12'h002;
+      apb_pwrite <= (kind == 2);
+      apb_pwdata <= write_value;
+      apb_paddr <= (kind == 0) ? 12'h000 : (kind == 1) ? 12'h002 : 12'h00C;
       start = $time;
+      resets_before = core_resets;
+      allowed_before = scratch_allowed;
       aborted = 1'b0;
       waited = 0;
       @(posedge apb_clk);
@@ -141,14 +165,18 @@ module posm_bridge_stress_tb;
         waited++;
         if (waited == HANG_CYCLES) begin
           errors++;
-          $error("read started at %0t has no response after %0d APB cycles", start, HANG_CYCLES);
+          $error("access started at %0t has no response after %0d APB cycles", start, HANG_CYCLES);
           break;
         end
       end
       apb_psel <= 1'b0;
       apb_penable <= 1'b0;
+      apb_pwrite <= 1'b0;
       if (aborted) begin
         cut++;
+        if (kind == 2) begin
+          scratch_allowed.push_back(write_value);
+        end
         continue;
       end
       if (waited == HANG_CYCLES) begin
@@ -156,19 +184,45 @@ module posm_bridge_stress_tb;
       end
 
       completed++;
-      if (id_read && !apb_pslverr && apb_prdata != TILE_ID) begin
+      if (kind == 0 && !apb_pslverr && apb_prdata != TILE_ID) begin
         errors++;
         $error("read of TILE_ID started at %0t returned %h", start, apb_prdata);
       end
-      if (!id_read && !apb_pslverr) begin
+      if (kind == 1 && !apb_pslverr) begin
         errors++;
         $error("unaligned read started at %0t completed without PSLVERR, data %h", start, apb_prdata);
       end
-      if (id_read && apb_pslverr) begin
+      if (kind == 2 && !apb_pslverr) begin
+        writes++;
+        if (apb_prdata != 32'h0) begin
+          errors++;
+          $error("write started at %0t returned data %h", start, apb_prdata);
+        end
+        scratch_allowed = (core_resets == resets_before) ? '{write_value} : '{32'h0};
+      end
+      if (kind == 3 && !apb_pslverr) begin
+        scratch_reads++;
+        found = 1'b0;
+        foreach (scratch_allowed[i]) begin
+          found = found || (apb_prdata == scratch_allowed[i]);
+        end
+        if (core_resets != resets_before) begin
+          foreach (allowed_before[i]) begin
+            found = found || (apb_prdata == allowed_before[i]);
+          end
+        end
+        if (!found) begin
+          errors++;
+          $error("read of SCRATCH started at %0t returned %h, not a value that it may hold", start, apb_prdata);
+        end else if (core_resets == resets_before) begin
+          scratch_allowed = '{apb_prdata};
+        end
+      end
+      if (kind != 1 && apb_pslverr) begin
         if (core_rst_n && core_reset_edge + 40 * core_period_ps < start) begin
           errors++;
-          $error("read of TILE_ID started at %0t ended with PSLVERR; last core reset edge at %0t",
-                 start, core_reset_edge);
+          $error("access of kind %0d started at %0t ended with PSLVERR; last core reset edge at %0t",
+                 kind, start, core_reset_edge);
         end else begin
           refused++;
         end
@@ -179,7 +233,8 @@ module posm_bridge_stress_tb;
   // END OF RUN
   initial begin
     #(RUN_PS);
-    $display("FIGURE reads %0d cut %0d refused %0d errors %0d", completed, cut, refused, errors);
+    $display("FIGURE reads %0d writes %0d scratch_reads %0d cut %0d refused %0d errors %0d", completed, writes,
+             scratch_reads, cut, refused, errors);
     if (errors == 0 && completed > 1000) begin
       $display("BRIDGE STRESS PASS");
     end else begin
