@@ -21,6 +21,7 @@
     "rtl/posm_procmon.sv",
     "rtl/posm_procmon_count.sv",
     "rtl/posm_reset_sync.sv",
+    "rtl/posm_link_reset.sv",
     "rtl/posm_restuff.sv",
     "rtl/posm_sync.sv",
     "rtl/posm_tile.sv",

@@ -5,6 +5,8 @@ module posm_apb_bridge #(
   // APB SIDE
   input  logic [3:0]           apb_grp,        // APB group roots
   input  logic                 apb_reset_n,    // synchronized APB reset
+  input  logic                 apb_link_n,     // APB side's link reset, to the core side
+  input  logic                 apb_local_n,    // APB side's link reset, local
   input  logic                 apb_psel,
   input  logic                 apb_penable,
   input  logic                 apb_pwrite,
@@ -17,6 +19,8 @@ module posm_apb_bridge #(
   // CORE SIDE
   input  logic                 core_clk,
   input  logic                 core_reset_n,   // synchronized core reset
+  input  logic                 core_link_n,    // core side's link reset, to the APB side
+  input  logic                 core_local_n,   // core side's link reset, local
   output logic                 req,
   output logic                 req_write,
   output logic [ADDR_BITS-1:0] req_addr,
@@ -28,107 +32,84 @@ module posm_apb_bridge #(
 
   // APB SIDE STATE
   logic                 request_toggle;
-  logic                 apb_ready;        // APB side has cleared its toggle
-  logic                 apb_live;         // both sides cleared, requests allowed
-  logic                 apb_arm;          // clear conditions held for one cycle
+  logic                 apb_live;
   logic                 apb_busy;
   logic                 hold_write;
   logic [ADDR_BITS-1:0] hold_addr;
   logic [31:0]          hold_wdata;
   logic                 acknowledge_seen;
-  logic                 core_ready_seen;
-  logic                 core_restart_seen;
+  logic                 core_link_seen;
   logic                 core_running_seen;
 
   // CORE SIDE STATE
   logic                 acknowledge_toggle;
-  logic                 core_ready;       // core side has cleared its toggle
-  logic                 core_restart;     // core reset not yet answered by the APB side
-  logic                 core_arm;
+  logic                 core_live;
   logic                 core_busy;
+  logic                 core_outstanding;  // register file has a request without its response
   logic                 request_seen;
-  logic                 apb_ready_seen;
+  logic                 apb_link_seen;
   logic [31:0]          result_rdata;
   logic                 result_error;
 
   // CROSSINGS INTO APB
-  posm_sync #(.WIDTH(4)) u_sync_to_apb (
+  posm_sync #(.WIDTH(3)) u_sync_to_apb (
     .clk      (apb_grp[0]),
-    .data_in  ({acknowledge_toggle, core_ready, core_restart, core_reset_n}),
-    .data_out ({acknowledge_seen, core_ready_seen, core_restart_seen, core_running_seen})
+    .data_in  ({acknowledge_toggle, core_link_n, core_reset_n}),
+    .data_out ({acknowledge_seen, core_link_seen, core_running_seen})
   );
 
   // CROSSINGS INTO CORE
   posm_sync #(.WIDTH(2)) u_sync_to_core (
     .clk      (core_clk),
-    .data_in  ({request_toggle, apb_ready}),
-    .data_out ({request_seen, apb_ready_seen})
+    .data_in  ({request_toggle, apb_link_n}),
+    .data_out ({request_seen, apb_link_seen})
   );
 
   // APB ACCESS DECISIONS
-  logic core_gone;
-  logic clear_ready;
+  // An access is issued only when the last request has its acknowledge, because an APB reset can
+  // clear the bus state while the core side still takes that request from the held registers.
   logic access;
   logic issue;
+  logic refuse;
   logic complete_ok;
   logic complete_error;
-  logic refuse;
 
-  assign core_gone      = !core_ready_seen || core_restart_seen;
-  assign clear_ready    = !core_ready_seen && !core_restart_seen && !request_toggle && !acknowledge_seen;
   assign access         = apb_psel && apb_penable && !apb_pready && !apb_busy;
   assign refuse         = access && !core_running_seen;
-  assign issue          = access && core_running_seen && apb_live && !core_gone;
-  assign complete_ok    = apb_busy && apb_live && !core_gone && (acknowledge_seen == request_toggle);
-  assign complete_error = apb_busy && core_gone;
+  assign issue          = access && core_running_seen && apb_live && (acknowledge_seen == request_toggle);
+  assign complete_ok    = apb_busy && apb_live && (acknowledge_seen == request_toggle);
+  assign complete_error = apb_busy && !apb_live;
 
-  // APB HANDSHAKE
-  // The ready flags follow a four-phase handshake: the APB side raises or
-  // drops apb_ready only after the core side has followed its last change,
-  // and the core side follows. A core reset drops core_ready at once and
-  // sets core_restart, which holds the core side until it has seen
-  // apb_ready low. Each toggle is cleared only while the other side is known
-  // to ignore it, so that no toggle edge of a reset is taken as an access.
+  // APB LINK
+  // The live flag rises one cycle after the core side's link reset is seen released, so that the
+  // acknowledge toggle seen with it is the one from after that reset.
+  always_ff @(posedge apb_grp[0]) begin
+    if (!apb_local_n) begin
+      apb_live       <= 1'b0;
+      request_toggle <= 1'b0;
+    end else begin
+      if (core_link_seen) begin
+        apb_live <= 1'b1;
+      end
+      if (issue) begin
+        request_toggle <= !request_toggle;
+      end
+    end
+  end
+
+  // APB BUS
+  // The bus state follows the APB reset alone, so that an access in flight when the link goes
+  // down still ends, with PSLVERR.
   always_ff @(posedge apb_grp[0]) begin
     if (!apb_reset_n) begin
-      apb_live    <= 1'b0;
-      apb_arm     <= 1'b0;
       apb_busy    <= 1'b0;
       apb_pready  <= 1'b0;
       apb_pslverr <= 1'b0;
-      if (!apb_ready || core_ready_seen || core_restart_seen) begin
-        apb_ready <= 1'b0;
-      end
-      if (!apb_ready && !core_ready_seen && !core_restart_seen) begin
-        request_toggle <= 1'b0;
-      end
     end else begin
       apb_pready  <= complete_ok || complete_error || refuse;
       apb_pslverr <= (complete_ok && result_error) || complete_error || refuse;
-
-      if (!apb_ready) begin
-        if (!core_ready_seen && !core_restart_seen) begin
-          request_toggle <= 1'b0;
-        end
-        apb_arm <= clear_ready;
-        if (clear_ready && apb_arm) begin
-          apb_ready <= 1'b1;
-        end
-      end else if (!apb_live) begin
-        apb_arm <= 1'b0;
-        if (core_restart_seen) begin
-          apb_ready <= 1'b0;
-        end else if (core_ready_seen) begin
-          apb_live <= 1'b1;
-        end
-      end else if (core_gone) begin
-        apb_ready <= 1'b0;
-        apb_live  <= 1'b0;
-      end
-
       if (issue) begin
-        request_toggle <= !request_toggle;
-        apb_busy       <= 1'b1;
+        apb_busy <= 1'b1;
       end else if (complete_ok || complete_error) begin
         apb_busy <= 1'b0;
       end
@@ -162,44 +143,40 @@ module posm_apb_bridge #(
 
   // CORE HANDSHAKE
   logic request_edge;
-  logic core_clear;
 
-  assign request_edge = core_ready && !core_busy && apb_ready_seen && (request_seen != acknowledge_toggle);
-  assign core_clear   = apb_ready_seen && !core_restart && !request_seen && !acknowledge_toggle;
+  assign request_edge = core_live && !core_busy && !core_outstanding && (request_seen != acknowledge_toggle);
 
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
-      core_ready   <= 1'b0;
-      core_restart <= 1'b1;
-      core_arm     <= 1'b0;
-      core_busy    <= 1'b0;
-      req          <= 1'b0;
-      if (!apb_ready_seen) begin
-        acknowledge_toggle <= 1'b0;
-      end
+    if (!core_local_n) begin
+      core_live          <= 1'b0;
+      core_busy          <= 1'b0;
+      acknowledge_toggle <= 1'b0;
+      req                <= 1'b0;
     end else begin
       req <= request_edge;
+      if (apb_link_seen) begin
+        core_live <= 1'b1;
+      end
       if (core_busy) begin
         if (resp) begin
           core_busy          <= 1'b0;
           acknowledge_toggle <= !acknowledge_toggle;
         end
-      end else if (core_ready) begin
-        if (!apb_ready_seen) begin
-          core_ready <= 1'b0;
-        end else if (request_edge) begin
-          core_busy <= 1'b1;
-        end
-      end else if (!apb_ready_seen) begin
-        acknowledge_toggle <= 1'b0;
-        core_restart       <= 1'b0;
-        core_arm           <= 1'b0;
-      end else begin
-        core_arm <= core_clear;
-        if (core_clear && core_arm) begin
-          core_ready <= 1'b1;
-        end
+      end else if (request_edge) begin
+        core_busy <= 1'b1;
       end
+    end
+  end
+
+  // A response of an access cut by an APB reset can come after the link reset, so no request
+  // is given to the register file until it has answered the one before.
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      core_outstanding <= 1'b0;
+    end else if (request_edge) begin
+      core_outstanding <= 1'b1;
+    end else if (resp) begin
+      core_outstanding <= 1'b0;
     end
   end
 
@@ -212,8 +189,8 @@ module posm_apb_bridge #(
     end
   end
 
-  // The result has no reset, so that a core reset just after the acknowledge
-  // cannot change the data that the APB side is about to take.
+  // The result has no reset, so that a reset of either side just after the acknowledge cannot
+  // change the data that the APB side is about to take.
   always_ff @(posedge core_clk) begin
     if (core_busy && resp) begin
       result_rdata <= resp_rdata;

@@ -58,6 +58,27 @@ module posm_tile
     .reset_out_n (apb_reset_n)
   );
 
+  // LINK RESETS OF THE APB BRIDGE
+  // A reset of either domain resets both sides of the bridge's handshake.
+  logic apb_link_n;
+  logic apb_local_n;
+  logic core_link_n;
+  logic core_local_n;
+
+  posm_link_reset u_apb_link_reset (
+    .clk        (apb_clk),
+    .reset_in_n (apb_reset_n & core_reset_n),
+    .link_n     (apb_link_n),
+    .local_n    (apb_local_n)
+  );
+
+  posm_link_reset u_core_link_reset (
+    .clk        (core_clk),
+    .reset_in_n (core_reset_n & apb_reset_n),
+    .link_n     (core_link_n),
+    .local_n    (core_local_n)
+  );
+
   // CLOCKS
   // Units are spread over the four group roots so that the groups hold
   // nearly equal flop counts and every group reaches both ends of the tile.
@@ -420,6 +441,8 @@ module posm_tile
   ) u_apb_bridge (
     .apb_grp      (apb_grp),
     .apb_reset_n  (apb_reset_n),
+    .apb_link_n   (apb_link_n),
+    .apb_local_n  (apb_local_n),
     .apb_psel     (apb_psel),
     .apb_penable  (apb_penable),
     .apb_pwrite   (apb_pwrite),
@@ -430,6 +453,8 @@ module posm_tile
     .apb_pslverr  (apb_pslverr),
     .core_clk     (clk_grp[2]),
     .core_reset_n (core_reset_n),
+    .core_link_n  (core_link_n),
+    .core_local_n (core_local_n),
     .req          (req),
     .req_write    (req_write),
     .req_addr     (req_addr),

@@ -76,6 +76,27 @@ module posm_top (
     .reset_out_n (apb_reset_n)
   );
 
+  // LINK RESETS OF THE APB BRIDGE
+  // A reset of either domain resets both sides of the bridge's handshake.
+  logic apb_link_n;
+  logic apb_local_n;
+  logic core_link_n;
+  logic core_local_n;
+
+  posm_link_reset u_apb_link_reset (
+    .clk        (apb_clk),
+    .reset_in_n (apb_reset_n & core_reset_n),
+    .link_n     (apb_link_n),
+    .local_n    (apb_local_n)
+  );
+
+  posm_link_reset u_core_link_reset (
+    .clk        (core_clk),
+    .reset_in_n (core_reset_n & apb_reset_n),
+    .link_n     (core_link_n),
+    .local_n    (core_local_n)
+  );
+
   // CAPTURE START
   // Scan enable is synchronized once, then passes the same two register
   // stages to every tile and to the top's own controller, so that all nine
@@ -156,6 +177,8 @@ module posm_top (
   ) u_apb_bridge (
     .apb_grp      (apb_grp),
     .apb_reset_n  (apb_reset_n),
+    .apb_link_n   (apb_link_n),
+    .apb_local_n  (apb_local_n),
     .apb_psel     (target_psel[8]),
     .apb_penable  (apb_penable),
     .apb_pwrite   (apb_pwrite),
@@ -166,6 +189,8 @@ module posm_top (
     .apb_pslverr  (target_pslverr[8]),
     .core_clk     (clk_grp[2]),
     .core_reset_n (core_reset_n),
+    .core_link_n  (core_link_n),
+    .core_local_n (core_local_n),
     .req          (req),
     .req_write    (req_write),
     .req_addr     (req_addr),

@@ -21,7 +21,7 @@ mkdir -p "$work"
 rm -f "$work"/seed_*.log
 list=$work/files.f
 : > "$list"
-for file in tests/bridge/icg_model.v rtl/posm_reset_sync.sv rtl/posm_pkg.sv rtl/posm_front_pkg.sv \
+for file in tests/bridge/icg_model.v rtl/posm_reset_sync.sv rtl/posm_link_reset.sv rtl/posm_pkg.sv rtl/posm_front_pkg.sv \
             rtl/posm_sync.sv rtl/posm_clock_gate.sv rtl/posm_apb_bridge.sv rtl/posm_tile_regs.sv \
             tests/bridge/posm_regs_path.sv tests/bridge/posm_bridge_stress_tb.sv; do
   [[ -f $root/$file ]] || fail "missing $file"

@@ -116,9 +116,21 @@ reason = "DLLx1 lockup latches join the stagger groups on each scan chain, open 
 
 # CLOCK DOMAIN CROSSINGS
 [[crossing]]
+scheme = "reset"
+from = ["u_core_reset.release_sync"]
+to = ["u_apb_link_reset.release_meta", "u_apb_link_reset.release_hold", "u_apb_link_reset.link_n"]
+reason = "a core reset starts the APB side's link reset at once; its release goes through the three flops of posm_link_reset on apb_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_reset.release_sync"]
+to = ["u_core_link_reset.release_meta", "u_core_link_reset.release_hold", "u_core_link_reset.link_n"]
+reason = "an APB reset starts the core side's link reset at once; its release goes through the three flops of posm_link_reset on core_clk"
+
+[[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_bridge.request_toggle", "u_apb_bridge.apb_ready", "u_apb_bridge.acknowledge_toggle", "u_apb_bridge.core_ready", "u_apb_bridge.core_restart", "u_core_reset.release_sync", "u_procmon.osc_div"]
-reason = "APB bridge toggles and ready flags, and the core reset state seen from the APB side, each through a two-flop posm_sync; osc_div is the free-running monitor output"
+from = ["u_apb_bridge.request_toggle", "u_apb_bridge.acknowledge_toggle", "u_apb_link_reset.link_n", "u_core_link_reset.link_n", "u_core_reset.release_sync", "u_procmon.osc_div"]
+reason = "APB bridge toggles and link resets, and the core reset state seen from the APB side, each through a two-flop posm_sync; osc_div is the free-running monitor output"
 
 [[crossing]]
 scheme = "reset"

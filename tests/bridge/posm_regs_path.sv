@@ -62,6 +62,27 @@ module posm_regs_path
     .reset_out_n (apb_reset_n)
   );
 
+  // LINK RESETS OF THE APB BRIDGE
+  // A reset of either domain resets both sides of the bridge's handshake.
+  logic apb_link_n;
+  logic apb_local_n;
+  logic core_link_n;
+  logic core_local_n;
+
+  posm_link_reset u_apb_link_reset (
+    .clk        (apb_clk),
+    .reset_in_n (apb_reset_n & core_reset_n),
+    .link_n     (apb_link_n),
+    .local_n    (apb_local_n)
+  );
+
+  posm_link_reset u_core_link_reset (
+    .clk        (core_clk),
+    .reset_in_n (core_reset_n & apb_reset_n),
+    .link_n     (core_link_n),
+    .local_n    (core_local_n)
+  );
+
   // APB BRIDGE
   // The four APB group roots of the tile are one clock in functional mode.
   logic        req;
@@ -77,6 +98,8 @@ module posm_regs_path
   ) u_apb_bridge (
     .apb_grp      ({4{apb_clk}}),
     .apb_reset_n  (apb_reset_n),
+    .apb_link_n   (apb_link_n),
+    .apb_local_n  (apb_local_n),
     .apb_psel     (apb_psel),
     .apb_penable  (apb_penable),
     .apb_pwrite   (apb_pwrite),
@@ -87,6 +110,8 @@ module posm_regs_path
     .apb_pslverr  (apb_pslverr),
     .core_clk     (core_clk),
     .core_reset_n (core_reset_n),
+    .core_link_n  (core_link_n),
+    .core_local_n (core_local_n),
     .req          (req),
     .req_write    (req_write),
     .req_addr     (req_addr),
