@@ -44,7 +44,7 @@ TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
             -o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-check-floorplan \
-        tile-image tile-def tile-timing tile-abstract
+        tile-image tile-def tile-timing tile-loop-timing tile-abstract
 
 # PROCESS MONITOR VIEWS
 $(PROCMON_DIR)/posm_procmon.lef: $(TILE_ROOT)/scripts/procmon_views.py
@@ -130,6 +130,12 @@ tile-timing:
 	$(TILE_ORFS) run RUN_SCRIPT=$(TILE_ROOT)/scripts/tile_timing.tcl TILE_STAGE=$(TILE_STAGE) \
 	  RUN_LOG_NAME_STEM=$(TILE_STAGE)_timing > /dev/null
 	grep -E "^worst slack|^tns" $(TILE_LOGS)/$(TILE_STAGE)_timing.log
+
+# The packer's fill-level loop at a stage, from placement on.
+tile-loop-timing:
+	$(TILE_ORFS) run RUN_SCRIPT=$(TILE_ROOT)/scripts/packer_loop.tcl TILE_STAGE=$(TILE_STAGE) \
+	  RUN_LOG_NAME_STEM=$(TILE_STAGE)_packer_loop > /dev/null
+	grep -E "^packer|slack" $(TILE_LOGS)/$(TILE_STAGE)_packer_loop.log
 
 tile-image:
 	cd $(TILE_RESULTS) && QT_QPA_PLATFORM=offscreen TILE_DEF=$(TILE_STAGE).def \

@@ -21,7 +21,7 @@ TOP_TILE_SCAN_MAP ?= $(TOP_TILE_VIEWS)/posm_tile_scan_map.tsv
 
 # SOURCES
 # The tile is a macro here, so none of its own units are read.
-TOP_RTL ?= rtl/posm_pkg.sv rtl/posm_sync.sv rtl/posm_reset_sync.sv rtl/posm_clock_gate.sv \
+TOP_RTL ?= rtl/posm_pkg.sv rtl/posm_sync.sv rtl/posm_reset_sync.sv rtl/posm_link_reset.sv rtl/posm_clock_gate.sv \
   rtl/posm_clock_mux.sv rtl/posm_clock_ctrl.sv rtl/posm_apb_bridge.sv rtl/posm_apb_decode.sv \
   rtl/posm_timebase.sv rtl/posm_top_regs.sv rtl/posm_xconnect.sv rtl/posm_top.sv
 TOP_SDC := constraints/posm_top.sdc
@@ -177,6 +177,7 @@ top-final:
 	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/posm_top.def
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/posm_top.gds
 	cp $(TOP_BUILD)/posm_top_6_final.png $(TOP_FINAL)/posm_top.png
+	cp $(TOP_BUILD)/posm_top_6_final_middle.png $(TOP_FINAL)/posm_top_middle.png
 	$(MAKE) -f tools/top.mk top-scan-map top-bumps
 
 # The feed points for sign-off follow the final die, and are committed because sign-off starts
@@ -241,27 +242,6 @@ puts [format "top cells without tiles and taps: %d, %.1f um2" $$own $$area]
 endef
 export TOP_TIMING_TCL
 
-# The display controls act only with the GUI, which runs offscreen here, and the GUI saves
-# only an area given in full.
-define TOP_PICTURE_TCL
-foreach lef $$::env(TOP_LEFS) {
-  read_lef $$lef
-}
-read_def $$::env(TOP_DEF)
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-set block [ord::get_db_block]
-set width [ord::dbu_to_microns [[$$block getDieArea] xMax]]
-set height [ord::dbu_to_microns [[$$block getDieArea] yMax]]
-save_image -resolution 0.25 -area [list 0 0 $$width $$height] $$::env(TOP_IMAGE)
-set middle [expr {$$height / 2}]
-save_image -resolution 0.05 -area [list 0 [expr {$$middle - 90}] $$width [expr {$$middle + 90}]] \
-  [file rootname $$::env(TOP_IMAGE)]_middle.png
-exit
-endef
-export TOP_PICTURE_TCL
-
 top-place-report:
 	cd $(TOP_RESULTS) && TILE_DB=$(TOP_STAGE).odb TILE_DEF=$(TOP_STAGE).def \
 	  $(TOP_LAYPNR) -exit $(abspath tools/odb_to_def.tcl) > $(TOP_BUILD_ABS)/$(TOP_STAGE)_def.log 2>&1
@@ -270,9 +250,8 @@ top-place-report:
 	TOP_SS_LIBS="$(TOP_SS_LIBS)" TOP_RESULTS=$(TOP_RESULTS) TOP_STAGE=$(TOP_STAGE) TOP_STAGE_SDC=$(TOP_STAGE_SDC) FLOW_HOME=$(FLOW_HOME) \
 	  TOP_ROOT=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  $(TOP_LAYPNR) -exit -threads $(TOP_THREADS) $(TOP_BUILD)/timing.tcl > $(TOP_BUILD)/$(TOP_STAGE)_timing.rpt 2>&1
-	echo "$$TOP_PICTURE_TCL" > $(TOP_BUILD)/picture.tcl
 	TOP_LEFS="$(TOP_LEFS)" TOP_DEF=$(TOP_RESULTS)/$(TOP_STAGE).def TOP_IMAGE=$(TOP_BUILD_ABS)/posm_top_$(TOP_STAGE).png \
-	  QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) -gui $(TOP_BUILD)/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
+	  QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) -gui scripts/top_image.tcl > $(TOP_BUILD)/picture.log 2>&1
 	grep -E "^(worst slack|tns|top cells|Design area)" $(TOP_BUILD)/$(TOP_STAGE)_timing.rpt
 	grep -E "^$(TOP_STAGE) " $(TOP_BUILD)/runlog.txt 2>/dev/null || true
 
