@@ -76,7 +76,8 @@ module posm_apb_bridge #(
 
   assign access         = apb_psel && apb_penable && !apb_pready && !apb_busy;
   assign refuse         = access && !core_running_seen;
-  assign issue          = access && core_running_seen && apb_live && (acknowledge_seen == request_toggle);
+  assign issue          = access && core_running_seen && apb_local_n && apb_live
+                          && (acknowledge_seen == request_toggle);
   assign complete_ok    = apb_busy && apb_live && (acknowledge_seen == request_toggle);
   assign complete_error = apb_busy && !apb_live;
 
@@ -144,7 +145,8 @@ module posm_apb_bridge #(
   // CORE HANDSHAKE
   logic request_edge;
 
-  assign request_edge = core_live && !core_busy && !core_outstanding && (request_seen != acknowledge_toggle);
+  assign request_edge = core_local_n && core_live && !core_busy && !core_outstanding
+                        && (request_seen != acknowledge_toggle);
 
   always_ff @(posedge core_clk) begin
     if (!core_local_n) begin

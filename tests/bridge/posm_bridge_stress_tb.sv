@@ -198,7 +198,9 @@ module posm_bridge_stress_tb;
           errors++;
           $error("write started at %0t returned data %h", start, apb_prdata);
         end
-        scratch_allowed = (core_resets == resets_before) ? '{write_value} : '{32'h0};
+        // A write that met a core reset either ran before it and was cleared, or was issued
+        // only once the link came back and ran after it.
+        scratch_allowed = (core_resets == resets_before) ? '{write_value} : '{32'h0, write_value};
       end
       if (kind == 3 && !apb_pslverr) begin
         scratch_reads++;
