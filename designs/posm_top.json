@@ -87,6 +87,8 @@
       "+case=smoke",
       "+case=frames",
       "+case=recover",
+      "+case=repeat",
+      "+case=bound",
       "+case=backlog",
       "+case=events",
       "+case=snapshot",

@@ -184,8 +184,7 @@ class Case:
         """Holds the ports of late tiles invalid until their settings are written."""
         if not self.late_writes:
             return
-        ready = -(-(len(self.late_writes) * OP_CYCLES_MAX + 2 * m.APB_PERIOD_CORE) // m.APB_PERIOD_CORE)
-        ready *= m.APB_PERIOD_CORE
+        ready = self.late_ready()
         self.late_start = ready + m.APB_PERIOD_CORE
         self.length += self.late_start
         self.control += [False] * self.late_start
@@ -198,6 +197,11 @@ class Case:
             if self.during[0][2] < ready:
                 raise m.ModelError("%s waits for cycle %d before its settings end" % (self.name, self.during[0][2]))
         self.during = operations + self.during
+
+    def late_ready(self):
+        """Cycle by which the settings written at the start of the stimulus have ended."""
+        ready = -(-(len(self.late_writes) * OP_CYCLES_MAX + 2 * m.APB_PERIOD_CORE) // m.APB_PERIOD_CORE)
+        return ready * m.APB_PERIOD_CORE
 
     def late_ports(self):
         return {item[0] for item in self.late_writes}
@@ -353,6 +357,7 @@ class Case:
             "cycles": self.length,
             "latency": self.top.latency_max(),
             "backlog": max(t.max_backlog for t in self.top.tiles),
+            "backlog_min": min(t.min_backlog for t in self.top.tiles),
             "fires": sum(sum(t.fires) for t in self.top.tiles),
             "held": sum(sum(t.held) for t in self.top.tiles),
             "lost": sum(t.events_lost for t in self.top.tiles),
@@ -657,16 +662,18 @@ def byte_columns(length, positions):
     return [fcs_value(fcs_change(length, {position: 1 << bit})) for position in positions for bit in range(8)]
 
 
-def shrink_masks(length, offsets):
-    """Masks at four offsets that change every FCS byte by 0x20 or 0x23.
+def shrink_masks(length, offsets, fixed=None):
+    """Masks at the offsets that, with the fixed masks of other slots, change every FCS byte by
+    0x20 or 0x23.
 
     A byte that arrives as 7D 5E or 7D 5D then gets the new value 0x5E and loses its escape.
     """
     columns = byte_columns(length, offsets)
+    other = fcs_value(fcs_change(length, fixed or {}))
     for pattern in range(16):
-        target = 0
+        target = other
         for k in range(4):
-            target |= (0x23 if pattern >> k & 1 else 0x20) << (8 * k)
+            target ^= (0x23 if pattern >> k & 1 else 0x20) << (8 * k)
         solution = solve_bits(columns, target)
         if solution is None:
             continue
@@ -804,14 +811,15 @@ def case_recover():
     slots1 = [(0, m.INJ_FLIP, 1, 2, 8, 0x5A), (1, m.INJ_FLIP, 0, 1, 45, 0x0F)]
 
     # tile 2: two back-to-back recovered frames whose escaped FCS bytes become 0x5E and lose their
-    # escapes. The backlog falls to 0, so packer lane 10 starts at output byte 9.
+    # escapes. The first closes with a flag in lane 10 that sends five flags, so packer lane 10
+    # starts at output byte 10, the lowest that the backlog rule allows.
     port = case.ports[2]
     rng = random.Random(3002)
     chain_length = 45
     masks = shrink_masks(chain_length, (3, 4, 5, 11))
     change = fcs_change(chain_length, masks)
     port.flags(LANES * 2)
-    port.pad_to_lane(3)
+    port.pad_to_lane(5)
     port.frame(payload_with_fcs(rng, chain_length, [0x5E ^ value for value in change], masks))
     port.frame(payload_with_fcs(rng, chain_length, [0x5E ^ change[0], 0x5E ^ change[1], FLAG ^ change[2], 0],
                                 masks))
@@ -894,8 +902,8 @@ def case_recover():
             if case.top.tiles[index].regen_late < 1:
                 raise m.ModelError("recover case tile %d has no late regeneration" % index)
         tile = case.top.tiles[2]
-        if not any(lane_reaches(tile, 10, 9)):
-            raise m.ModelError("recover case never sends packer lane 10 to output byte 9")
+        if not any(lane_reaches(tile, 10, 10)):
+            raise m.ModelError("recover case never sends packer lane 10 to output byte 10")
         long_frames = [frame for frame in tile.frames if frame.length > 32768]
         if len(long_frames) != 1 or not long_frames[0].recovery or long_frames[0].replace \
                 or tile.regen_late != 1:
@@ -906,7 +914,7 @@ def case_recover():
 
 
 def record_restuff(tile):
-    """Keeps the restuffer's bytes per lane of every word, before the packer drops or doubles flags."""
+    """Keeps the restuffer's bytes per lane of every word, before the packer drops or adds flags."""
     restuff = tile.restuff_word
     tile.restuffed = {}
 
@@ -928,11 +936,281 @@ def lane_reaches(tile, lane, position):
         counts = [len(item) for item in out]
         for index in (droppable[:change] if change > 0 else []):
             counts[index] = 0
-        for index in (flags[:-change] if change < 0 else []):
-            counts[index] = 2
+        for index, extra in (m.flag_extras(flags, change).items() if change < 0 else []):
+            counts[index] = 1 + extra
         if counts[lane] and backlog + sum(counts[:lane]) == position:
             yield cycle
         backlog = following
+
+
+def repeat_frame(rng, length, shrinks, fixed=None, first=2, most=m.NUM_SLOTS):
+    """Payload and (offset, mask) slots of a frame whose FCS arrives with `shrinks` escaped bytes
+    that all regenerate as 0x5E, while its other FCS bytes and the injected bytes stay plain.
+    Four shrinks take at most `most` slots at offsets from `first` on, on top of the fixed masks
+    of other slots that hit the frame too."""
+    escaped_change = (FLAG ^ 0x5E, ESC ^ 0x5E)
+    fixed = dict(fixed or {})
+    if shrinks == 2:
+        offsets = list(range(first, length - 4))
+        rng.shuffle(offsets)
+        for offset in offsets:
+            for mask in rng.sample(range(1, 256), 255):
+                change = fcs_change(length, {offset: mask})
+                escaped = [k for k in range(4) if change[k] in escaped_change]
+                if len(escaped) != 2:
+                    continue
+                fcs = [0x5E ^ change[k] if k in escaped else plain_after(rng, change[k]) for k in range(4)]
+                return payload_with_fcs(rng, length, fcs, {offset: mask}), [(offset, mask)]
+    else:
+        for count in range(2, most + 1):
+            for _ in range(200):
+                offsets = sorted(rng.sample(range(first, length - 4), count))
+                try:
+                    masks = shrink_masks(length, offsets, fixed)
+                except m.ModelError:
+                    continue
+                hits = {**fixed, **masks}
+                change = fcs_change(length, hits)
+                payload = payload_with_fcs(rng, length, [0x5E ^ value for value in change], hits)
+                return payload, sorted(masks.items())
+    raise m.ModelError("no repeat frame of %d bytes" % length)
+
+
+def repeat_lengths(shrinks):
+    # frame and shared flag must not be a multiple of 2 or 3 bytes, so the copies meet every lane
+    return [length for length in range(32, 72) if math.gcd(length + 5 + shrinks, LANES) == 1]
+
+
+def repeat_stream(port, rng, variants, copies, pairs):
+    """Each frame sent again and again with one shared flag, then in pairs with idle runs between
+    them that let the injector's bound fall back to the reserve. Returns the first word of each
+    frame's run."""
+    starts = []
+    port.flags(2 * LANES)
+    for shrinks, payload in variants:
+        port.flags(3 * LANES if starts else 0)
+        starts.append(len(port.wire) // LANES)
+
+        # The first copy of a four-shrink frame has its FCS in lanes 4 to 11, so the backlog
+        # falls to 0 in that word and the flag in the next word makes up all four bytes.
+        if shrinks == 4:
+            port.pad_to_lane((4 - len(payload)) % LANES)
+        for _ in range(copies):
+            port.frame(payload)
+        port.flags(3 * LANES)
+        for _ in range(pairs):
+            port.frame(payload)
+            port.frame(payload)
+            port.flags(rng.randint(12, 16))
+    port.flags(40 * LANES)
+    return starts
+
+
+def word_cycle(port, word):
+    return word + sum(count for index, count in port.gaps.items() if index <= word)
+
+
+def backlog_changes(tile):
+    """Packer change (drops positive, extra flags negative) of every recorded word, by cycle."""
+    backlog = m.RESERVE
+    for cycle in sorted(tile.restuffed):
+        out, lanes = tile.restuffed[cycle]
+        flags = sum(1 for cls, _ in lanes if cls == m.CLS_FLAG)
+        droppable = sum(1 for _, drop in lanes if drop)
+        backlog, change = m.backlog_next(backlog, sum(len(item) for item in out), flags, droppable)
+        yield cycle, change
+
+
+def shrunk_bytes(frame):
+    special = (FLAG, ESC)
+    return sum(1 for old, new in zip(frame.data[-4:], frame.new_fcs) if old in special and new == 0x5E)
+
+
+def case_repeat():
+    case = Case("repeat", 1000, 707)
+    copies, pairs = 40, 20
+    case.repeat_parts = []         # per port: (shrinks, frame length with FCS, first cycle)
+    case.repeat_slots = []
+    for index, port in enumerate(case.ports):
+        rng = random.Random(7070 + index)
+
+        # Tile 0 sends the two-shrink frame, then a longer four-shrink frame, with all four slots
+        # enabled throughout. The four-shrink slots lie beyond the end of the short frame, so only
+        # slot 0 hits it, and their masks allow for slot 0 hitting the long frame.
+        if index == 0:
+            short = repeat_lengths(2)[0]
+            payload, slots = repeat_frame(rng, short, 2)
+            variants = [(2, payload)]
+            first = short + 4
+            long = [length for length in repeat_lengths(4) if length - 4 - first >= 2 * m.NUM_SLOTS][0]
+            payload, more = repeat_frame(rng, long, 4, fixed=dict(slots), first=first,
+                                         most=m.NUM_SLOTS - len(slots))
+            variants.append((4, payload))
+            slots += more
+        elif index == 4:
+            payload, slots = repeat_frame(rng, rng.choice(repeat_lengths(4)), 4)
+            variants = [(4, payload)]
+        else:
+            payload, slots = repeat_frame(rng, rng.choice(repeat_lengths(2)), 2)
+            variants = [(2, payload)]
+
+        starts = repeat_stream(port, rng, variants, copies, pairs)
+        port.add_regular_gaps(rng, spacing=85, start=20 + 7 * index)
+        case.repeat_parts.append([(shrinks, len(payload) + 4, word_cycle(port, start))
+                                  for (shrinks, payload), start in zip(variants, starts)])
+        case.repeat_slots.append(slots)
+        case.set_slots(index, [(m.INJ_FLIP, 1, 1, offset, mask) for offset, mask in slots])
+
+    # The settings of tile 7 no longer fit before the stimulus, so its port waits for them. run()
+    # adds that wait to the length of every port, so it is taken out here where port 0 runs longer.
+    late = case.late_ports()
+    wait = case.late_ready() + m.APB_PERIOD_CORE if late else 0
+    case.length = max(len(port.cycles()) + (wait if index in late else 0)
+                      for index, port in enumerate(case.ports)) + 10 - wait
+    case.control = [False] * case.length
+
+    snap_after(case)
+    for tile in range(8):
+        counter_reads(case, tile)
+        case.after.append((OP_READ, tile_address(tile, 0x010), 0, 0xFFFFFFFF))
+        slot_reads(case, tile, range(len(case.repeat_slots[tile])))
+
+    def verify(case):
+        if case.top.latency_max() > 24:
+            raise m.ModelError("repeat case latency above 24")
+        for index, tile in enumerate(case.top.tiles):
+            words_in = sum(valid for valid, _ in case.rx[index][:case.length - m.TILE_LATENCY - m.TOP_EXTRA])
+            words_out = sum(valid for valid, _ in case.top.ports[index])
+            if words_in != words_out:
+                raise m.ModelError("repeat case port %d sends %d words for %d" % (index, words_out, words_in))
+            if tile.regen_late or not sum(tile.held):
+                raise m.ModelError("repeat case tile %d has %d late, %d held"
+                                   % (index, tile.regen_late, sum(tile.held)))
+            wait = case.late_start if index in case.late_ports() else 0
+            parts = case.repeat_parts[index]
+            changes = list(backlog_changes(tile))
+            for number, (shrinks, length, start) in enumerate(parts):
+                start += wait
+                end = parts[number + 1][2] + wait if number + 1 < len(parts) else case.length
+                frames = [frame for frame in tile.frames if frame.length == length and frame.replace]
+                shrunk = [frame for frame in frames if shrunk_bytes(frame) == shrinks]
+                if len(shrunk) < copies or len(shrunk) != len(frames):
+                    raise m.ModelError("repeat case tile %d recovers %d frames of %d bytes, %d shrink by %d"
+                                       % (index, len(frames), length, len(shrunk), shrinks))
+                if min(change for cycle, change in changes if start <= cycle < end) > -shrinks:
+                    raise m.ModelError("repeat case tile %d never sends %d extra flags" % (index, shrinks))
+                low = min(value for value in tile.backlogs[start:end] if value is not None)
+                if shrinks == 4 and low != 0:
+                    raise m.ModelError("repeat case tile %d keeps a backlog of %d" % (index, low))
+    case.prepare = lambda case: [record_restuff(tile) for tile in case.top.tiles]
+    case.verify = verify
+    return case
+
+
+BOUND_INTERVAL = 8            # frames per round, so that slot 0 recovers only frame A
+BOUND_GROW = (22, 35, 48)     # bad escape offsets, one word apart, beyond frame A
+
+
+def escaping_fcs(rng, lengths, masks):
+    """Length and payload of a frame whose four FCS bytes arrive plain and regenerate as 0x7E or
+    0x7D after the masks, so each needs an escape."""
+    lengths = list(lengths)
+    rng.shuffle(lengths)
+    for length in lengths:
+        change = fcs_change(length, masks)
+        fcs = []
+        for value in change:
+            choices = [new ^ value for new in (FLAG, ESC) if new ^ value in PLAIN]
+            if not choices:
+                break
+            fcs.append(rng.choice(choices))
+        if len(fcs) == 4:
+            return length, payload_with_fcs(rng, length, fcs, masks)
+    raise m.ModelError("no frame whose FCS regenerates escaped")
+
+
+def bound_stream(port, rng, mask, lanes):
+    """Rounds of a recovered frame A whose first byte follows idle flags in the round's lane, then
+    frames B to E back to back, each hit by the three bad escape slots, then padding frames.
+
+    The first rule for the injector's bound counts A's reserve in the word that A opens, where the
+    idle flags drop it again, while A's regenerated FCS adds four escapes later. The growth of B to
+    D then fills the bound. The invalid cycle inside E is the one that the gap pattern allows.
+    Returns the wire position of every A.
+    """
+    length, payload = escaping_fcs(rng, range(14, 21), {0: mask})
+    padding = lambda: port.frame([rng.choice(PLAIN) for _ in range(rng.randint(14, 20))])
+    starts = []
+    port.flags(2 * LANES)
+    for _ in range(BOUND_INTERVAL - 1):
+        padding()
+        port.flags(LANES + rng.randint(0, 6))
+    for lane in lanes:
+        port.pad_to_lane(0)
+        port.flags(LANES + lane)
+        starts.append(len(port.wire))
+        port.frame(payload, close=False)
+        for count in range(4):
+            port.flags(1)
+            start, _ = port.frame([rng.choice(PLAIN) for _ in range(rng.randint(56, 70))], close=count == 3)
+        port.gap_before_byte(start + 3 * LANES)
+        for _ in range(BOUND_INTERVAL - 5):
+            port.flags(LANES + rng.randint(0, 6))
+            padding()
+        port.flags(2 * LANES)
+    port.flags(40 * LANES)
+    return starts
+
+
+def case_bound():
+    case = Case("bound", 1000, 909)
+    case.bound_tiles = (0, 3, 6)
+    case.bound_starts = {}
+    for index, port in enumerate(case.ports):
+        rng = random.Random(9000 + index)
+        if index in case.bound_tiles:
+            mask = rng.randrange(1, 256)
+            lanes = list(range(m.RESERVE, LANES))
+            rng.shuffle(lanes)
+            case.bound_starts[index] = bound_stream(port, rng, mask, lanes)
+            slots = [(m.INJ_FLIP, 1, BOUND_INTERVAL, 0, mask)]
+            slots += [(m.INJ_BADESC, 0, 1, offset + index, 0) for offset in BOUND_GROW]
+        else:
+            port.flags(2)
+            traffic(case, port, rng, 560, lengths=(20, 120), escapes=0.05, idle=(1, 3))
+            port.flags(40 * LANES)
+            port.add_regular_gaps(rng, spacing=85, start=10 + 7 * index)
+            slots = {
+                1: [(m.INJ_FLIP, 1, 1, 0, 0x21)],
+                2: [(m.INJ_ABORT, 0, 3, 40, 0)],
+                4: [(m.INJ_BADESC, 1, 1, 9, 0)],
+                5: [(m.INJ_FLIP3, 0, 1, 0, 0x81)],
+                7: [],
+            }[index]
+        case.set_slots(index, slots)
+    case.length = max(len(port.cycles()) for port in case.ports) + 10
+    case.control = [False] * case.length
+
+    snap_after(case)
+    for tile in range(8):
+        counter_reads(case, tile)
+        case.after.append((OP_READ, tile_address(tile, 0x010), 0, 0xFFFFFFFF))
+        slot_reads(case, tile, range(m.NUM_SLOTS))
+
+    def verify(case):
+        if case.top.latency_max() > 24:
+            raise m.ModelError("bound case latency above 24")
+        for index in case.bound_tiles:
+            tile = case.top.tiles[index]
+            recovered = [frame for frame in tile.frames if frame.replace
+                         and sum(value in (FLAG, ESC) for value in frame.new_fcs) == 4]
+            if len(recovered) != len(case.bound_starts[index]) or tile.regen_late or not sum(tile.held):
+                raise m.ModelError("bound case tile %d recovers %d frames, %d late, %d held"
+                                   % (index, len(recovered), tile.regen_late, sum(tile.held)))
+            if tile.max_backlog != m.BOUND:
+                raise m.ModelError("bound case tile %d reaches a backlog of %d" % (index, tile.max_backlog))
+    case.verify = verify
+    return case
 
 
 def case_backlog():
@@ -968,6 +1246,10 @@ def case_backlog():
             case.before.append((OP_WRITE, slot_address(tile, slot, 0x08), offset, 0))
             if mask and tile == 0 or mask and slot < 4:
                 case.before.append((OP_WRITE, slot_address(tile, slot, 0x0C), mask, 0))
+
+    # A recovery reserve stays in the injector's bound until idle flags take it out, so the
+    # recovery slot of tile 0 fires only every 37 frames and the backlog can still reach the bound.
+    case.before.append((OP_WRITE, slot_address(0, 3, 0x04), 37, 0))
 
     # The other tiles take the same slots in another order, and one slot of each counts more than
     # 32 frames between its injections.
@@ -1520,6 +1802,8 @@ CASES = {
     "workload": case_workload,
     "frames": case_frames,
     "recover": case_recover,
+    "repeat": case_repeat,
+    "bound": case_bound,
     "backlog": case_backlog,
     "events": case_events,
     "snapshot": case_snapshot,

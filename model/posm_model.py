@@ -15,6 +15,8 @@ TILE_LATENCY = 20
 TOP_EXTRA = 2
 RESERVE = 4
 BOUND = 12
+FLAG_EXTRA = RESERVE          # extra flags that one FLAG lane can send
+RESERVE_AT_CLOSE = True       # False counts a reserve in G from its first candidate, as the first design did
 NUM_SLOTS = 4
 FIFO_DEPTH = 16
 LOW_BITS = 12
@@ -127,8 +129,20 @@ def clamp(value, low, high):
 
 def backlog_next(backlog, count, flags, droppable):
     excess = backlog + count - LANES
-    change = clamp(excess - RESERVE, -flags, droppable)
+    change = clamp(excess - RESERVE, -FLAG_EXTRA * flags, droppable)
     return excess - change, change
+
+
+def flag_extras(flags, change):
+    """Extra flags per FLAG lane for a negative change, filled in lane order."""
+    extras = {}
+    missing = -change
+    for lane in flags:
+        if missing <= 0:
+            break
+        extras[lane] = min(FLAG_EXTRA, missing)
+        missing -= extras[lane]
+    return extras
 
 
 def word_to_int(lanes):
@@ -250,6 +264,11 @@ class Tile:
         self.event_arrivals = []   # (write cycle, slot, record)
         self.regen_late_cycles = []
         self.max_backlog = 0
+        self.min_backlog = RESERVE
+        self.bounds = [None] * self.cycles
+        self.backlogs = [None] * self.cycles
+        self.bound_excess = None   # (backlog above the injector's bound, cycle), worst word
+        self.overflow = None       # (backlog above B, cycle), first word
         self.latencies = []
         self.destuff()
         self.inject()
@@ -358,16 +377,20 @@ class Tile:
         self.reset_registers()
         self.write_pos = 0
         bound = RESERVE
+        open_frame = None
         for cycle in range(self.cycles):
             self.config_at(cycle)
             if self.reset[cycle]:
                 self.reset_registers()
                 bound = RESERVE
+                open_frame = None
                 continue
             word = self.words[cycle]
             if word is None:
                 continue
             lanes = word["lanes"]
+            reserved = 4 if RESERVE_AT_CLOSE and open_frame is not None and open_frame.reserve else 0
+
             # disabled slots restart their counts
             for slot, config in enumerate(self.slot_cfg):
                 if not config.enable:
@@ -421,10 +444,9 @@ class Tile:
                 candidates.append((lane, winner, itype, new_value, grow, recover, config.mask))
             growth = sum(item[4] for item in candidates)
             needy = {id(lanes[item[0]].frame) for item in candidates if item[5] and not lanes[item[0]].frame.reserve}
-            growth += 4 * len(needy)
             flags = sum(1 for item in lanes if item.cls == CLS_FLAG)
             droppable = sum(1 for item in lanes if item.droppable)
-            if candidates and bound + growth > BOUND:
+            if candidates and bound + reserved + growth + 4 * len(needy) > BOUND:
                 for item in candidates:
                     self.held[item[1]] += 1
                 growth = 0
@@ -443,10 +465,25 @@ class Tile:
                         item.frame.masks[item.index] = item.value ^ new_value ^ 0x20
                     else:
                         item.frame.masks[item.index] = item.value ^ new_value
-                if not candidates:
-                    growth = 0
+                if not RESERVE_AT_CLOSE:
+                    growth += 4 * len(needy)
+
+            # recovery bits of the open and new frames
+            new_frame = word["seg2"]
+            word["recovery"] = [frame for frame in (open_frame, new_frame) if frame is not None and frame.recovery]
+
+            # a reserve enters G at its frame's closing flag, after the last FCS escape
+            closing = open_frame if flags else None
+            if RESERVE_AT_CLOSE and closing is not None and closing.reserve:
+                growth += 4
+            if new_frame is not None or flags:
+                open_frame = new_frame
             bound, _ = backlog_next(bound, LANES + growth, flags, droppable)
-            if bound > BOUND:
+            if RESERVE_AT_CLOSE and open_frame is not None and open_frame.reserve:
+                self.bounds[cycle] = bound + 4
+            else:
+                self.bounds[cycle] = bound
+            if self.bounds[cycle] > BOUND:
                 raise ModelError("injector bound above B in cycle %d" % cycle)
 
     # FCS REGENERATOR
@@ -491,13 +528,13 @@ class Tile:
                     and item.index >= frame.length - 4:
                 frame.decided = True
                 entry = self.table_at(cycle + RESTUFF_READ, frame.tag & 3)
-                if entry is not None and entry[0] == frame.tag and entry[1]:
+                matched = entry is not None and entry[0] == frame.tag
+                if matched and entry[1] and frame in self.words[cycle]["recovery"]:
                     frame.replace = True
                 elif frame.recovery:
-                    if entry is not None and entry[0] == frame.tag and frame.end == "flag" \
-                            and frame.length >= MIN_FRAME:
-                        raise ModelError("recovery frame without a recover entry")
-                    if entry is not None and entry[0] == frame.tag:
+                    if matched and not entry[1]:
+                        if frame.end == "flag" and frame.length >= MIN_FRAME:
+                            raise ModelError("recovery frame without a recover entry")
                         self.ambiguity("recovery runt or aborted frame, cycle %d" % cycle)
                     self.regen_late_cycles.append(cycle)
             if frame.fill:
@@ -557,14 +594,15 @@ class Tile:
                 for lane in droppable[:change]:
                     out[lane] = []
             elif change < 0:
-                for lane in flags[:-change]:
-                    out[lane] = [FLAG, FLAG]
+                for lane, extra in flag_extras(flags, change).items():
+                    out[lane] = [FLAG] * (1 + extra)
             stream = []
             first = {}
             for lane, item in enumerate(out):
                 if item:
                     first[lane] = len(stream)
                 stream += [(byte, cycle) for byte in item]
+            self.min_backlog = min(self.min_backlog, backlog + len(stream) - LANES)
             if backlog + len(stream) < LANES:
                 raise ModelError("packer underrun in cycle %d" % cycle)
             flushed = self.reset_after((cycle, cycle + EVENT_WRITE + 1))
@@ -578,8 +616,12 @@ class Tile:
             backlog = new_backlog
             if len(buffer) != backlog:
                 raise ModelError("packer fill mismatch in cycle %d" % cycle)
-            if backlog > BOUND:
-                raise ModelError("packer backlog %d above B in cycle %d" % (backlog, cycle))
+            self.backlogs[cycle] = backlog
+            excess = backlog - self.bounds[cycle]
+            if self.bound_excess is None or excess > self.bound_excess[0]:
+                self.bound_excess = (excess, cycle)
+            if backlog > BOUND and self.overflow is None:
+                self.overflow = (backlog, cycle)
             self.max_backlog = max(self.max_backlog, backlog)
             out_cycle = cycle + TILE_LATENCY
             if out_cycle >= self.cycles or self.reset_after((cycle, out_cycle + (1 if OUTPUT_GATED_IN_RESET else 0))):
@@ -588,6 +630,14 @@ class Tile:
             for byte, origin in combined[:LANES]:
                 if origin is not None:
                     self.latencies.append(out_cycle - origin)
+
+        # Both checks come after the loop, so that a run against another bound rule still
+        # gives its latencies.
+        if self.overflow is not None:
+            raise ModelError("packer backlog %d above B in cycle %d" % self.overflow)
+        if self.bound_excess is not None and self.bound_excess[0] > 0:
+            raise ModelError("packer backlog %d above the injector's bound in cycle %d"
+                             % (self.bounds[self.bound_excess[1]] + self.bound_excess[0], self.bound_excess[1]))
 
     # EVENTS
     def run_events(self):

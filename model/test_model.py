@@ -7,6 +7,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import gen_cases
 import posm_model as m
 from posm_model import FLAG, LANES
 
@@ -136,11 +137,136 @@ def test_backlog_step():
     assert m.backlog_next(4, 15, 1, 2) == (5, 2)
     assert m.backlog_next(4, 11, 1, 0) == (4, -1)
     assert m.backlog_next(12, 12, 3, 3) == (9, 3)
+    assert m.backlog_next(0, 12, 1, 0) == (4, -4)
+    assert m.backlog_next(0, 8, 1, 0) == (0, -4)
+    assert m.backlog_next(0, 8, 2, 0) == (4, -8)
+    assert m.flag_extras([2, 5, 9], -6) == {2: 4, 5: 2}
+
+
+# REPEATED RECOVERED FRAMES
+def run_tile(case, port):
+    """Runs one port of a generated case through a lone tile. Returns (tile, error)."""
+    rx = case.ports[port].cycles() + [(0, 0)] * 30
+    writes = [(0, address & 0xFFF, value) for op, address, value, _ in case.before
+              if op == gen_cases.OP_WRITE and address >> 12 == port]
+    writes += [(0, offset, value) for tile, offset, value in case.late_writes if tile == port]
+    tile = m.Tile()
+    try:
+        tile.run(rx, [False] * len(rx), list(range(len(rx))), writes=writes)
+    except m.ModelError as error:
+        return tile, str(error)
+    return tile, None
+
+
+def part_lows(case, port, tile, error):
+    """Lowest backlog of each frame's run on the port, the failing word included."""
+    parts = case.repeat_parts[port]
+    failed = int(error.split()[-1]) if error and error.startswith("packer underrun") else None
+    lows = []
+    for number, (shrinks, length, start) in enumerate(parts):
+        end = parts[number + 1][2] if number + 1 < len(parts) else len(tile.backlogs)
+        values = [value for value in tile.backlogs[start:end] if value is not None]
+        if failed is not None and start <= failed < end:
+            values.append(tile.min_backlog)
+        lows.append((shrinks, min(values) if values else None))
+    return lows
+
+
+def test_repeat_traffic():
+    # The first packer rule, one extra flag per FLAG lane, must underrun on the four-shrink frames
+    # of port 0 and only there.
+    case = gen_cases.CASES["repeat"]()
+    results = {}
+    try:
+        for extra in (1, m.RESERVE):
+            m.FLAG_EXTRA = extra
+            tile, error = run_tile(case, 0)
+            results[extra] = part_lows(case, 0, tile, error), error
+            lows = ", ".join("%s for %d shrinks" % (low, shrinks) for shrinks, low in results[extra][0])
+            print("  repeat port 0, up to %d extra flags per FLAG lane: min backlog %s, %s"
+                  % (extra, lows, error or "no underrun"))
+    finally:
+        m.FLAG_EXTRA = m.RESERVE
+    lows, error = results[1]
+    assert error and error.startswith("packer underrun"), "repeat passes with the old clamp"
+    assert lows[0][1] >= 0 and lows[1][1] < 0, "the old clamp fails outside the four-shrink frames"
+    lows, error = results[m.RESERVE]
+    assert error is None and min(low for _, low in lows) >= 0, "repeat with the new clamp: %s" % error
+
+
+# INJECTOR BOUND
+def test_bound_rule():
+    # Frame A of the bound case opens after idle flags, which drop its reserve when G takes it at
+    # the first candidate. A's four FCS escapes then leave the backlog above the bound.
+    case = gen_cases.CASES["bound"]()
+    results = {}
+    try:
+        for at_close in (False, True):
+            m.RESERVE_AT_CLOSE = at_close
+            results[at_close] = run_tile(case, 0)
+    finally:
+        m.RESERVE_AT_CLOSE = True
+    worst = results[False][0].bound_excess[1]
+    for at_close, (tile, error) in results.items():
+        excess, cycle = tile.bound_excess
+        print("  bound port 0, reserve in G from %s: b %d and b_bound %d in cycle %d, largest b - b_bound %d "
+              "(cycle %d), max backlog %d, latency %d, %s"
+              % ("the closing flag" if at_close else "the first candidate", tile.backlogs[worst],
+                 tile.bounds[worst], worst, excess, cycle, tile.max_backlog,
+                 max(tile.latencies) + m.TOP_EXTRA, error or "no error"))
+    old, new = results[False][0], results[True][0]
+    assert old.bound_excess[0] > 0 and max(old.latencies) + m.TOP_EXTRA > 24, "the first rule holds"
+    assert results[True][1] is None and new.bound_excess[0] <= 0 and new.max_backlog <= m.BOUND
+    assert max(new.latencies) + m.TOP_EXTRA <= 24
+    assert gen_cases.gap_pattern_ok(case.ports[0].cycles())
+
+
+# LATE RECOVERY CANDIDATE
+def late_candidate_run(rng, offset_from_end):
+    """A frame whose FCS fills lanes 9 to 11 and lane 0 of the next word, hit by one recovery
+    slot at the given FCS byte. Returns (tile, wire frame, frames received at egress)."""
+    while True:
+        data = m.with_fcs([rng.choice(gen_cases.PLAIN) for _ in range(30)])
+        if all(value in gen_cases.PLAIN and value ^ 0x01 in gen_cases.PLAIN for value in data[-4:]):
+            break
+    port = gen_cases.Port()
+    port.flags(2 * LANES)
+    port.pad_to_lane((9 - (len(data) - 4)) % LANES)
+    port.frame(data[:-4])
+    port.flags(4 * LANES)
+    rx = port.cycles() + [(0, 0)] * 30
+    writes = [(0, 0x100, gen_cases.slot_cfg(m.INJ_FLIP, 1)), (0, 0x108, len(data) - offset_from_end),
+              (0, 0x10C, 0x01)]
+    tile = m.Tile()
+    tile.run(rx, [False] * len(rx), list(range(len(rx))), writes=writes)
+    egress = []
+    for valid, word in tile.tx:
+        egress += m.int_to_word(word) if valid else []
+    return tile, data, [frame for kind, frame in m.destuff_stream(egress)]
+
+
+def test_late_candidate():
+    rng = random.Random(6)
+
+    # hit on the first FCS byte, in the word that decides
+    tile, data, received = late_candidate_run(rng, 4)
+    frame = tile.frames[0]
+    assert frame.replace and tile.regen_late == 0
+    assert len(received) == 1 and m.frame_good(received[0]) and received[0][:-4] == data[:-4]
+
+    # hit on the last FCS byte, one word after the decision
+    tile, data, received = late_candidate_run(rng, 1)
+    frame = tile.frames[0]
+    assert frame.recovery and frame.new_fcs is not None and not frame.replace and tile.regen_late == 1
+    assert received == [data[:-1] + [data[-1] ^ 0x01]]
+    print("  first recovery hit on FCS byte 3 after bytes 0 to 2 passed: FCS kept, REGEN_LATE %d"
+          % tile.regen_late)
 
 
 def main():
     wrong = "--wrong" in sys.argv
-    tests = [test_crc_residue, test_regen_delta, test_round_trip, test_latency, test_backlog_step]
+    tests = [test_crc_residue, test_regen_delta, test_round_trip, test_latency, test_backlog_step,
+             test_repeat_traffic, test_bound_rule, test_late_candidate]
     failed = 0
     for test in tests:
         try:
