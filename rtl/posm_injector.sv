@@ -278,15 +278,20 @@ module posm_injector
   end
 
   // WORD HOLD-BACK
-  logic [5:0] backlog_bound;
+  // The bound is backlog_base plus 4 while the open frame holds its reserve. The reserve enters
+  // backlog_base only at the frame's closing flag, because the escapes of the regenerated FCS can
+  // leave after idle flags ahead of the frame have been dropped.
+  logic [5:0] backlog_base;
   logic       reserved;        // open frame holds its recovery reserve
   logic       recover_so_far;  // recovery injection accepted in the open frame
   logic       abort_so_far;    // abort injection accepted in the open frame
   logic       need_reserve_open;
   logic       need_reserve_new;
   logic [5:0] growth;
+  logic [5:0] backlog_bound;
   logic       accept;
   logic [5:0] accepted_growth;
+  logic       release_reserve;
   logic       recover_open;
   logic       recover_new;
   logic       abort_open;
@@ -296,22 +301,25 @@ module posm_injector
     need_reserve_open = s4_recover_open & !reserved;
     need_reserve_new = s4_recover_new;
     growth = {2'b00, s4_growth} + (need_reserve_open ? 6'd4 : 6'd0) + (need_reserve_new ? 6'd4 : 6'd0);
+    backlog_bound = backlog_base + (reserved ? 6'd4 : 6'd0);
     accept = (backlog_bound + growth) <= 6'(PACK_BOUND);
-    accepted_growth = accept ? growth : 6'd0;
+    accepted_growth = accept ? {2'b00, s4_growth} : 6'd0;
     recover_open = accept & s4_recover_open;
     recover_new = accept & s4_recover_new;
     abort_open = accept & s4_abort_open;
     abort_new = accept & s4_abort_new;
+    release_reserve = s4_info.open_end & (reserved | recover_open);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      backlog_bound <= 6'(PACK_RESERVE);
+      backlog_base <= 6'(PACK_RESERVE);
       reserved <= 1'b0;
       recover_so_far <= 1'b0;
       abort_so_far <= 1'b0;
     end else if (s4_word.valid) begin
-      backlog_bound <= backlog_next(backlog_bound, 6'(LANES) + accepted_growth, s4_flags, s4_droppable);
+      backlog_base <= backlog_next(backlog_base, 6'(LANES) + accepted_growth + (release_reserve ? 6'd4 : 6'd0),
+                                   s4_flags, s4_droppable);
       if (s4_info.new_start) begin
         reserved <= recover_new;
         recover_so_far <= recover_new;

@@ -25,6 +25,8 @@ module posm_lane_encode
     encoded.open_base     = lane_in.open_base;
     encoded.open_tag      = lane_in.open_tag;
     encoded.new_tag       = lane_in.new_tag;
+    encoded.open_recover  = lane_in.open_recover;
+    encoded.new_recover   = lane_in.new_recover;
     fill                  = abort_fill;
     flag_seen             = 1'b0;
     close_fill            = 1'b0;

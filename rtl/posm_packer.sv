@@ -24,15 +24,18 @@ module posm_packer
 
   // STAGE 18 PREFIX SUMS
   // For lane i: kept = bytes ahead of it when every droppable lane ahead is dropped,
-  // widened = bytes ahead when every flag ahead is doubled, and limit = 16 - bytes from lane i on.
-  // Word totals give the two backlog candidates of backlog_next.
+  // widened = bytes ahead when every flag ahead sends all its extra flags, and limit = 16 - bytes
+  // from lane i on. Word totals give the two backlog candidates of backlog_next.
   logic [LANES-1:0][4:0]        kept;
-  logic [LANES-1:0][4:0]        widened;
+  logic [LANES-1:0][6:0]        widened;
   logic signed [LANES-1:0][6:0] limit;
+  logic signed [LANES-1:0][7:0] gap;       // limit - widened, the extra flags wanted at b = 0
+
+  // An element of a signed packed array is unsigned, so each one is read through $signed.
   logic signed [6:0]            raise_step;
-  logic signed [6:0]            lower_step;
+  logic signed [7:0]            lower_step;
   logic [4:0]                   kept_sum;
-  logic [4:0]                   widened_sum;
+  logic [6:0]                   widened_sum;
   logic [4:0]                   rest_sum;
 
   always_comb begin
@@ -43,29 +46,32 @@ module posm_packer
       kept[i]     = kept_sum;
       widened[i]  = widened_sum;
       kept_sum    = kept_sum + 5'(in_lane[i].count) - 5'(in_lane[i].droppable);
-      widened_sum = widened_sum + 5'(in_lane[i].count) + 5'(in_lane[i].doublable);
+      widened_sum = widened_sum + 7'(in_lane[i].count) + (in_lane[i].expandable ? 7'(PACK_EXPAND) : 7'd0);
     end
     for (int i = LANES - 1; i >= 0; i--) begin
       rest_sum = rest_sum + 5'(in_lane[i].count);
       limit[i] = 7'sd16 - $signed({2'b00, rest_sum});
+      gap[i]   = 8'($signed(limit[i])) - $signed({1'b0, widened[i]});
     end
     raise_step = $signed({2'b00, kept_sum}) - 7'(LANES);
-    lower_step = $signed({2'b00, widened_sum}) - 7'(LANES);
+    lower_step = $signed({1'b0, widened_sum}) - 8'(LANES);
   end
 
   pack_lane_t [LANES-1:0]        lanes18;
   logic                          valid18;
   logic [LANES-1:0][4:0]         kept18;
-  logic [LANES-1:0][4:0]         widened18;
+  logic [LANES-1:0][6:0]         widened18;
   logic signed [LANES-1:0][6:0]  limit18;
+  logic signed [LANES-1:0][7:0]  gap18;
   logic signed [6:0]             raise_step18;
-  logic signed [6:0]             lower_step18;
+  logic signed [7:0]             lower_step18;
 
   always_ff @(posedge clk) begin
     lanes18      <= in_lane;
     kept18       <= kept;
     widened18    <= widened;
     limit18      <= limit;
+    gap18        <= gap;
     raise_step18 <= raise_step;
     lower_step18 <= lower_step;
   end
@@ -88,7 +94,7 @@ module posm_packer
 
   always_comb begin
     raised  = $signed({2'b00, backlog}) + 8'(raise_step18);
-    lowered = $signed({2'b00, backlog}) + 8'(lower_step18);
+    lowered = $signed({2'b00, backlog}) + lower_step18;
     if (raised > 8'(PACK_RESERVE)) begin
       backlog_following = raised;
     end else if (lowered < 8'(PACK_RESERVE)) begin
@@ -106,27 +112,39 @@ module posm_packer
     end
   end
 
-  // DROP, DOUBLE AND POSITIONS
-  // A lane is dropped or doubled exactly when its position leaves the no-change value limit.
+  // DROP, EXPAND AND POSITIONS
+  // A lane is dropped or expanded exactly when its position leaves the no-change value limit. A
+  // FLAG lane sends as many extra flags as its position falls short of the limit, up to PACK_EXPAND.
+  // The shortfall is limit - (backlog + widened), taken from the precomputed gap; it can be positive
+  // only where no lane is dropped.
   logic [LANES-1:0]      dropped;
-  logic [LANES-1:0]      doubled;
+  logic [LANES-1:0][2:0] extra;
   logic [LANES-1:0][5:0] position;
-  logic signed [7:0]     low_position;
-  logic signed [7:0]     high_position;
-  logic signed [7:0]     hold_position;
+  logic signed [8:0]     low_position;
+  logic signed [8:0]     high_position;
+  logic signed [8:0]     hold_position;
+  logic signed [8:0]     shortfall;
 
   always_comb begin
     low_position  = '0;
     high_position = '0;
     hold_position = '0;
+    shortfall     = '0;
     for (int i = 0; i < LANES; i++) begin
-      low_position  = $signed({2'b00, backlog}) + $signed({3'b000, kept18[i]});
-      high_position = $signed({2'b00, backlog}) + $signed({3'b000, widened18[i]});
-      hold_position = 8'(limit18[i]);
+      low_position  = $signed({3'b000, backlog}) + $signed({4'b0000, kept18[i]});
+      high_position = $signed({3'b000, backlog}) + $signed({2'b00, widened18[i]});
+      hold_position = 9'($signed(limit18[i]));
       dropped[i]    = lanes18[i].droppable && (low_position > hold_position);
-      doubled[i]    = lanes18[i].doublable && (high_position < hold_position);
       if (low_position > hold_position) begin
         hold_position = low_position;
+      end
+      shortfall = 9'($signed(gap18[i])) - $signed({3'b000, backlog});
+      if (!lanes18[i].expandable || shortfall <= 0) begin
+        extra[i] = 3'd0;
+      end else if (shortfall >= 9'(PACK_EXPAND)) begin
+        extra[i] = 3'(PACK_EXPAND);
+      end else begin
+        extra[i] = shortfall[2:0];
       end
       if (high_position < hold_position) begin
         hold_position = high_position;
@@ -137,8 +155,8 @@ module posm_packer
 
   // STAGE 19 REGISTER
   logic [LANES-1:0][7:0] data19;
-  logic [LANES-1:0][1:0] count19;
-  logic [LANES-1:0]      doubled19;
+  logic [LANES-1:0][2:0] count19;
+  logic [LANES-1:0]      escaped19;   // two-byte lane that sends 7D first
   logic [LANES-1:0]      inj19;
   logic [LANES-1:0][3:0] slot19;
   logic [LANES-1:0][5:0] position19;
@@ -150,16 +168,14 @@ module posm_packer
       data19[i]  <= lanes18[i].data;
       inj19[i]   <= lanes18[i].inj;
       slot19[i]  <= lanes18[i].slot;
+      escaped19[i] <= !lanes18[i].expandable && (lanes18[i].count == 2'd2);
       if (dropped[i]) begin
-        count19[i] <= 2'd0;
-      end else if (doubled[i]) begin
-        count19[i] <= 2'd2;
+        count19[i] <= 3'd0;
       end else begin
-        count19[i] <= lanes18[i].count;
+        count19[i] <= 3'(lanes18[i].count) + extra[i];
       end
     end
     position19 <= position;
-    doubled19  <= doubled;
   end
 
   always_ff @(posedge clk) begin
@@ -177,7 +193,7 @@ module posm_packer
   assign event_position = position19;
 
   // SCATTER
-  // Two-byte lanes send 7D first, except doubled flags, which send 7E twice.
+  // Two-byte lanes send 7D first, and an expanded FLAG lane sends 7E at each of its positions.
   logic [HELD_BYTES-1:0][7:0] held;
   logic [SPAN-1:0][7:0]       merged;
   logic [7:0]                 first_byte;
@@ -191,12 +207,12 @@ module posm_packer
       end
     end
     for (int i = 0; i < LANES; i++) begin
-      first_byte = ((count19[i] == 2'd2) && !doubled19[i]) ? ESC_BYTE : data19[i];
+      first_byte = escaped19[i] ? ESC_BYTE : data19[i];
       for (int j = 0; j < SPAN; j++) begin
-        if ((count19[i] != 2'd0) && (position19[i] == 6'(j))) begin
+        if ((count19[i] != 3'd0) && (position19[i] == 6'(j))) begin
           merged[j] = merged[j] | first_byte;
         end
-        if ((count19[i] == 2'd2) && (position19[i] + 6'd1 == 6'(j))) begin
+        if ((6'(j) > position19[i]) && (6'(j) < position19[i] + 6'(count19[i]))) begin
           merged[j] = merged[j] | data19[i];
         end
       end
@@ -231,7 +247,7 @@ module posm_packer
     drop_count = 0;
     for (int i = 0; i < LANES; i++) begin
       byte_count = byte_count + int'(lanes18[i].count);
-      flag_count = flag_count + int'(lanes18[i].doublable);
+      flag_count = flag_count + int'(lanes18[i].expandable);
       drop_count = drop_count + int'(lanes18[i].droppable);
     end
     excess = int'(backlog) + byte_count - LANES;
@@ -239,8 +255,8 @@ module posm_packer
     if (change > drop_count) begin
       change = drop_count;
     end
-    if (change < -flag_count) begin
-      change = -flag_count;
+    if (change < -PACK_EXPAND * flag_count) begin
+      change = -PACK_EXPAND * flag_count;
     end
   end
 

@@ -14,6 +14,7 @@ package posm_pkg;
   localparam int TILE_LATENCY = 20;
   localparam int PACK_RESERVE = 4;
   localparam int PACK_BOUND   = 12;
+  localparam int PACK_EXPAND  = PACK_RESERVE;   // extra flags that one FLAG lane may send
 
   // CRC-32 (RFC 1662, reflected)
   localparam logic [31:0] CRC_POLY    = 32'hEDB88320;
@@ -87,6 +88,8 @@ package posm_pkg;
     logic [TAG_BITS-1:0]    open_tag;
     logic [TAG_BITS-1:0]    new_tag;
     logic                   close_recover; // open frame ends here as a recovery frame
+    logic                   open_recover;  // open frame is a recovery frame so far
+    logic                   new_recover;
     back_lane_t [LANES-1:0] lane;
   } back_word_t;
 
@@ -95,7 +98,7 @@ package posm_pkg;
     logic [7:0] data;         // a two-byte lane sends 7D first
     logic [1:0] count;
     logic       droppable;
-    logic       doublable;
+    logic       expandable;
     logic       inj;
     logic [3:0] slot;
   } pack_lane_t;
@@ -142,7 +145,7 @@ package posm_pkg;
     excess = int'(backlog) + int'(bytes_in) - LANES;
     change = excess - PACK_RESERVE;
     if (change > int'(droppable)) change = int'(droppable);
-    if (change < -int'(flags)) change = -int'(flags);
+    if (change < -PACK_EXPAND * int'(flags)) change = -PACK_EXPAND * int'(flags);
     return 6'(excess - change);
   endfunction
 

@@ -67,6 +67,7 @@ module posm_restuff
   logic             close_recover16;
   logic             valid16;
   logic             select_new16;
+  logic             select_recover16;  // selected frame is a recovery frame in this word
   logic [3:0]       select_tag16;
   logic [LANES-1:0] select_lanes16;
   logic [LANES-1:0] open_lanes16;
@@ -89,6 +90,7 @@ module posm_restuff
     end
     close_recover16 <= lane_in.close_recover;
     select_new16   <= select_new;
+    select_recover16 <= select_new ? lane_in.new_recover : lane_in.open_recover;
     select_tag16   <= select_new ? lane_in.new_tag : lane_in.open_tag;
     select_lanes16 <= select_lanes;
     open_lanes16   <= open_lanes;
@@ -133,7 +135,9 @@ module posm_restuff
     all_lanes    = entry_length <= first_fcs16;
     no_lanes     = entry_length >= beyond16;
     distance     = entry_length[4:0] - first_fcs16[4:0];
-    start        = valid16 && entry_hit && reaches && !passed && !(replacing && !select_new16);
+    // A frame that turns into a recovery frame only after its first FCS byte has passed keeps
+    // its FCS, because its reserve was not yet in the injector's bound.
+    start        = valid16 && entry_hit && select_recover16 && reaches && !passed && !(replacing && !select_new16);
   end
 
   // LANE OUTPUT
@@ -160,7 +164,7 @@ module posm_restuff
       restuffed[i].data      = lane.send_byte;
       restuffed[i].count     = lane.escaped ? 2'd2 : 2'd1;
       restuffed[i].droppable = lane.droppable;
-      restuffed[i].doublable = (lane.cls == CLS_FLAG);
+      restuffed[i].expandable = (lane.cls == CLS_FLAG);
       restuffed[i].inj       = lane.inj;
       restuffed[i].slot      = lane.slot;
 
