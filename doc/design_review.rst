@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before any design work. Each finding below was
 shown with a concrete failing case, and each fix is part of the specification. Findings R9 to R13
-are covered by runs on a routed netlist, which are planned and not yet run.
+are covered by runs on the routed netlists, named in their rows.
 
 .. list-table::
    :header-rows: 1
@@ -77,27 +77,27 @@ are covered by runs on a routed netlist, which are planned and not yet run.
        cycle apart, so the top's register beside a tile captured on the tile's launch edge.
      - The top synchronizes ``scan_en`` once and sends ``capture_start`` through equal register
        stages to all controllers.
-     - capture simulation (planned)
+     - capture simulation (``make capture-sim``: 9 of 9 pulse controllers of the routed top)
    * - R10
      - medium
      - Rotating the shift clocks from tile to tile wrapped the group order in six tiles, so a
        lockup latch let one bit through twice and the chains grew by one bit.
      - No rotation: group ``g`` of each tile runs on ``shift_clk[g]``.
-     - shift simulation (planned)
+     - shift simulation (``make shift-sim shift-sim-top``: every chain of the routed tile and top)
    * - R11
      - high
      - A 20 um strip had 728 usable vertical tracks for 776 trunk wires and more, and a
        cross-connect along all eight rows used about 860 of the 909 ps.
      - A strip of at least 35 um (39.744 um as built), trunks to a cross-connect at mid-height,
        egress pins beside it.
-     - top global route (planned)
+     - top global route without overflow in every top run of the run table
    * - R12
      - high
      - The pulse controller was clocked through the gate it opens, so no pulse ever came. APB flops
        had no path to a shift clock.
      - The controller runs on ``core_clk`` ahead of its gate and is not scanned. APB flops shift
        through separate root muxes.
-     - capture and shift simulations (planned)
+     - capture and shift simulations of the routed top, as for R9 and R10
    * - R13
      - medium
      - Sized from the scan netlist, an 89 um core reached 57 to 65% utilization once the tree,
@@ -105,7 +105,7 @@ are covered by runs on a routed netlist, which are planned and not yet run.
      - Sized from 1.15 times the scan netlist's area, about 95 um on a side. The synthesized tile
        proved far larger, and the core is now sized from the routed tile (specification, section
        Floorplan).
-     - utilization script on the routed tile (planned)
+     - utilization script on the routed tile (``make targets``)
 
 The budgets were checked as well and held: lockup-latch hold of at least 1.25 ns at each group
 boundary, hold buffers near 3% of area, the IR split, pin counts against edge lengths, and the
@@ -137,9 +137,8 @@ while the specification was written. All five cases are fixed.
      - high
      - An escaped byte changed to 0x5E would be sent as 7D 7E, an abort.
      - Bit flips that would do it are held back and counted in HELD. A regenerated FCS byte of
-       0x5E is sent raw, and the packer's reserve of 4 bytes covers the shrink. Known limitation:
-       back-to-back recovered frames in which two FCS bytes each shrink can drain the reserve, since
-       one shared flag restores one byte (about one recovered frame in 10^8, no test reaches it).
+       0x5E is sent raw, and the packer's reserve of 4 bytes covers the shrink. The limitation
+       that this left, a reserve drained by back-to-back recovered frames, is closed by C1.
      - recover
    * - S3
      - high
@@ -151,7 +150,7 @@ while the specification was written. All five cases are fixed.
      - high
      - An APB reset alone during an access made the core repeat it.
      - Reset handshake: both toggles are cleared, and no request is issued until both sides report
-       cleared.
+       cleared. Replaced by the link resets of C2.
      - resets
    * - S5
      - high
@@ -219,3 +218,135 @@ to the plan is stated in the specification. No separate review of these changes 
        quarter of the way towards their tiles. The budgets are set to 500 ps, 700 ps and 60%, the
        rebuilt tile meets them, and the routed top needs at most 585 ps for ``tx``.
      - tile budgets target (passing), flat timing
+
+Closure review
+--------------
+
+Both levels were signed off on commit ``e276d8e``. The findings below came from reading the landed
+repository against the whole requirements afterwards (C1 to C6), and from a review of the two
+architecture changes by a reviewer who had no part in them, before their RTL was written (V1 to
+V9). V10 was found by the bridge's free-clock proof and V11 by the bench, both on the new RTL.
+Each high finding has a test that fails on the RTL as frozen and passes after the fix (run record
+"Closure: packer reserve, injector bound and bridge link resets").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 35 12
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - high
+     - A tester repeats one recovered frame whose two or four escaped FCS bytes regenerate as
+       0x5E, with one shared flag. Each copy shrinks by two or four bytes and the flag restores
+       one, so the four-byte case left a word short at its second recovered copy.
+     - A FLAG lane sends up to ``R = 4`` extra flags, so the first flag after a frame restores its
+       whole shrink and the backlog stays at ``R - P >= 0`` (specification, section Packer).
+     - ``repeat``, ``recover``, model self-check
+   * - C2
+     - high
+     - With a core clock near or below the APB clock, short resets of both domains left the
+       bridge's two sides out of step, and a read returned another access's result (10 and 13 ns
+       core clocks).
+     - Link resets in both domains, started by either reset, and a live flag on each side that
+       rises only once the other side's link reset is seen released (specification, section Resets
+       and the APB crossing).
+     - ``make bridge-stress bridge-stress-near-clocks bridge-formal mutant-formal``, ``resets``
+   * - C3
+     - medium
+     - Both fixes change the architecture.
+     - The changed sections were reviewed before the RTL was written (V1 to V9).
+     - this table
+   * - C4
+     - medium
+     - Hold slack was +3.7 ps at the tile and +1.0 ps on the top's port paths in flat timing, with
+       no stated reason for either margin.
+     - The margin of every repair and ECO step is stated with its reason (specification, section
+       Hold margins). A larger ingress margin at the top was tried and cost the ``rx`` inputs their
+       setup, so the port paths keep the margin that setup allows.
+     - flat timing, sign-off slack
+   * - C5
+     - medium
+     - The review table still called the runs of R9 to R13 planned, though they had been made.
+     - Every claim in the specification, the verification plan, this table and the README names
+       the run that supports it.
+     - this document set
+   * - C6
+     - low
+     - The top's picture was 160 pixels wide and showed nothing.
+     - ``make images`` turns the die on its side and adds a close-up of the cross-connect at
+       mid-height.
+     - ``doc/images``
+   * - V1
+     - high
+     - The injector counted a frame's recovery reserve in ``G`` in the word of its first
+       candidate, where idle flags ahead of the frame could drop it, while the escapes of the
+       regenerated FCS came words later. The packer's backlog then exceeded the injector's bound,
+       and a byte left two words late (25 cycles with the accepted gap).
+     - The bound is ``b_g + 4 r`` and the reserve enters ``G`` at the frame's closing flag. A frame
+       regenerates its FCS only if it was a recovery frame in the word of its first FCS byte.
+     - ``bound``, ``frames``, ``recover``, model self-check
+   * - V2
+     - medium
+     - A core reset too short for the APB side's synchronizer left an access in flight that would
+       have been issued again after the reset.
+     - The bus state keeps its busy flag over a link reset and ends the access with PSLVERR.
+     - bridge stress (SCRATCH writes), ``resets``
+   * - V3
+     - medium
+     - The link reset, asserted asynchronously, could reset the toggle and not the live flag at
+       the first edge, which would complete an access with a stale result.
+     - Each side's handshake registers take a local copy of the link reset from a plain flop, so
+       all of them see the same value at each edge.
+     - free-clock proofs (without metastability)
+   * - V4
+     - medium
+     - The new text left open whether the result registers are reset.
+     - They have no reset and change only when the core side takes a response.
+     - specification
+   * - V5
+     - low
+     - After an APB reset, the core side's busy flag was cleared while the register file still
+       ran the cut access; one more register-file stage would have answered the next access.
+     - An outstanding flag, reset only by the core reset, holds the next request until the
+       register file has answered.
+     - bridge stress, free-clock proofs
+   * - V6
+     - medium
+     - The interface specification still described the first bridge's reset behaviour.
+     - Its reset table gives the refusal window after a core reset and the wait for the link.
+     - interface specification
+   * - V7
+     - medium
+     - The stress bench read two registers only, so it could not see an access that runs twice or
+       with stale write data.
+     - It also writes SCRATCH with a new value each time and reads it back, and runs core clocks
+       of 909 ps, 10, 13, 25 and 100 ns.
+     - ``make bridge-stress bridge-stress-near-clocks``
+   * - V8
+     - low
+     - The crossing list had no entry for the new reset crossings into the link resets.
+     - Reset entries for both link resets, ahead of the synchronizer entry.
+     - sign-off crossings check
+   * - V9
+     - low
+     - Wording of doubling left in four sections.
+     - Expansion throughout.
+     - specification
+   * - V10
+     - high
+     - Found by the free-clock lemma on the first link-reset bridge: an APB reset cleared the bus
+       state while the core side still took the last request, and a new access changed the held
+       address under it.
+     - The APB side issues only when the last request has its acknowledge.
+     - ``make bridge-formal`` (``lemma_any_ratio``)
+   * - V11
+     - medium
+     - Found by the ``resets`` case: the core side took a request at the edge at which its link
+       reset arrived, so the take was reset but the outstanding flag was set, and the bridge
+       stalled.
+     - Both sides gate the issue and the take with their own local link reset.
+     - ``resets``

@@ -421,10 +421,10 @@ shrinks of the frame still open at the end of the word:
 
 With ``P <= 4 = R`` the backlog never falls below 0, whatever the traffic, and a word never leaves
 short. A tester that sends one recovered frame again and again, with escaped FCS bytes that
-regenerate as 0x5E and one shared flag, has its reserve refilled at each flag (test cases
-``repeat2`` and ``repeat4``). With one extra flag at a FLAG lane, as in the first design, a frame
+regenerate as 0x5E and one shared flag, has its reserve refilled at each flag (test case
+``repeat``). With one extra flag at a FLAG lane, as in the first design, a frame
 that shrinks by four bytes leaves a word short at its second recovered copy, and a frame that
-shrinks by two lowers the backlog to 2 once idle flags let the injector accept further copies.
+shrinks by two lowers the backlog to 1 once idle flags let the injector accept further copies.
 In traffic without idle flags the injector holds back every copy after the second, because each
 closed frame's reserve stays in ``b_bound`` until a drop takes it out.
 
@@ -1000,6 +1000,40 @@ After the tree is built, a register of the top that lies more than 30 ps after t
 moved to an earlier net of its own group root. Without this, one time-stage register at the south
 edge lay 71 ps after the mean, against the port-register limit of 45 ps.
 
+Hold margins
+~~~~~~~~~~~~
+
+Every repair step keeps hold slack beyond the 8 ps of hold uncertainty that the constraints
+already hold, because each step times on its own parasitics and sign-off extracts the routed
+layout again. The margins below are what each step asks for and why.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Margin
+     - Reason
+   * - Tile, repair after the tree and at global route
+     - 15 ps
+     - With 10 ps, sign-off's extraction left two scan inputs 2 ps short of hold.
+   * - Top, repair after the tree and at global route
+     - 15 ps
+     - With 10 ps the top's hold buffers fell from 3,295 to 2,915 cells, but sign-off's hold slack
+       fell from 8.8 to 4.0 ps.
+   * - Top ECO, functional session, on extracted wires
+     - 5 ps
+     - The session times the extracted layout as sign-off does, so a small margin suffices, and
+       every buffer it adds costs setup on the paths that it has just repaired with 40 ps.
+   * - Top ECO, ``rx`` inputs
+     - 30 ps below the minimum input delay of 0
+     - Flat timing counts the ``rx`` delay from the mean arrival of every register, the tiles'
+       included, which the session cannot see. With 25 ps the inputs kept 1.0 ps at FF in flat
+       timing, below the tile's own hold slack; 30 ps keeps them above it.
+   * - Top ECO, shift session
+     - 20 ps
+     - Sign-off read the scan paths from the APB bridge to the egress stages up to 13 ps worse
+       than the session did.
+
 RTL freeze
 ----------
 
@@ -1008,3 +1042,9 @@ freeze: the top's time stages missed setup by 9.3 ps at SS on 104 endpoints behi
 48-bit increment (sign-off slack report of the top, ``setup/func/SS``), so they now take a second
 counter register that runs one ahead (see the top's units above). From here an RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
+
+The closure after the first full sign-off changed three parts of the RTL for findings that break a
+stated requirement, each with its failing test (design review, section Closure review): the
+packer's flag expansion, the injector's bound and the restuffer's FCS decision (the packer reserve
+under a repeated frame, and the bound under a late reserve), and the APB bridge's link resets (the
+reset handshake at other clock ratios).

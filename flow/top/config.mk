@@ -117,6 +117,7 @@ export TOP_GATE_DELAY_STAGES = 2
 export HOLD_SLACK_MARGIN = 15
 # The ECO repairs ingress hold against a minimum input delay this far below 0 (ps). Timed flat,
 # against the mean arrival of every register, tiles' included, the rx inputs came 3.3 ps short of
-# hold at FF with 15 here (81 endpoints) and met with 25, for 272 more hold buffers.
+# hold at FF with 15 here (81 endpoints) and met with 25, for 272 more hold buffers. With 30 the
+# ECO put a third buffer on most rx inputs, which then missed setup by 13.5 ps at SS.
 export TOP_INGRESS_HOLD_MARGIN = 25
 export SETUP_SLACK_MARGIN = 0
