@@ -61,6 +61,12 @@ set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 # Nothing that the shift clocks launch reaches them, so only this direction has paths.
 set_max_delay 909 -ignore_clock_latency -from [get_clocks {core_clk apb_clk}] -to [get_clocks {shift_clk*}]
 set_false_path -hold -from [get_clocks {core_clk apb_clk}] -to [get_clocks {shift_clk*}]
+# The bridge's link resets cross between core_clk and apb_clk through their own reset
+# synchronizers, which stay on those clocks in this mode too; the bound is one core period.
+set_max_delay 909 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 
 # PROCESS MONITOR
 # osc_div is a free-running divided ring oscillator output with no clock; it enters a synchronizer.

@@ -69,3 +69,9 @@ set_max_delay 5000 -ignore_clock_latency -from [get_clocks {core_clk apb_clk}] -
 set_max_delay 5000 -ignore_clock_latency -from [get_clocks {shift_clk*}] -to [get_clocks {core_clk apb_clk}]
 set_false_path -hold -from [get_clocks {core_clk apb_clk}] -to [get_clocks {shift_clk*}]
 set_false_path -hold -from [get_clocks {shift_clk*}] -to [get_clocks {core_clk apb_clk}]
+# The bridge's link resets cross between core_clk and apb_clk through their own reset
+# synchronizers, which stay on those clocks in this mode too; the bound is one core period.
+set_max_delay 909 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
