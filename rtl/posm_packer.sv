@@ -22,22 +22,52 @@ module posm_packer
   localparam int HELD_BYTES = PACK_BOUND;
   localparam int SPAN       = LANES + HELD_BYTES;
 
+  // STAGE 17 WORD TOTALS
+  // The two backlog candidates of backlog_next come from word totals taken a stage early, so that
+  // only two short adds and a compare sit in the backlog loop: raise_step with every droppable
+  // lane dropped, lower_step with every flag sending all its extra flags.
+  logic signed [6:0] raise_step;
+  logic signed [7:0] lower_step;
+  logic [4:0]        kept_total;
+  logic [6:0]        widened_total;
+
+  always_comb begin
+    kept_total    = '0;
+    widened_total = '0;
+    for (int i = 0; i < LANES; i++) begin
+      kept_total    = kept_total + 5'(in_lane[i].count) - 5'(in_lane[i].droppable);
+      widened_total = widened_total + 7'(in_lane[i].count) + (in_lane[i].expandable ? 7'(PACK_EXPAND) : 7'd0);
+    end
+    raise_step = $signed({2'b00, kept_total}) - 7'(LANES);
+    lower_step = $signed({1'b0, widened_total}) - 8'(LANES);
+  end
+
+  pack_lane_t [LANES-1:0] lanes18;
+  logic                   valid18;
+  logic signed [6:0]      raise_step18;
+  logic signed [7:0]      lower_step18;
+
+  always_ff @(posedge clk) begin
+    lanes18      <= in_lane;
+    raise_step18 <= raise_step;
+    lower_step18 <= lower_step;
+  end
+
   // STAGE 18 PREFIX SUMS
-  // For lane i: kept = bytes ahead of it when every droppable lane ahead is dropped,
-  // widened = bytes ahead when every flag ahead sends all its extra flags, and limit = 16 - bytes
-  // from lane i on. Word totals give the two backlog candidates of backlog_next.
+  // For lane i: kept = bytes ahead of it when every droppable lane ahead is dropped, widened =
+  // bytes ahead when every flag ahead sends all its extra flags, limit = 16 - bytes from lane i on,
+  // and gap = limit - widened, the extra flags that the lane would take at a backlog of 0. They
+  // are summed here from the stage 18 register rather than registered, because they run beside
+  // the backlog's own path into the positions.
   logic [LANES-1:0][4:0]        kept;
   logic [LANES-1:0][6:0]        widened;
   logic signed [LANES-1:0][6:0] limit;
-  logic signed [LANES-1:0][7:0] gap;       // limit - widened, the extra flags wanted at b = 0
-
-  // An element of a signed packed array is unsigned, so each one is read through $signed.
-  logic signed [6:0]            raise_step;
-  logic signed [7:0]            lower_step;
+  logic signed [LANES-1:0][7:0] gap;
   logic [4:0]                   kept_sum;
   logic [6:0]                   widened_sum;
   logic [4:0]                   rest_sum;
 
+  // An element of a signed packed array is unsigned, so each one is read through $signed.
   always_comb begin
     kept_sum    = '0;
     widened_sum = '0;
@@ -45,35 +75,14 @@ module posm_packer
     for (int i = 0; i < LANES; i++) begin
       kept[i]     = kept_sum;
       widened[i]  = widened_sum;
-      kept_sum    = kept_sum + 5'(in_lane[i].count) - 5'(in_lane[i].droppable);
-      widened_sum = widened_sum + 7'(in_lane[i].count) + (in_lane[i].expandable ? 7'(PACK_EXPAND) : 7'd0);
+      kept_sum    = kept_sum + 5'(lanes18[i].count) - 5'(lanes18[i].droppable);
+      widened_sum = widened_sum + 7'(lanes18[i].count) + (lanes18[i].expandable ? 7'(PACK_EXPAND) : 7'd0);
     end
     for (int i = LANES - 1; i >= 0; i--) begin
-      rest_sum = rest_sum + 5'(in_lane[i].count);
+      rest_sum = rest_sum + 5'(lanes18[i].count);
       limit[i] = 7'sd16 - $signed({2'b00, rest_sum});
       gap[i]   = 8'($signed(limit[i])) - $signed({1'b0, widened[i]});
     end
-    raise_step = $signed({2'b00, kept_sum}) - 7'(LANES);
-    lower_step = $signed({1'b0, widened_sum}) - 8'(LANES);
-  end
-
-  pack_lane_t [LANES-1:0]        lanes18;
-  logic                          valid18;
-  logic [LANES-1:0][4:0]         kept18;
-  logic [LANES-1:0][6:0]         widened18;
-  logic signed [LANES-1:0][6:0]  limit18;
-  logic signed [LANES-1:0][7:0]  gap18;
-  logic signed [6:0]             raise_step18;
-  logic signed [7:0]             lower_step18;
-
-  always_ff @(posedge clk) begin
-    lanes18      <= in_lane;
-    kept18       <= kept;
-    widened18    <= widened;
-    limit18      <= limit;
-    gap18        <= gap;
-    raise_step18 <= raise_step;
-    lower_step18 <= lower_step;
   end
 
   always_ff @(posedge clk) begin
@@ -131,14 +140,14 @@ module posm_packer
     hold_position = '0;
     shortfall     = '0;
     for (int i = 0; i < LANES; i++) begin
-      low_position  = $signed({3'b000, backlog}) + $signed({4'b0000, kept18[i]});
-      high_position = $signed({3'b000, backlog}) + $signed({2'b00, widened18[i]});
-      hold_position = 9'($signed(limit18[i]));
+      low_position  = $signed({3'b000, backlog}) + $signed({4'b0000, kept[i]});
+      high_position = $signed({3'b000, backlog}) + $signed({2'b00, widened[i]});
+      hold_position = 9'($signed(limit[i]));
       dropped[i]    = lanes18[i].droppable && (low_position > hold_position);
       if (low_position > hold_position) begin
         hold_position = low_position;
       end
-      shortfall = 9'($signed(gap18[i])) - $signed({3'b000, backlog});
+      shortfall = 9'($signed(gap[i])) - $signed({3'b000, backlog});
       if (!lanes18[i].expandable || shortfall <= 0) begin
         extra[i] = 3'd0;
       end else if (shortfall >= 9'(PACK_EXPAND)) begin
