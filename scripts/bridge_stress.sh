@@ -46,5 +46,5 @@ for seed in $(seq 1 "$seeds"); do
   fi
 done
 reads=$(cat "$work"/seed_*.log | sed -n 's/^FIGURE reads \([0-9]*\).*/\1/p' | awk '{sum += $1} END {print sum + 0}')
-echo "bridge-stress: $passed of $seeds seeds pass at a core clock period of $core_period ps, $reads reads checked"
+echo "bridge-stress: $passed of $seeds seeds pass at a core clock period of $core_period ps, $reads accesses answered and checked"
 [[ $passed -eq $seeds ]]

@@ -11,9 +11,10 @@ module posm_bridge_stress_tb;
   // CLOCKS AND RESETS
   logic apb_clk = 1'b0;
   logic core_clk = 1'b0;
-  logic apb_rst_n = 1'b0;
-  logic core_rst_n = 1'b0;
+  logic apb_rst_n = 1'b1;
+  logic core_rst_n = 1'b1;
   int   core_period_ps;
+  int   reset_unit_ps;           // resets come every 20 to 400 units
   time  core_reset_edge = 0;
 
   // APB
@@ -81,6 +82,9 @@ module posm_bridge_stress_tb;
     if (!$value$plusargs("core_period_ps=%d", core_period_ps)) begin
       core_period_ps = 909;
     end
+    // The link needs about five cycles of the slower clock to come up after a reset, so the
+    // resets are spaced by the slower clock's period, so that accesses run between them.
+    reset_unit_ps = (core_period_ps > 10000) ? core_period_ps : 1000;
   end
 
   always #(APB_HALF_PS) apb_clk = !apb_clk;
@@ -93,13 +97,18 @@ module posm_bridge_stress_tb;
   // RESET PULSES
   // Each pulse resets one domain for 0.1 to 40 ns, so that its edges fall anywhere in the
   // handshake of the bridge.
+  // The power-on reset falls after time 0, so that the synchronizers see its edge, and lasts two
+  // cycles of the slower clock.
   initial begin
-    #20000;
+    #1;
+    apb_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    #(2 * reset_unit_ps + 20000);
     apb_rst_n = 1'b1;
     core_rst_n = 1'b1;
     core_reset_edge = $time;
     forever begin
-      #($urandom_range(20000, 400000));
+      #($urandom_range(20, 400) * reset_unit_ps);
       if ($urandom_range(0, 1) == 1) begin
         apb_rst_n = 1'b0;
         #($urandom_range(100, 40000));
@@ -233,11 +242,16 @@ module posm_bridge_stress_tb;
   end
 
   // END OF RUN
+  // Core clocks slower than 25 ns run longer, in proportion, for as many accesses.
   initial begin
     #(RUN_PS);
-    $display("FIGURE reads %0d writes %0d scratch_reads %0d cut %0d refused %0d errors %0d", completed, writes,
-             scratch_reads, cut, refused, errors);
-    if (errors == 0 && completed > 1000) begin
+    if (core_period_ps > 25000) begin
+      #(longint'(RUN_PS) * (core_period_ps - 25000) / 25000);
+    end
+    $display("FIGURE reads %0d writes %0d scratch_reads %0d cut %0d refused %0d errors %0d", completed - refused,
+             writes, scratch_reads, cut, refused, errors);
+    // The run must have checked enough accepted writes and SCRATCH reads to mean something.
+    if (errors == 0 && completed > 1000 && writes > 100 && scratch_reads > 100) begin
       $display("BRIDGE STRESS PASS");
     end else begin
       $error("BRIDGE STRESS FAIL");
