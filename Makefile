@@ -36,9 +36,9 @@ bench: tile-final
 	signoff run signoff/posm_top.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out build/signoff/bench-top
 
 # APB BRIDGE UNDER RESETS
-# Random resets of either domain against back-to-back reads and writes through one tile's bridge, with the
-# specified core clock and with core clocks near and below the 10 ns APB clock, each in a work
-# folder of its own.
+# Random resets of either domain against back-to-back reads and writes through one tile's bridge,
+# with the specified core clock and with core clocks near and below the 10 ns APB clock, each in a
+# work folder of its own.
 BRIDGE_STRESS_SEEDS ?= 200
 BRIDGE_STRESS_NEAR_PERIODS ?= 10000 13000 25000 100000
 
@@ -60,16 +60,17 @@ bridge-stress-near-clocks:
 # the same path with the mutated bridge, on free inputs and free reset timing with 10 to 12 core
 # edges in each APB period, and proves that both give the register file the same request, and
 # the same address in the two cycles that read it. Task regs proves that two register files given
-# such requests give the same outputs. Tasks any_ratio and lemma_any_ratio, with free clocks,
-# fail (the handshake weakness above).
+# such requests give the same outputs. bridge-formal runs the lemma and the whole comparison with
+# free clocks.
 MUTANT_FORMAL_WORK    = build/mutants/107_formal
+MUTANT_FORMAL_PATCH  ?= tests/mutants/107.patch
 MUTANT_FORMAL_TASKS  ?= lemma regs
 MUTANT_FORMAL_SECONDS ?= 5400
 
 mutant-formal:
 	rm -rf $(MUTANT_FORMAL_WORK) && mkdir -p $(MUTANT_FORMAL_WORK)/mutant/rtl $(MUTANT_FORMAL_WORK)/src
 	cp rtl/*.sv $(MUTANT_FORMAL_WORK)/mutant/rtl/
-	patch -d $(MUTANT_FORMAL_WORK)/mutant -p1 --no-backup-if-mismatch < tests/mutants/107.patch
+	patch -d $(MUTANT_FORMAL_WORK)/mutant -p1 --no-backup-if-mismatch < $(MUTANT_FORMAL_PATCH)
 	cp rtl/*.sv tests/bridge/*.sv tests/bridge/*.v tests/bridge/posm_mutant_miter.sby $(MUTANT_FORMAL_WORK)/src/
 	sed 's/\<posm_apb_bridge\>/posm_apb_bridge_mutant/' $(MUTANT_FORMAL_WORK)/mutant/rtl/posm_apb_bridge.sv \
 	  > $(MUTANT_FORMAL_WORK)/src/posm_apb_bridge_mutant.sv
@@ -150,10 +151,13 @@ targets: flat-clocks
 	exit $$status
 
 # LAYOUT PICTURES FOR THE DOCUMENTS
-# Scaled-down copies of the flow's pictures of the routed tile and top (ImageMagick).
+# Scaled-down copies of the flow's pictures of the routed tile and top (ImageMagick). The top's die
+# is turned on its side, north to the left, so that the tile column, the channels and the strip
+# show at a readable scale, and a close-up at mid-height shows the cross-connect.
 images: tile-final top-final
 	convert build/tile/final/posm_tile.png -resize 700x -colors 256 doc/images/posm_tile.png
-	convert build/top/final/posm_top.png -resize 160x -colors 256 doc/images/posm_top.png
+	convert build/top/final/posm_top.png -rotate -90 -resize 1600x -colors 256 doc/images/posm_top.png
+	convert build/top/final/posm_top_middle.png -resize 1000x -colors 256 doc/images/posm_top_middle.png
 
 # CONTINUOUS INTEGRATION
 # The flow runs through placement of the tile, whose placed netlist is proved equal to the RTL.
@@ -173,8 +177,8 @@ signoff-top: top signoff-tile
 	signoff run signoff/posm_top_shift_ir.toml --only power,ir --out build/signoff/top-shift-ir -j $(SIGNOFF_JOBS)
 
 signoff: signoff-top
-	$(MAKE) -k tile-equiv top-equiv shift-sim shift-sim-top capture-sim xcheck bridge-stress mutant-equiv mutant-formal \
-	  targets flat-timing tile-budgets
+	$(MAKE) -k tile-equiv top-equiv shift-sim shift-sim-top capture-sim xcheck bridge-stress \
+	  bridge-stress-near-clocks mutant-equiv mutant-formal bridge-formal targets flat-timing tile-budgets
 
 clean:
 	rm -rf build/tile build/top build/signoff build/equiv
