@@ -7,7 +7,8 @@ set db [ord::get_db]
 set chains [expr {[info exists ::env(SCAN_CHAINS)] ? $::env(SCAN_CHAINS) : 8}]
 set first_port [expr {[info exists ::env(SCAN_FIRST_PORT)] ? $::env(SCAN_FIRST_PORT) : 0}]
 set band [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-# A chain must not end on the first stage of a synchronizer, nor on a register of the APB root.
+# A group's segment must not end on the first stage of a synchronizer, nor a chain on a register
+# of the APB root.
 set sync_patterns {*sync* *meta*}
 
 # SCANNED FLOPS BY GROUP
@@ -222,18 +223,23 @@ proc on_apb_root {inst} {
   return 0
 }
 
+# The last flop of every group's segment drives a lockup latch or the port, so none of them may
+# be the first stage of a synchronizer; a tile built with only the chain's end kept clear had the
+# monitor's synchronizer ending the segment of group 1 on chain 5.
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set tail [dict get $segments $chain 3]
-  set position [expr {[llength $tail] - 1}]
-  while {$position > 0 && ([sync_like [lindex $tail $position] $sync_patterns]
-                           || [on_apb_root [lindex $tail $position]])} {
-    incr position -1
-  }
-  if {$position < [llength $tail] - 1} {
-    set last_flop [lindex $tail end]
-    set tail [lreplace $tail end end [lindex $tail $position]]
-    set tail [lreplace $tail $position $position $last_flop]
-    dict set segments $chain 3 $tail
+  for {set group 0} {$group < 4} {incr group} {
+    set tail [dict get $segments $chain $group]
+    set position [expr {[llength $tail] - 1}]
+    while {$position > 0 && ([sync_like [lindex $tail $position] $sync_patterns]
+                             || ($group == 3 && [on_apb_root [lindex $tail $position]]))} {
+      incr position -1
+    }
+    if {$position < [llength $tail] - 1} {
+      set last_flop [lindex $tail end]
+      set tail [lreplace $tail end end [lindex $tail $position]]
+      set tail [lreplace $tail $position $position $last_flop]
+      dict set segments $chain $group $tail
+    }
   }
 }
 
