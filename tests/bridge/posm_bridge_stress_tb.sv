@@ -82,9 +82,10 @@ module posm_bridge_stress_tb;
     if (!$value$plusargs("core_period_ps=%d", core_period_ps)) begin
       core_period_ps = 909;
     end
-    // The link needs about five cycles of the slower clock to come up after a reset, so the
-    // resets are spaced by the slower clock's period, so that accesses run between them.
-    reset_unit_ps = (core_period_ps > 10000) ? core_period_ps : 1000;
+    // The link needs about five cycles of the slower clock to come up after a reset. Resets are
+    // spaced in units of a tenth of the core period, at least 1 ns, so that accesses run between
+    // them with a slow core clock and still meet the handshake often near the APB clock.
+    reset_unit_ps = (core_period_ps > 10000) ? core_period_ps / 10 : 1000;
   end
 
   always #(APB_HALF_PS) apb_clk = !apb_clk;
