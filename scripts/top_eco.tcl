@@ -81,7 +81,9 @@ global_route -start_incremental
 
 # CLOCK SLEW
 # Sign-off's extraction reads clock slew at TT up to 1.2 times this session's at SS, against a
-# limit of 60 ps, so a leaf buffer whose sinks see more than 45 ps here is made one size larger.
+# limit of 60 ps, so a leaf buffer whose sinks see more than 45 ps here is made larger, one size
+# at a time, until they see 45 ps or it is the largest. One size alone left a time stage's leaf at
+# 60.6 ps here, which sign-off read as 73 ps.
 set leaf_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set resized {}
 # In shift mode the clock network is that of the functional session, and is left as it is.
@@ -103,9 +105,15 @@ foreach pin $slew_pins {
     puts [format "clock slew %.1f ps at %s: driver %s (%s) not resized" $slew [get_full_name $pin] $name [get_property $driver ref_name]]
     continue
   }
-  replace_cell $driver [lindex $leaf_sizes [expr {$size + 1}]]
+  set before $slew
+  while {$slew > 45 && $size < [llength $leaf_sizes] - 1} {
+    incr size
+    replace_cell $driver [lindex $leaf_sizes $size]
+    set slew [get_property $pin slew_max]
+  }
   lappend resized $name
-  puts [format "clock slew %.1f ps at %s: %s made %s" $slew [get_full_name $pin] $name [lindex $leaf_sizes [expr {$size + 1}]]]
+  puts [format "clock slew %.1f ps at %s: %s made %s, now %.1f ps" $before [get_full_name $pin] $name \
+    [lindex $leaf_sizes $size] $slew]
 }
 
 # REPAIR
