@@ -116,6 +116,65 @@ foreach pin $slew_pins {
     [lindex $leaf_sizes $size] $slew]
 }
 
+# A leaf that is already the largest and still gives its sinks more than 45 ps drives a long net.
+# It gets a twin of the same size on the same input, placed among the farther half of its sinks,
+# which move to the twin's own net, so that their latency stays that of the leaf. The time stage
+# beside tile 7 needed this: 53.4 ps here with the largest leaf, which sign-off reads near 64 ps.
+set block [ord::get_db_block]
+set split {}
+foreach pin $slew_pins {
+  if {[catch {get_property $pin slew_max} slew] || ![string is double -strict $slew] || $slew <= 45} {
+    continue
+  }
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+  set name [get_full_name $driver]
+  if {$name in $split || [get_property $driver ref_name] ne [lindex $leaf_sizes end]} {
+    continue
+  }
+  lappend split $name
+  set leaf [$block findInst $name]
+  set out_net [[$leaf findITerm Y] getNet]
+  set box [$leaf getBBox]
+  set leaf_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set leaf_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set sinks {}
+  foreach iterm [$out_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set sink_box [[$iterm getInst] getBBox]
+    set x [expr {([$sink_box xMin] + [$sink_box xMax]) / 2}]
+    set y [expr {([$sink_box yMin] + [$sink_box yMax]) / 2}]
+    lappend sinks [list [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}] $iterm $x $y]
+  }
+  set sinks [lsort -real -index 0 $sinks]
+  set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
+  if {[llength $far] == 0} {
+    continue
+  }
+  set twin [odb::dbInst_create $block [$leaf getMaster] "${name}_twin"]
+  set twin_net [odb::dbNet_create $block "[$out_net getName]_twin"]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [[$leaf findITerm A] getNet]
+  [$twin findITerm Y] connect $twin_net
+  set sum_x 0
+  set sum_y 0
+  foreach entry $far {
+    set iterm [lindex $entry 1]
+    $iterm disconnect
+    $iterm connect $twin_net
+    incr sum_x [lindex $entry 2]
+    incr sum_y [lindex $entry 3]
+  }
+  $twin setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $twin setPlacementStatus PLACED
+  puts [format "clock slew %.1f ps at %s: %s given a twin for %d of its %d sinks" $slew [get_full_name $pin] \
+    $name [llength $far] [llength $sinks]]
+}
+if {[llength $split] > 0} {
+  detailed_placement
+}
+
 # REPAIR
 if {$eco_mode eq "func"} {
   repair_timing -setup -setup_margin 40 -skip_gate_cloning -skip_remap -verbose
