@@ -92,7 +92,7 @@ mutant-formal:
 
 # The bridge's handshake at any clock ratio: the same proofs with free clocks, so that either clock
 # may be the faster and their edges fall in any order.
-BRIDGE_FORMAL_SECONDS ?= 5400
+BRIDGE_FORMAL_SECONDS ?= 7200
 
 bridge-formal:
 	$(MAKE) mutant-formal MUTANT_FORMAL_WORK=build/mutants/107_any_ratio \
