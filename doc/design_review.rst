@@ -266,7 +266,8 @@ Each high finding has a test that fails on the RTL as frozen and passes after th
        no stated reason for either margin.
      - The margin of every repair and ECO step is stated with its reason (specification, section
        Hold margins). A larger ingress margin at the top was tried and cost the ``rx`` inputs their
-       setup, so the port paths keep the margin that setup allows.
+       setup, so it stays 25 ps. On the closure's layouts flat timing keeps +7.5 ps of hold on the
+       port paths, above the tile's own +6.4 ps.
      - flat timing, sign-off slack
    * - C5
      - medium

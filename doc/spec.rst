@@ -882,23 +882,24 @@ some margin for the next layout of the top:
      - Needed by the routed top (worst pin)
      - Tile budget
    * - ``rx_data``, ``rx_valid``
-     - 609 ps: the top's 455 ps of input delay plus the pin-to-pin wire and hold buffers
-       (``rx_data[2]`` of tile 5)
+     - 624 ps: the top's 455 ps of input delay plus the pin-to-pin wire and hold buffers
+       (``rx_data[9]`` of tile 7)
      - input 650 ps
    * - ``time_count``, ``time_snap``
-     - 475 ps after the edge, from the register stage beside each tile (tile 7)
+     - 501 ps after the edge, from the register stage beside each tile (tile 7), 0.84 ps over the
+       budget
      - input 500 ps
    * - ``capture_start``
-     - 414 ps (tile 0)
+     - 476 ps (tile 7)
      - input 500 ps
    * - APB inputs
-     - 6.12 ns: the top's 4 ns plus the way along the column to tile 0
+     - 6.20 ns: the top's 4 ns plus the way along the column to tile 0
      - input 65% of 10 ns
    * - ``tx_data``, ``tx_valid``
-     - the egress stage register needs the data 585 ps before the next edge (tile 7)
+     - the egress stage register needs the data 598 ps before the next edge (tile 7)
      - output 700 ps
    * - APB outputs
-     - the top needs 5.67 ns after the pin (tile 0)
+     - the top needs 5.74 ns after the pin (tile 0)
      - output 60% of 10 ns
    * - ``scan_in``, ``scan_out`` in ``func`` and ``capture``
      - no function there, bounded at the top by one shift period
@@ -921,8 +922,13 @@ global placement, the stage registers moved a quarter of the way towards their t
 ahead of the pulse gate and the ECO's shift-mode session (run record "Top placement kept out of the
 west rows, egress stages moved, tile budgets set", section "Two buffers ahead of the pulse gate").
 With two buffers instead of four, the top's registers are clocked earlier against the tile pins,
-so ``rx`` and ``time_count`` arrive later (609 against 553 ps, 475 against 430 ps) and ``tx`` is
-needed later (585 against 624 ps). The
+so ``rx`` and ``time_count`` arrived later (609 against 553 ps, 475 against 430 ps) and ``tx`` was
+needed later (585 against 624 ps). The table gives ``make tile-budgets`` on the layouts of the
+closure (tile from ``7944e29``, top from ``d680349``). There the time stage beside tile 7 is
+clocked later, partly through the twin of its clock leaf (see `Closure at the top`_), and its
+``time_count`` arrives 0.84 ps after the 500 ps budget. The tile's sign-off slack on those inputs
+and flat timing across the boundary (+133.5 ps of setup) cover it, and the budget was left as
+the tile was signed off. The
 budgets before that (470 ps for the timebase and ``capture_start``, 620 ps for ``tx`` and 56% for
 the APB outputs) came from an earlier top with ``core_clk`` on the south edge.
 
@@ -959,8 +965,8 @@ extracted layout that left ingress paths up to 47 ps short of setup in ``func`` 
 the hold buffers in front of them, and tile-to-top paths 8 ps short of hold at FF. A scripted ECO
 on the routed top (``scripts/top_eco.tcl``) therefore times ``func`` at both corners on extracted
 wires, repairs setup with 40 ps in hand and then hold, and routes the changed nets again before
-the top is finished. In the same step a clock leaf buffer whose sinks see more than 45 ps of slew
-is made one size larger.
+the top is finished. In the same step the clock leaves get their slew in hand (see Clock slew
+below).
 
 Hold buffers. The router's hold repair also pads ends that already meet the hold margin. In the
 top's global route step it found 527 ends short of the 15 ps margin and added 4,773 buffers, after
@@ -995,6 +1001,13 @@ The top then held 3,276 hold buffers, 7.72% of its cell area. With the west rows
 placement, the egress stages moved (see `Floorplan`_), two buffers ahead of the pulse gate and the
 shift-mode session, it holds 2,334, 5.53% (``make targets``). The tile's flow keeps the padded
 repair; its hold buffers are 5.07% of its cell area.
+
+Clock slew. Sign-off reads the top's clock slew at TT up to 1.2 times what the ECO's session sees
+at SS, against 60 ps. The ECO therefore enlarges a clock leaf, one size at a time, until its sinks
+see 45 ps, and a leaf that is already the largest gets a twin of the same size on the same input,
+placed among the farther half of its sinks, which move to the twin. In the closure's layout the
+time stages beside tiles 5 and 7 took twins, after the stage beside tile 7 had read 73 ps at
+sign-off with a leaf one size larger.
 
 After the tree is built, a register of the top that lies more than 30 ps after the mean arrival is
 moved to an earlier net of its own group root. Without this, one time-stage register at the south

@@ -71,19 +71,19 @@ in the top, in the reset of one time stage beside a tile and in the ``TIME_LO`` 
    * - top, all modules
      - 26 of 30
      - 15 of 30
-     - 29 of 30
+     - 28 of 30 (``d680349``)
    * - top, control logic
      - 14 of 20
      - 12 of 20
-     - 19 of 20
+     - 16 of 20 (``d680349``)
    * - tile, all modules
      - 26 of 30
      - 30 of 30
-     - 30 of 30
+     - 27 of 30, one more equivalent (``7944e29``)
    * - tile, control logic
      - 14 of 20
      - 20 of 20
-     - 20 of 20
+     - 19 of 20 (``7944e29``)
 
 After the time stages took a registered feed, the draw of the top no longer holds the reset of
 a time stage. It holds their load select instead, which ``snapshot`` catches. A simulation with
@@ -124,52 +124,122 @@ not to change any output:
   and a single PDR comparison of every output of the two paths proved five of the eight outputs
   in 48 minutes and was stopped.
 
-On commit ``d58e179`` task ``lemma`` passed in 32 minutes and task ``regs`` in 16. With free clocks
-the comparison of every output fails (task ``any_ratio``, a counterexample of 39 steps), and so
-does the lemma (task ``lemma_any_ratio``, 38 steps). The counterexample is not an artefact of the
-mutant. At a core clock near the APB clock, short resets that meet the bridge's handshake let the
-APB side issue an access while the core side still runs the one cut by an APB reset, so the held
-address changes under the running access. The next section shows the fault at the ports.
+The closure's whole runs drew new mutants. The tile's run on ``7944e29`` caught 27 of 30 (one
+more proved equivalent by the command) and 19 of 20, and the top's on ``d680349`` 28 of 30 and 16
+of 20. Every survivor but one is settled:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, mutant
+     - Change
+     - Settled by
+   * - tile 2
+     - ``count19 != 0`` stuck at 0 in the first-byte write of lane 10 at output byte 7
+     - unreachable: ``tests/mutants/2_lane_start.py 10`` searches every lane sequence that the
+       restuffer can send from reset (174 states, 1,041 with the bound at 63) and finds lane 10
+       starting at byte 10 or later; started from a backlog of 1 it does reach 7
+   * - tile 17
+     - the core side's outstanding flag never set
+     - proved: ``make mutant-formal MUTANT_FORMAL_PATCH=tests/mutants/17_outstanding.patch``,
+       ``lemma_any_ratio`` 21 s and ``lemma`` 8 min 03 s, with ``regs``
+   * - tile 21, 91; top 95
+     - the APB side's ``link_n`` inverted; the core side live without the APB side's link (stuck,
+       or inverted in tile 4)
+     - caught by the stress bench at 909 ps, 20 of 20 seeds failing on a SCRATCH read that returns
+       a write from before a core reset (``tests/mutants/21_link_inverted.patch``,
+       ``91_live_early.patch``, ``95_live_inverted.patch``). The bench never resets one domain
+       within a few cycles of the other, so it cannot catch them.
+   * - top 8
+     - bit 2 stuck at 0 in the open-frame byte of lane 8 at offset 2 (tile 4)
+     - unreachable: ``tests/mutants/8_open_offset.py`` shows that an open-frame byte in lane 8 has
+       an offset of at least 4. The lane and offset were found on the previous top draw, whose
+       mutant 8 was the same change in the same unchanged RTL.
+   * - top 20
+     - bit 23 of ``change`` stuck at 1 in the lower clamp of ``backlog_next`` (tile 5)
+     - proved: ``make mutant-equiv MUTANT_PATCH=tests/mutants/20_clamp.patch``, both proofs exit 0
+   * - top 102
+     - the valid bit of the regenerator's table write stuck at 1 (tile 6)
+     - proved: ``make mutant-equiv MUTANT_PATCH=tests/mutants/102_entry_valid.patch`` with the
+       regenerator as top, both proofs exit 0
+   * - top 108
+     - ``req_addr`` loading in every core cycle (tile 4)
+     - proved: the mutant of ``tests/mutants/107.patch`` (``make mutant-formal`` and
+       ``bridge-formal``)
+   * - top 101
+     - ``new_recover`` of the lane stream inverted at stage 6 of tile 2
+     - open: only a recovery frame of 12 to 15 bytes whose FCS starts in its first word reads the
+       bit, and tile 2's traffic has none. Adding such a frame to tile 2 of ``recover`` kills it
+       in a bench built with the bit inverted in every tile; the case is not changed on this
+       commit, because it would change the bench after both sign-off runs.
+
+On commit ``d58e179``, with the first bridge, task ``lemma`` passed in 32 minutes and task
+``regs`` in 16, and with free clocks both the lemma (task ``lemma_any_ratio``, 38 steps) and the
+whole comparison (task ``any_ratio``, 39 steps) failed. That counterexample was a fault of the
+first bridge's reset handshake at other clock ratios, which the link resets now remove
+(specification, section Resets and the APB crossing). The mutant patch applies to the new bridge
+unchanged. On commit ``bdafb28`` ``make mutant-formal`` passes ``lemma`` in 13 minutes 25 s and
+``regs`` in 16 minutes 46 s, and ``make bridge-formal`` passes ``lemma_any_ratio`` in 34 s and
+``any_ratio``, the whole comparison with free clocks, in 86 minutes 40 s, within its budget of
+120 minutes (``BRIDGE_FORMAL_SECONDS``). The bridge has not changed since. The
+free-clock lemma found one more fault on the way, in the first version of the new bridge (design
+review, V10). Task ``regs`` holds only the core clock, so ``lemma_any_ratio`` and ``regs``
+together prove the whole comparison at any clock ratio.
 
 Bridge under resets
 -------------------
 
 ``make bridge-stress`` runs ``tests/bridge/posm_bridge_stress_tb.sv`` in the simulator on the same
-path as above, 200 seeds of 400 us each (``BRIDGE_STRESS_SEEDS`` sets the count). The figures
-below are from commit ``d58e179``, through ``scripts/bridge_stress.sh`` with the core clock period
-given. Resets of either domain, 0.1 to 40 ns long, come every 20 to 400 ns, against back-to-back
-reads that alternate at random between ``TILE_ID`` and an unaligned address. A read that completes
-with the other kind's result fails the run, as does a ``TILE_ID`` read that ends with PSLVERR more
-than 40 core cycles from a core reset edge, or a read that gets no response in 2,000 APB cycles.
-A read cut by an APB reset is abandoned, as its master is reset too.
+path as above, 200 seeds of 400 us each (``BRIDGE_STRESS_SEEDS`` sets the count), with the
+specified 909 ps core clock, and ``make bridge-stress-near-clocks`` runs it with core clocks of
+10, 13, 25 and 100 ns against the 10 ns APB clock. Resets of either domain, 0.1 to 40 ns long,
+come every 20 to 400 units, where a unit is 1 ns, or a tenth of the core period beyond 10 ns so
+that the link can come up between them. The power-on reset lasts two units and 20 ns, and a run
+with a core clock beyond 25 ns lasts longer in proportion. Back-to-back accesses are, at random,
+a read of ``TILE_ID``, a read of an unaligned address, a write of a new value to SCRATCH or a read
+of SCRATCH. A seed fails on a read that returns another access's result, a write that returns
+data, a read of SCRATCH that returns a value the register cannot hold (the last accepted write, a
+write cut by an APB reset, or 0 after a core reset), an access to a mapped register that ends with
+PSLVERR more than 40 core cycles from a core reset edge, an access with no response in 2,000 APB
+cycles, or fewer than 100 accepted writes and 100 SCRATCH reads. An access cut by an APB reset is
+abandoned, as its master is reset too.
 
 .. list-table::
    :header-rows: 1
 
    * - Core clock period (APB 10 ns)
-     - Seeds passed
-     - Reads checked
+     - First bridge (``58be0b0``), 100 seeds
+     - Link-reset bridge (``8526aa4``), 200 seeds
+     - Accesses answered and checked on ``8526aa4``
    * - 909 ps (specified)
-     - 1,000 of 1,000
-     - 4,113,617
-   * - 2, 5 and 7 ns
-     - 200 of 200 each
-     - 728,496, 550,591, 481,454
-   * - 10 ns (``make bridge-stress-near-clocks``)
-     - 196 of 200
-     - 411,256
-   * - 13 ns
-     - 191 of 200
-     - 351,344
-   * - 20 ns
+     - 100 of 100
      - 200 of 200
-     - 294,221
+     - 848,081
+   * - 10 ns
+     - 88 of 100
+     - 200 of 200
+     - 367,740
+   * - 13 ns
+     - 85 of 100
+     - 200 of 200
+     - 341,598
+   * - 25 ns
+     - 100 of 100
+     - 200 of 200
+     - 248,029
+   * - 100 ns
+     - 100 of 100
+     - 200 of 200
+     - 388,984
 
-At 10 and 13 ns the failing seeds show unaligned reads that complete without PSLVERR and return
-``TILE_ID``, and later reads one result behind. This is the handshake weakness that the
-specification describes (section Resets and the APB crossing). The bridge is not changed for it,
-because the specified clocks are fixed and neither the simulation nor the proofs above find it
-there.
+On the first bridge, the failing seeds at 10 and 13 ns show unaligned reads that complete
+without PSLVERR, reads of ``TILE_ID`` and of SCRATCH that return another access's result, and
+writes that return read data. Short stress runs (4 to 6 seeds at each period) passed the
+link-reset bridge before commit ``bdafb28``, which stalled on a take at the edge of its own link
+reset; the bench's ``resets`` case found it (design review, V11). Two earlier forms of the
+stress bench were too weak and were corrected: resets every 20 to 400 ns left no time for the
+link to come up with a 100 ns core clock, so that no write was checked there, and resets spaced
+by the whole core period met the handshake so seldom at 13 ns that the first bridge passed.
 
 Equivalence
 -----------
@@ -239,9 +309,19 @@ Known weaknesses
 - The shift simulation is zero-delay. Its input-reach check covers the 32-cycle activity window.
 - The packer's assertions fire from a random start state before the reset reaches the tile's
   synchronizer, so the top's gate-level simulation runs the tile's routed netlist, not its RTL.
-- The APB bridge's reset handshake loses step at a core clock near the APB clock (section Bridge
-  under resets). ``make bridge-stress-near-clocks`` fails and stays in as a listed miss.
 - The bridge proofs and the stress simulation cover one tile's path in functional mode, with the
   four APB group roots as one clock. The top's bridge, which has the same RTL, is not run alone.
+- The formal models and the simulations have no metastability. The link resets' local copies
+  (design review, V3) rest on the structure, not on a test.
+- The proofs are of safety only. A bridge that stalls shows in the stress bench's 2,000-cycle
+  limit and in the bench, as V11 did, not in a proof.
+- Top mutant 101 survives: no case sends a recovery frame of 12 to 15 bytes whose FCS starts in
+  the frame's first word, in tile 2 (section Mutants).
+- ``make tile-budgets`` fails on ``time_count``, which the routed top needs 0.84 ps after the
+  tile's 500 ps budget; the tile's sign-off slack and flat timing cover it (specification,
+  section Tile port budgets). It stays in as a listed miss.
+- No case reaches a word whose lanes from lane 1 on carry more than 16 bytes, where the packer's
+  no-change position is negative. The RTL reads it as signed; a bench run with it read unsigned
+  also passes every case.
 - Toggle counts are per net, without capacitance, and set only the window of the shift-mode drop
   analysis, whose power the sign-off command computes.

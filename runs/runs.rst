@@ -261,7 +261,74 @@ count. Area is placed standard-cell area. Records of the runs are beside this ta
      - 0
      - 3,460 (top's own)
      - "Top placement kept out of the west rows, egress stages moved, tile budgets set"
+   * - Closure RTL (flag expansion, injector bound, link resets), whole run
+     - tile
+     - ``62dd8e7``
+     - sign-off, SIGNOFF PASS; utilization 53.37%, over 52% +/- 1
+     - +8.8 (sign-off)
+     - 0
+     - +0.05 (sign-off)
+     - 0
+     - 0
+     - 8,346
+     - "Closure: packer reserve, injector bound and bridge link resets"
+   * - Prefix sums after the stage 18 register
+     - tile
+     - ``9b58d62``
+     - sign-off, FAIL on crossings (scan segment ending on a synchronizer)
+     -
+     -
+     -
+     - 0
+     - 0
+     - 8,271
+     - "Closure: packer reserve, injector bound and bridge link resets"
+   * - Every scan segment clear of synchronizer first stages, whole run
+     - tile
+     - ``7944e29``
+     - sign-off, SIGNOFF PASS
+     - +10.9 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - 0
+     - 0
+     - 8,184
+     - "Closure: packer reserve, injector bound and bridge link resets"
+   * - Closure tile, ingress hold margin 30
+     - top
+     - ``45d0e94``
+     - GDS; the flow's timing -13.5 on rx setup
+     - -13.5
+     - -382.6
+     - +26.9
+     - 0
+     - 0
+     -
+     - "Closure: packer reserve, injector bound and bridge link resets"
+   * - Closure tile of ``7944e29``, clock leaf enlarged one size
+     - top
+     - ``7944e29``
+     - sign-off, FAIL on clock slew (73 ps at TT)
+     -
+     -
+     -
+     - 0
+     - 0
+     - 3,513 (top's own)
+     - "Closure: packer reserve, injector bound and bridge link resets"
+   * - Largest clock leaves given a twin, whole run
+     - top
+     - ``d680349``
+     - sign-off, SIGNOFF PASS
+     - +41.7 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     - 0
+     - 0
+     - 3,514 (top's own)
+     - "Closure: packer reserve, injector bound and bridge link resets"
 
 Runs that build no layout have records of their own beside this table: "Surviving mutants of the
 top settled, and the bridge's handshake limited to the specified clocks" (proofs and simulations
-on the RTL, commit named in its text).
+on the RTL, commit named in its text). The closure's record also holds its bench, stress and
+proof runs.

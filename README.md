@@ -14,77 +14,79 @@ with full scan in four staggered shift groups and at-speed capture.
 The specification and plan are in [doc/spec.rst](doc/spec.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the verification plan in
 [doc/verification.rst](doc/verification.rst), and the review of the plan in
-[doc/design_review.rst](doc/design_review.rst). The top's layout picture is
-[doc/images/posm_top.png](doc/images/posm_top.png).
+[doc/design_review.rst](doc/design_review.rst).
+
+![Routed top, turned on its side with tile 0 at the left](doc/images/posm_top.png)
+
+The top's die is shown on its side, north to the left: the column of eight tiles with the 10 um
+channels between them, the strip to the east (at the top of the picture) with the cross-connect
+at mid-height, which [doc/images/posm_top_middle.png](doc/images/posm_top_middle.png) shows close
+up between tiles 3 and 4.
 
 ## Status
 
-Both levels are signed off: the whole run of the sign-off command gave SIGNOFF PASS at the tile and
-at the top, every project script passes (the bridge stress run with a core clock near the APB
-clock, outside the specified clocks, fails as a listed miss), and no item is open ([signoff/pending](signoff/pending) is
-empty). The top's floorplan keeps the rows west of the tile column out of global placement, moves
-the cross-connect's stage registers towards their tiles, and puts two buffers ahead of the pulse
-gate, so that flat timing across the tiles passes on the port paths; its ECO repairs hold in
-`shift` as well as in `func` ([specification](doc/spec.rst), sections Floorplan, Tile port budgets
-and Closure at the top).
+Both levels are signed off on the closure's RTL: the whole run of the sign-off command gave SIGNOFF
+PASS at the tile and at the top, every project script passes but `make tile-budgets`, which misses the `time_count` budget by 0.84 ps (below), and no sign-off item is open ([signoff/pending](signoff/pending) is empty). The closure fixed two weaknesses at their cause: a
+FLAG lane may now send up to four extra flags, so that a tester repeating one recovered frame
+whose escaped FCS bytes regenerate as 0x5E can no longer drain the packer's reserve, and the APB
+bridge has link resets in both domains, so that its reset handshake holds at any ratio of the two
+clocks. A review of both changes before their RTL added a third, the injector's bound, which now
+keeps a recovery reserve until the frame's closing flag ([design review](doc/design_review.rst),
+section Closure review; [specification](doc/spec.rst), sections Packer, Latency and backlog, and
+Resets and the APB crossing). Each fix has a test that fails on the RTL as frozen and passes now
+([runs](runs/runs.rst), record "Closure: packer reserve, injector bound and bridge link resets").
 
-The figures come from layouts built by `make` from commit `1c7c8fa` (the last commit that changes
-either layout; the tile's from `c52943a`, byte for byte as before) and from runs on commit
-`e276d8e`: the tile's whole run (`signoff run signoff/posm_tile.toml --record`) and then the top's
-(`signoff run signoff/posm_top.toml --record`), both SIGNOFF PASS. Runs with the release bars
-(`--release`) of both levels on commit `e524e0b`, which changes only documents, passed as well. Figures marked (sign-off) come
-from those two runs, the shift-mode drop from the runs `--only power,ir` of
+The figures come from layouts built by `make`: the tile from commit `7944e29` and the top from
+commit `d680349` (with that tile), and from the whole runs `signoff run signoff/posm_tile.toml
+--record` on `7944e29` and `signoff run signoff/posm_top.toml --record` on `d680349`. Figures
+marked (sign-off) come from those runs, the shift-mode drop from the runs `--only power,ir` of
 `signoff/posm_tile_shift_ir.toml` and `signoff/posm_top_shift_ir.toml` on the same layouts, and the
-others from the project's scripts (`make targets flat-timing shift-sim shift-sim-top capture-sim
-xcheck tile-equiv top-equiv tile-budgets`) on the same layouts ([runs](runs/runs.rst), record "Top
-placement kept out of the west rows, egress stages moved, tile budgets set").
+others from the project's scripts on the same layouts (`make targets flat-timing shift-sim
+shift-sim-top capture-sim xcheck tile-equiv top-equiv tile-budgets`). Commits after `d680349`
+change only documents, pictures and settings that no layout or sign-off run reads.
 
 | Target | Limit | Tile | Top |
 |---|---|---|---|
-| Setup slack at SS, func / capture / shift | >= 0 | +21.9 / +21.9 / +112.3 ps (sign-off) | +52.0 / +52.0 / +99.0 ps (sign-off) |
-| Hold slack, worst of SS, TT and FF, all modes | >= 0 | +3.7 ps (sign-off) | +2.8 ps (sign-off) |
-| Flat timing across the tiles, setup / hold | >= 0 | | +17.8 / +1.0 ps, all modes at SS and FF; inside the tiles +17.8 / +2.8, across the boundary +129.2 / +16.2, the top's own +40.6 / +14.9, port paths +58.4 / +1.0 ps (`make flat-timing`) |
+| Setup slack at SS, func / capture / shift | >= 0 | +10.9 / +10.9 / +134.7 ps (sign-off) | +41.7 / +41.7 / +170.3 ps (sign-off) |
+| Hold slack, worst of SS, TT and FF, all modes | >= 0 | +6.4 ps (sign-off) | +8.5 ps (sign-off) |
+| Flat timing across the tiles, setup / hold | >= 0 | | +24.4 / +7.5 ps, all modes at SS and FF; inside the tiles +24.4 / +11.5, across the boundary +133.5 / +10.8, the top's own +34.8 / +12.3, port paths +58.4 / +7.5 ps (`make flat-timing`) |
 | Throughput, longest latency (bench) | 100%, <= 24 cycles | 100%, 24 cycles | 100%, 24 cycles |
-| Static IR drop, functional | <= 0.6% tile, 1.8% top | 0.43% at 20.2 mW (sign-off) | 1.04% at 169.5 mW, with each tile's 20.2 mW (sign-off) |
-| Static IR drop, shift (busiest quarter) | same | 0.24% at 11.1 mW | 0.98% at 98.9 mW, with each tile's 11.1 mW |
-| Routed tile utilization | 52% +/- 1 | 51.75% | |
-| Tile aspect, outline | <= 1.3 | 1.00, die 128.25 x 128.25 um (16,448 um2) | die 179.44 x 1,111.05 um |
+| Static IR drop, functional | <= 0.6% tile, 1.8% top | 0.30% at 20.4 mW (sign-off) | 1.03% at 169.6 mW, with each tile's 20.4 mW (sign-off) |
+| Static IR drop, shift (busiest quarter) | same | 0.20% at 11.3 mW | 1.06% at 99.5 mW, with each tile's 11.3 mW |
+| Routed tile utilization | 52% +/- 1 | 52.34% (`make targets`) | |
+| Tile aspect, outline | <= 1.3, die <= 16,449 um2 | 1.00, die 128.25 x 128.25 um (16,448 um2) | die 179.44 x 1,111.05 um |
 | Channels between tiles | <= 10 um | | 9.99 um |
-| Cells | 50,000 / 32,000 | 42,969 synthesized (sign-off) | 11,638 synthesized of its own (sign-off) |
-| SLVT share of cells | <= 28% | 6.7% | 7.8% |
-| Hold buffers | < 8% of cell area | 5.07% | 5.53% (2,334 cells, 191 of 3,460 um2) |
-| Clock insertion / skew, core_clk at SS | | 295 / 39 ps (sign-off) | 777 / 120 ps (sign-off); 743 ps, 115 ps skew over all registers, tiles included (flat) |
+| Cells | 50,000 / 32,000 | 44,516 synthesized (sign-off) | 11,774 synthesized of its own (sign-off) |
+| SLVT share of cells | <= 28% | 7.4% | 9.6% |
+| Hold buffers | < 8% of cell area | 4.72% | 6.24% (2,729 cells, 219 of 3,514 um2) |
+| Clock insertion / skew, core_clk at SS (`make targets`) | | 322.8 / 52.3 ps, tile alone | 749.9 / 113.4 ps over all registers, tiles included |
 | DRC, LVS | clean | pass (sign-off) | pass (sign-off) |
-| Coverage, mutants | 90%, 26 of 30 / 14 of 20 | 99.5% lines, 98.5% branches, 30 of 30 / 20 of 20 | 99.5% lines, 98.7% branches, 29 of 30 / 19 of 20 |
-| Tile port budgets against the routed top (`make tile-budgets`) | top's need within the budget | rx 609 / 650 ps, time_count 475 / 500 ps, capture_start 414 / 500 ps, APB inputs 6.12 / 6.5 ns, tx 585 / 700 ps, APB outputs 5.67 / 6.0 ns: all met | |
+| Coverage, mutants | 90%, 26 of 30 / 14 of 20 | 99.6% lines, 98.7% branches, 27 of 30 (one more equivalent) / 19 of 20 | 99.6% lines, 98.9% branches, 28 of 30 / 16 of 20 |
+| Tile port budgets against the routed top (`make tile-budgets`) | top's need within the budget | rx 624 / 650 ps, time_count 500.8 / 500 ps (missed by 0.84 ps), capture_start 476 / 500 ps, APB inputs 6.20 / 6.5 ns, tx 598 / 700 ps, APB outputs 5.74 / 6.0 ns | |
 | Equivalence to the RTL | proved | routed tile proved | routed top proved (tiles as black boxes) |
 | Scan shift, capture pulses, four-state reset | every chain, two pulses, no X | 8 of 8 chains | 68 of 68 chains, 9 of 9 controllers, no X |
-| Survivors of the mutant runs | better test or proof | none | 2, both proved not to change any output at the specified clocks (`make mutant-equiv mutant-formal`) |
-| APB bridge under random resets of either domain (`make bridge-stress`) | every read answered with its own result | 1,000 of 1,000 seeds at the specified clocks (4.1 million reads); 196 and 191 of 200 with a 10 and a 13 ns core clock (listed weakness), on `d58e179` | same RTL, not run alone |
+| Repeated recovered frames (bench, case `repeat`) | no short word | passes; fails on the RTL as frozen | same |
+| APB bridge under random resets of either domain (`make bridge-stress bridge-stress-near-clocks`) | every access answered with its own result | 200 of 200 seeds with core clocks of 909 ps, 10, 13, 25 and 100 ns (2.2 million accesses checked); the first bridge fails 12 and 15 of 100 seeds at 10 and 13 ns | same RTL, not run alone |
+| Bridge proofs with free clocks (`make bridge-formal`) | proved within the budget | `lemma_any_ratio` 34 s, `any_ratio` 86 min 40 s of 120 | |
+| Survivors of the mutant runs | better test or proof | 4, all settled (below) | 6: five settled, one (101) open |
 
-Closed: both levels' whole sign-off runs, flat timing in every mode, drop in both variants, mutants
-and coverage, equivalence, crossings, layout and electrical checks, the tile's utilization, the
-tile's port budgets, the scan, capture and four-state simulations, and the hold buffer shares. The
-top's hold repair adds buffers only where an end misses the margin ([specification](doc/spec.rst),
-section Closure at the top); the tile's flow keeps the padded repair (5.07%).
+Open: the top's mutant 101 (below), and the tile port budget of `time_count`, which the routed top needs 0.84 ps later than
+the tile's 500 ps (`make tile-budgets` fails on it and stays in as a listed miss). The tile's own
+sign-off slack on those inputs and flat timing across the boundary (+133.5 ps setup) cover it; the
+budget was not raised, because that would change the tile's constraints after its sign-off.
 
-The top's drop analysis reads the tile's abstract with its supply straps in pieces, because the
-analysis draws a block's current at the middle of each pin shape ([specification](doc/spec.rst),
-section Power). DRC of the top ran on 404 of its 2,016 windows, as the command draws them. The RTL
-is frozen ([specification](doc/spec.rst), section RTL freeze); one change has been made since, for
-the top's time stages, with its reason. `NUM_SLOTS` is 4, the allowed value nearest 25,000 cells.
-Known limitations: the packer reserve can drain after back-to-back recovered frames with several
-0x5E FCS shrinks, and the APB bridge's reset handshake can lose step when the core clock is near the
-APB clock, so that an access after short resets of both domains returns another access's result
-([specification](doc/spec.rst), section Resets and the APB crossing). The bridge stress simulation
-shows that fault with a 10 or 13 ns core clock and not at the specified 909 ps;
-`make bridge-stress-near-clocks` fails and stays in as a listed miss. The top's two surviving
-mutants are proved not to change any output at the specified clocks, the injector's by the
-equivalence checker and the bridge's in two PDR proofs, on commit `d58e179` ([runs](runs/runs.rst),
-record "Surviving mutants of the top settled, and the bridge's handshake limited to the specified
-clocks"). The third survivor of the run on `0cd74ea` (the bridge of tile 3 issuing an access in the
-first APB cycle of a core reset) did change `apb_pready`, and the testbench now catches it.
-Weaknesses are listed with their reasons in [doc/verification.rst](doc/verification.rst).
+The tile's survivors: one (a first-byte write of lane 10 at output byte 7) is unreachable, as a
+search of every state of the packer from reset shows (`tests/mutants/2_lane_start.py`); one (the
+core side's outstanding flag never set) is proved to change no output (`make mutant-formal
+MUTANT_FORMAL_PATCH=tests/mutants/17_outstanding.patch`); and two in the bridge's link-up are
+caught by the stress simulation at 909 ps, which the sign-off bench cannot do, as it never resets
+one domain within a few cycles of the other. Of the top's six, one (an open-frame byte of lane 8 at offset 2) is unreachable (`tests/mutants/8_open_offset.py`), three are proved to change no output (`make mutant-equiv` with `tests/mutants/20_clamp.patch` and `102_entry_valid.patch`, and the bridge's `req_addr` mutant by `make mutant-formal bridge-formal`), one is caught by the stress simulation at 909 ps, and one, `new_recover` of tile 2's lane stream inverted at stage 6, is open: no case sends tile 2 a recovery frame of 12 to 15 bytes whose FCS starts in its first word. A frame added to tile 2 of the `recover` case kills it in a bench built with the mutation, and is left for the next change of the cases, as it would change the bench after both sign-off runs ([verification plan](doc/verification.rst), section Mutants).
+
+The hold margin of every repair and ECO step is stated with its reason ([specification](doc/spec.rst),
+section Hold margins). Flat timing's port paths now keep +7.5 ps of hold, above the tile's own
++6.4 ps; a larger ingress margin at the top was tried and cost the `rx` inputs their setup. DRC of
+the top runs on 404 of its 2,016 windows, as the command draws them. Known weaknesses are listed
+with their reasons in [doc/verification.rst](doc/verification.rst).
 
 ## Building and testing
 
@@ -99,7 +101,8 @@ The test command, which CI runs (`.ci/run`):
     make ci
 
 It runs the function checks of both levels (bench, mutants, coverage), the model's self-checks,
-the four-state reset check, the bridge stress simulation, the injector survivor's proof, the tile flow through placement with its floorplan and scan check, the
+the four-state reset check, the bridge stress simulation at the specified clocks, the injector
+survivor's proof, the tile flow through placement with its floorplan and scan check, the
 equivalence proof of the placed tile against the RTL, and the early constraint checks of both
 levels, the top's on its synthesized netlist. Other entry points:
 
@@ -110,12 +113,13 @@ levels, the top's on its synthesized netlist. Other entry points:
 | `make top` | top from RTL to GDS with the eight tiles, the timing ECO included |
 | `make tile-equiv top-equiv` | equivalence of the routed tile and of the routed top against the RTL |
 | `make capture-sim shift-sim shift-sim-top xcheck` | capture pulses, scan shift through every chain of the tile and of the top, four-state reset |
-| `make bridge-stress` | random resets of either domain against APB reads through one tile's bridge, at the specified clocks |
-| `make mutant-equiv mutant-formal` | proofs that the two surviving mutants of the top's mutant run change no output |
+| `make bridge-stress bridge-stress-near-clocks` | random resets of either domain against APB reads and writes through one tile's bridge, at the specified clocks and with core clocks of 10 to 100 ns |
+| `make mutant-equiv mutant-formal bridge-formal` | proofs that surviving mutants change no output (`MUTANT_PATCH`, `MUTANT_FORMAL_PATCH` choose the mutant), the bridge's at the specified and at free clocks |
 | `make targets` | utilization, aspect, SLVT share, hold buffers, channels, clock insertion delay and skew of the routed layouts |
 | `make flat-timing` | setup and hold of the top with the eight tiles as routed netlists, in every mode at SS and FF |
 | `make tile-budgets` | what the routed top delivers to or needs from each group of tile pins, against the tile's port budgets |
-| `make images` | the scaled layout pictures of both levels in `doc/images/` from the routed layouts |
+| `make images` | the layout pictures in `doc/images/`: the tile, the top on its side and the cross-connect close up |
+| `make tile-loop-timing TILE_STAGE=3_place` | setup of the packer's fill-level loop and decision paths at a stage of the tile |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command and the scripts above |
 
 Run records and the table of runs are in [runs/](runs/runs.rst). Open items stand in
