@@ -26,7 +26,9 @@ up between tiles 3 and 4.
 ## Status
 
 Both levels are signed off on the closure's RTL: the whole run of the sign-off command gave SIGNOFF
-PASS at the tile and at the top, every project script passes but `make tile-budgets`, which misses the `time_count` budget by 0.84 ps (below), and no sign-off item is open ([signoff/pending](signoff/pending) is empty). The closure fixed two weaknesses at their cause: a
+PASS at the tile and at the top, every project script passes but `make tile-budgets`, which
+misses the `time_count` budget by 0.84 ps (below), and no sign-off item is open
+([signoff/pending](signoff/pending) is empty). The closure fixed two weaknesses at their cause: a
 FLAG lane may now send up to four extra flags, so that a tester repeating one recovered frame
 whose escaped FCS bytes regenerate as 0x5E can no longer drain the packer's reserve, and the APB
 bridge has link resets in both domains, so that its reset handshake holds at any ratio of the two
@@ -38,7 +40,9 @@ Resets and the APB crossing). Each fix has a test that fails on the RTL as froze
 
 The figures come from layouts built by `make`: the tile from commit `7944e29` and the top from
 commit `d680349` (with that tile), and from the whole runs `signoff run signoff/posm_tile.toml
---record` on `7944e29` and `signoff run signoff/posm_top.toml --record` on `d680349`. Figures
+--record` on `7944e29` and `signoff run signoff/posm_top.toml --record` on `d680349`; the top's
+run checks (its `levels` item) that the tile's run still stands on `d680349`, since none of the
+tile's inputs changed between the two commits. Figures
 marked (sign-off) come from those runs, the shift-mode drop from the runs `--only power,ir` of
 `signoff/posm_tile_shift_ir.toml` and `signoff/posm_top_shift_ir.toml` on the same layouts, and the
 others from the project's scripts on the same layouts (`make targets flat-timing shift-sim
@@ -70,17 +74,26 @@ change only documents, pictures and settings that no layout or sign-off run read
 | Bridge proofs with free clocks (`make bridge-formal`) | proved within the budget | `lemma_any_ratio` 34 s, `any_ratio` 86 min 40 s of 120 | |
 | Survivors of the mutant runs | better test or proof | 4, all settled (below) | 6: five settled, one (101) open |
 
-Open: the top's mutant 101 (below), and the tile port budget of `time_count`, which the routed top needs 0.84 ps later than
-the tile's 500 ps (`make tile-budgets` fails on it and stays in as a listed miss). The tile's own
-sign-off slack on those inputs and flat timing across the boundary (+133.5 ps setup) cover it; the
-budget was not raised, because that would change the tile's constraints after its sign-off.
+Open: the top's mutant 101 (below), and the tile port budget of `time_count`, which the routed top
+needs 0.84 ps later than the tile's 500 ps (`make tile-budgets` fails on it and stays in as a listed
+miss). The tile's own sign-off slack on those inputs and flat timing across the boundary (+133.5 ps
+setup) cover it; the budget was not raised, because that would change the tile's constraints after
+its sign-off.
 
 The tile's survivors: one (a first-byte write of lane 10 at output byte 7) is unreachable, as a
 search of every state of the packer from reset shows (`tests/mutants/2_lane_start.py`); one (the
 core side's outstanding flag never set) is proved to change no output (`make mutant-formal
-MUTANT_FORMAL_PATCH=tests/mutants/17_outstanding.patch`); and two in the bridge's link-up are
-caught by the stress simulation at 909 ps, which the sign-off bench cannot do, as it never resets
-one domain within a few cycles of the other. Of the top's six, one (an open-frame byte of lane 8 at offset 2) is unreachable (`tests/mutants/8_open_offset.py`), three are proved to change no output (`make mutant-equiv` with `tests/mutants/20_clamp.patch` and `102_entry_valid.patch`, and the bridge's `req_addr` mutant by `make mutant-formal bridge-formal`), one is caught by the stress simulation at 909 ps, and one, `new_recover` of tile 2's lane stream inverted at stage 6, is open: no case sends tile 2 a recovery frame of 12 to 15 bytes whose FCS starts in its first word. A frame added to tile 2 of the `recover` case kills it in a bench built with the mutation, and is left for the next change of the cases, as it would change the bench after both sign-off runs ([verification plan](doc/verification.rst), section Mutants).
+MUTANT_FORMAL_PATCH=tests/mutants/17_outstanding.patch`); and two in the bridge's link-up are caught
+by the stress simulation at 909 ps, which the sign-off bench cannot do, as it never resets one
+domain within a few cycles of the other. Of the top's six, one (an open-frame byte of lane 8 at
+offset 2) is unreachable (`tests/mutants/8_open_offset.py`), three are proved to change no output
+(`make mutant-equiv` with `tests/mutants/20_clamp.patch` and `102_entry_valid.patch`, and the
+bridge's `req_addr` mutant by `make mutant-formal bridge-formal`), one is caught by the stress
+simulation at 909 ps, and one, `new_recover` of tile 2's lane stream inverted at stage 6, is open:
+no case sends tile 2 a recovery frame of 12 to 15 bytes whose FCS starts in its first word. A frame
+added to tile 2 of the `recover` case kills it in a bench built with the mutation, and is left for
+the next change of the cases, as it would change the bench after both sign-off runs ([verification
+plan](doc/verification.rst), section Mutants).
 
 The hold margin of every repair and ECO step is stated with its reason ([specification](doc/spec.rst),
 section Hold margins). Flat timing's port paths now keep +7.5 ps of hold, above the tile's own
