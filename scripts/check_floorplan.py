@@ -347,6 +347,12 @@ def check_chains(design, map_path, report):
                                                                                 "all links"))
         report.check("sync" not in elements[-1]["instance"],
                      "chain %d does not end on a synchronizer (%s)" % (chain, elements[-1]["instance"]))
+        # The last flop before each lockup latch drives the latch, so it may not be a synchronizer
+        # stage either.
+        ahead = [elements[index - 1]["instance"] for index, row in enumerate(elements)
+                 if index > 0 and row["cell"].startswith("DLL") and "sync" in elements[index - 1]["instance"]]
+        report.check(not ahead, "chain %d has no synchronizer ahead of a lockup latch (%s)"
+                     % (chain, ", ".join(ahead) or "none"))
 
     spread = 100.0 * (max(group_flops) - min(group_flops)) / max(max(group_flops), 1)
     report.check(spread <= GROUP_SPREAD_PCT, "group flop counts %s differ by %.1f%%, at most %.0f%%"
