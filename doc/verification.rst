@@ -301,7 +301,9 @@ insertion delay and skew.
 
 Each script was seen to fail on bad input: a map with two entries swapped or one dropped, a chain
 left open, an input wired to a scan enable, a controller giving one pulse, a truncated DEF or
-SPEF, a missing report, and a session that ran out of time.
+SPEF, a missing report, and a session that ran out of time. The floorplan check's item on
+synchronizer stages ahead of a lockup latch fails on the scan map of the tile of ``9b58d62``,
+whose monitor synchronizer drove the latch of chain 5.
 
 Known weaknesses
 ----------------
