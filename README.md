@@ -46,8 +46,9 @@ tile's inputs changed between the two commits. Figures
 marked (sign-off) come from those runs, the shift-mode drop from the runs `--only power,ir` of
 `signoff/posm_tile_shift_ir.toml` and `signoff/posm_top_shift_ir.toml` on the same layouts, and the
 others from the project's scripts on the same layouts (`make targets flat-timing shift-sim
-shift-sim-top capture-sim xcheck tile-equiv top-equiv tile-budgets`). Commits after `d680349`
-change only documents, pictures and settings that no layout or sign-off run reads.
+shift-sim-top capture-sim xcheck tile-equiv top-equiv tile-budgets`). Commits after `d680349` change only documents, pictures, survivor evidence, settings that no
+layout or sign-off run reads, and one more item of the floorplan check, which passes on the same
+tile.
 
 | Target | Limit | Tile | Top |
 |---|---|---|---|
