@@ -40,15 +40,15 @@ Resets and the APB crossing). Each fix has a test that fails on the RTL as froze
 
 The figures come from layouts built by `make`: the tile from commit `7944e29` and the top from
 commit `d680349` (with that tile), and from the whole runs `signoff run signoff/posm_tile.toml
---record` on `7944e29` and `signoff run signoff/posm_top.toml --record` on `d680349`; the top's
-run checks (its `levels` item) that the tile's run still stands on `d680349`, since none of the
-tile's inputs changed between the two commits. Figures
-marked (sign-off) come from those runs, the shift-mode drop from the runs `--only power,ir` of
-`signoff/posm_tile_shift_ir.toml` and `signoff/posm_top_shift_ir.toml` on the same layouts, and the
-others from the project's scripts on the same layouts (`make targets flat-timing shift-sim
-shift-sim-top capture-sim xcheck tile-equiv top-equiv tile-budgets`). Commits after `d680349` change only documents, pictures, survivor evidence, settings that no
-layout or sign-off run reads, and one more item of the floorplan check, which passes on the same
-tile.
+--record` on `7944e29` and `signoff run signoff/posm_top.toml --record` on `d680349`; the top's run
+checks (its `levels` item) that the tile's run still stands on `d680349`, since none of the tile's
+inputs changed between the two commits. Figures marked (sign-off) come from those runs, the
+shift-mode drop from the runs `--only power,ir` of `signoff/posm_tile_shift_ir.toml` and
+`signoff/posm_top_shift_ir.toml` on the same layouts, and the others from the project's scripts on
+the same layouts (`make targets flat-timing shift-sim shift-sim-top capture-sim xcheck tile-equiv
+top-equiv tile-budgets`). Commits after `d680349` change only documents, pictures, survivor
+evidence, settings that no layout or sign-off run reads, and one more item of the floorplan check,
+which passes on the same tile.
 
 | Target | Limit | Tile | Top |
 |---|---|---|---|
