@@ -95,31 +95,41 @@ def place(backlog, word):
 # SEARCH
 # Every state starts from a core reset with the backlog at the reserve. Words that would take the
 # backlog above the bound are left out, because the injector accepts no word that does.
-def search(lane, bound):
+def walk(lane, bound, visit):
+    """Call visit(backlog, state, word, placed) for every reachable word; return the state count."""
     classes = {state: words(state, lane) for state in STATES}
     seen = {(RESERVE, state) for state in STATES}
     queue = list(seen)
-    starts = {}
-    lowest_widened = None
-    lowest_backlog = RESERVE
     while queue:
         backlog, state = queue.pop()
         for word in classes[state]:
-            following, start, sent, widened = place(backlog, word)
+            placed = place(backlog, word)
+            following = placed[0]
             if following < 0:
                 raise m.ModelError("packer underrun after backlog %d in state %s" % (backlog, state))
             if following > bound:
                 continue
-            if sent:
-                starts.setdefault(start, (backlog, state, word))
-                if lowest_widened is None or widened < lowest_widened:
-                    lowest_widened = widened
-            lowest_backlog = min(lowest_backlog, following)
+            visit(backlog, state, word, placed)
             if (following, word[0]) not in seen:
                 seen.add((following, word[0]))
                 queue.append((following, word[0]))
-    return starts, lowest_widened, lowest_backlog, len(seen)
+    return len(seen)
 
+
+def search(lane, bound):
+    starts = {}
+    lowest = {"widened": None, "backlog": RESERVE}
+
+    def visit(backlog, state, word, placed):
+        following, start, sent, widened = placed
+        if sent:
+            starts.setdefault(start, (backlog, state, word))
+            if lowest["widened"] is None or widened < lowest["widened"]:
+                lowest["widened"] = widened
+        lowest["backlog"] = min(lowest["backlog"], following)
+
+    states = walk(lane, bound, visit)
+    return starts, lowest["widened"], lowest["backlog"], states
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)

@@ -26,24 +26,15 @@ def rtl_position(backlog, word):
 
 
 def search(lane, bound):
-    classes = {state: lane_start.words(state, lane) for state in lane_start.STATES}
-    seen = {(m.RESERVE, state) for state in lane_start.STATES}
-    queue = list(seen)
-    lowest = None
-    while queue:
-        backlog, state = queue.pop()
-        for word in classes[state]:
-            following, _, _, _ = lane_start.place(backlog, word)
-            if following > bound:
-                continue
-            position = rtl_position(backlog, word)
-            if lowest is None or position < lowest[0]:
-                lowest = (position, backlog, state, word)
-            if (following, word[0]) not in seen:
-                seen.add((following, word[0]))
-                queue.append((following, word[0]))
-    return lowest, len(seen)
+    lowest = []
 
+    def visit(backlog, state, word, placed):
+        position = rtl_position(backlog, word)
+        if not lowest or position < lowest[0][0]:
+            lowest[:] = [(position, backlog, state, word)]
+
+    states = lane_start.walk(lane, bound, visit)
+    return lowest[0], states
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
