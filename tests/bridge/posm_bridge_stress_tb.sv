@@ -99,7 +99,7 @@ module posm_bridge_stress_tb;
   // Each pulse resets one domain for 0.1 to 40 ns, so that its edges fall anywhere in the
   // handshake of the bridge.
   // The power-on reset falls after time 0, so that the synchronizers see its edge, and lasts two
-  // cycles of the slower clock.
+  // reset units and 20 ns; the synchronizers then hold each domain for two of its own edges.
   initial begin
     #1;
     apb_rst_n = 1'b0;
