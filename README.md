@@ -70,9 +70,9 @@ which passes on the same tile.
 | Tile port budgets against the routed top (`make tile-budgets`) | top's need within the budget | rx 624 / 650 ps, time_count 500.8 / 500 ps (missed by 0.84 ps), capture_start 476 / 500 ps, APB inputs 6.20 / 6.5 ns, tx 598 / 700 ps, APB outputs 5.74 / 6.0 ns | |
 | Equivalence to the RTL | proved | routed tile proved | routed top proved (tiles as black boxes) |
 | Scan shift, capture pulses, four-state reset | every chain, two pulses, no X | 8 of 8 chains | 68 of 68 chains, 9 of 9 controllers, no X |
-| Repeated recovered frames (bench, case `repeat`) | no short word | passes; fails on the RTL as frozen | same |
-| APB bridge under random resets of either domain (`make bridge-stress bridge-stress-near-clocks`) | every access answered with its own result | 200 of 200 seeds with core clocks of 909 ps, 10, 13, 25 and 100 ns (2.2 million accesses checked); the first bridge fails 12 and 15 of 100 seeds at 10 and 13 ns | same RTL, not run alone |
-| Bridge proofs with free clocks (`make bridge-formal`) | proved within the budget | `lemma_any_ratio` 34 s, `any_ratio` 86 min 40 s of 120 | |
+| Repeated recovered frames (bench, case `repeat`) | no short word | passes (sign-off bench); fails on the RTL as frozen, `58be0b0` | same |
+| APB bridge under random resets of either domain (`make bridge-stress bridge-stress-near-clocks`) | every access answered with its own result | 200 of 200 seeds with core clocks of 909 ps, 10, 13, 25 and 100 ns (2.2 million accesses checked); the first bridge fails 12 and 15 of 100 seeds at 10 and 13 ns (stress bench of `8526aa4`) | same RTL, not run alone |
+| Bridge proofs with free clocks (`make bridge-formal`) | proved within the budget | `lemma_any_ratio` 34 s, `any_ratio` 86 min 40 s of 120 (bridge of `bdafb28`, unchanged since) | |
 | Survivors of the mutant runs | better test or proof | 4, all settled (below) | 6: five settled, one (101) open |
 
 Open: the top's mutant 101 (below), and the tile port budget of `time_count`, which the routed top
