@@ -825,6 +825,12 @@ def case_recover():
                                 masks))
     port.flags(LANES * 3)
 
+    # A recovery frame of 12 bytes whose FCS starts in its first word: the word that opens the
+    # frame already carries the FCS, so the recovery flag of the frame must travel with that word.
+    port.pad_to_lane(0)
+    port.frame([0x21, 0x43, 0x65, 0x87, 0xA9, 0xCB, 0xED, 0x0F])
+    port.flags(LANES * 3)
+
     # A recovery frame above 32,768 bytes has its FCS split 2 + 2 over two words, three invalid
     # cycles apart, so the regenerated FCS is ready for the second word only and must not be used.
     long_length = 32800
