@@ -653,8 +653,11 @@ period after the one before, so that the current of a shift cycle is spread over
   ``shift_clk3`` to ``shift_clk0`` would read one bit twice at the start of each shift burst.
 - Tile ``k`` chain ``c`` is top chain ``8k + c``. The top's flops form four groups and the
   chains 64 to 67.
-- Not scanned: the reset synchronizer flops and the capture pulse controller's flops. No chain ends
-  on the first stage of a synchronizer.
+- Not scanned: the reset synchronizer flops, the capture pulse controller's flops and the flops
+  of the APB bridge's link resets, and at the top also the ``capture_start`` synchronizer and its
+  stages. All of them run on the raw ``core_clk`` or ``apb_clk``, which no shift clock reaches.
+  The chain map lists each one with its rule (19 in a tile, 39 of the top's own). No group's
+  segment of a chain ends on a synchronizer stage.
 - APB flops shift on ``shift_clk[g]`` through separate root muxes.
 
 The scan ports stand in the RTL (``scan_in`` unused, ``scan_out`` tied 0). The scan script swaps
