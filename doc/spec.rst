@@ -765,8 +765,9 @@ timebase and control nets. A 20 um strip gave 728 tracks, which did not fit. The
 widened to 39.744 um, a multiple of the 1.728 um grid. A 9.99 um channel has about 480 usable
 horizontal tracks on M2, M4 and M6 against the 157 south nets of a tile.
 
-Tile corners sit on multiples of 1.728 um in x and 2.16 um in y, the common multiples of the site,
-row and M3 to M7 track pitches, so that the tile's pins stay on the top's tracks. The tile pitch is
+Tile corners sit on multiples of 1.728 um in x, a common multiple of the site and of the M3, M5
+and M7 track pitches, and of 2.16 um in y, a common multiple of the row and of the M2 and M4 track
+pitches, so that the tile's M4 and M5 pins stay on the top's tracks. The tile pitch is
 the smallest multiple of 2.16 um that leaves a channel of at least 9.5 um. At 7.83 um the channel
 under the middle tile overflowed in global routing where its south pins turn into the strip. The
 die follows from
@@ -804,7 +805,7 @@ Power
 -----
 
 Bump sites lie on a 45 um square grid over the die, VDD and VSS alternating as on a checkerboard,
-4 columns by 24 rows. Each bump is given to sign-off as feed points on the M9 straps under
+4 columns by 25 rows. Each bump is given to sign-off as feed points on the M9 straps under
 it.
 
 - Tile grid: M1 and M2 rails, M5 vertical and M6 horizontal straps. The M6 straps are the tile's
@@ -832,8 +833,10 @@ limits files hold these two figures.
 Shift IR is judged at the power of the busiest quarter of the shift cycle, taken from the shift
 simulation's activity, against the same figures. That is stricter than the requirement (2.4% where
 3% is allowed). With four balanced groups the busiest quarter carries the energy of one shift cycle
-spread over 5 ns, about a fifth to a third of the functional power, so no cost is expected. If shift
-IR ever binds, it is listed as pending with its figure against 3%.
+spread over 5 ns. Before layout that was estimated at a fifth to a third of the functional power.
+The sign-off runs measured more, 0.56 of the functional power in the tile and 0.59 in the top, and
+the drop still stays within both limits. If shift IR ever binds, it is listed as pending with its
+figure against 3%.
 
 Timing budgets
 --------------
