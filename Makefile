@@ -21,6 +21,8 @@ include tools/equiv.mk
 include tools/flat.mk
 include tools/budgets.mk
 include tools/mutants.mk
+include tools/views.mk
+include tools/abstract.mk
 
 # REFERENCE MODEL AND TEST CASES
 cases:
@@ -98,6 +100,50 @@ bridge-formal:
 	$(MAKE) mutant-formal MUTANT_FORMAL_WORK=build/mutants/107_any_ratio \
 	  MUTANT_FORMAL_TASKS="lemma_any_ratio any_ratio" MUTANT_FORMAL_SECONDS=$(BRIDGE_FORMAL_SECONDS)
 
+# EVIDENCE FOR THE SURVIVING MUTANTS
+# Each survivor of the sign-off mutant runs that no bench case catches is settled here, as the
+# verification plan lists them: state searches that show the mutated state unreachable, proofs that
+# the mutant changes no output, and the bridge's stress bench, which must fail every seed on each
+# of the link-up mutants.
+SURVIVOR_WORK           = build/mutants/survivors
+SURVIVOR_STRESS_PATCHES = tests/mutants/21_link_inverted.patch tests/mutants/91_live_early.patch \
+                          tests/mutants/95_live_inverted.patch
+SURVIVOR_STRESS_SEEDS  ?= 20
+
+.PHONY: survivors survivor-searches survivor-proofs survivor-stress
+
+survivors: survivor-searches survivor-proofs survivor-stress
+
+survivor-searches:
+	$(PYTHON) tests/mutants/2_lane_start.py 10
+	$(PYTHON) tests/mutants/3_lane_position.py 8
+	$(PYTHON) tests/mutants/8_open_offset.py 8
+
+survivor-proofs:
+	$(MAKE) mutant-equiv MUTANT_PATCH=tests/mutants/20_clamp.patch
+	$(MAKE) mutant-equiv MUTANT_PATCH=tests/mutants/102_entry_valid.patch MUTANT_TOP=posm_fcs_regen \
+	  MUTANT_RTL="rtl/posm_pkg.sv rtl/posm_front_pkg.sv rtl/posm_crc_loop.sv rtl/posm_fcs_regen.sv"
+	$(MAKE) mutant-formal MUTANT_FORMAL_PATCH=tests/mutants/17_outstanding.patch \
+	  MUTANT_FORMAL_WORK=build/mutants/17_formal
+
+survivor-stress:
+	status=0; \
+	for patch in $(SURVIVOR_STRESS_PATCHES); do \
+	  name=$$(basename $$patch .patch); copy=$(SURVIVOR_WORK)/$$name; \
+	  rm -rf $$copy && mkdir -p $$copy/scripts $$copy/tools && \
+	  cp -r rtl tests $$copy/ && cp scripts/bridge_stress.sh $$copy/scripts/ && \
+	  cp tools/fourstate_sim.sh $$copy/tools/ && \
+	  patch -d $$copy -p1 --no-backup-if-mismatch -s < $$patch || { status=1; continue; }; \
+	  BRIDGE_STRESS_WORK=$$copy/stress $$copy/scripts/bridge_stress.sh $(SURVIVOR_STRESS_SEEDS) 909 \
+	    > $$copy/stress.log 2>&1; \
+	  summary=$$(grep "^bridge-stress: [0-9]* of" $$copy/stress.log); \
+	  caught=$$(grep -l "^ERROR: .*posm_bridge_stress_tb.sv" $$copy/stress/seed_*.log 2>/dev/null | wc -l); \
+	  echo "survivor-stress: $$name: $${summary:-no verdict line}; $$caught seeds stopped by the bench's checks"; \
+	  echo "$$summary" | grep -q "^bridge-stress: 0 of $(SURVIVOR_STRESS_SEEDS) seeds pass" || status=1; \
+	  [ $$caught -eq $(SURVIVOR_STRESS_SEEDS) ] || status=1; \
+	done; \
+	exit $$status
+
 # TEST-MODE CHECKS
 xcheck:
 	scripts/xcheck.sh
@@ -159,26 +205,71 @@ images: tile-final top-final
 	convert build/top/final/posm_top.png -rotate -90 -resize 1600x -colors 256 doc/images/posm_top.png
 	convert build/top/final/posm_top_middle.png -resize 1000x -colors 256 doc/images/posm_top_middle.png
 
+# SCAN CHAIN MAP
+# The generator of the chain and stagger-group map in the hand-off views, on small netlists made by
+# hand and on bad copies of them.
+.PHONY: chain-map-test
+chain-map-test:
+	tests/chain_map/run.sh
+
 # CONTINUOUS INTEGRATION
 # The flow runs through placement of the tile, whose placed netlist is proved equal to the RTL.
-ci: bench model-check xcheck bridge-stress mutant-equiv floorplan-check
+ci: bench model-check xcheck bridge-stress mutant-equiv floorplan-check chain-map-test
 	$(MAKE) tile-equiv EQ_STAGE=3_place
 	$(MAKE) early
 
 # SIGN-OFF OF BOTH LEVELS, FROM A CLEAN CHECKOUT TO GDS
 # Each level is judged in full, and its drop analysis again in shift mode, on the busiest quarter
-# of a shift cycle. The project's own scripts follow.
-signoff-tile: tile-abstract
-	signoff run signoff/posm_tile.toml -j $(SIGNOFF_JOBS)
+# of a shift cycle. SIGNOFF_RUN_FLAGS = --release applies the release bars to both whole runs.
+SIGNOFF_RUN_FLAGS ?=
+SIGNOFF_LOGS      = build/signoff-logs
+
+.PHONY: signoff-tile-run signoff-top-run release
+
+signoff-tile-run:
+	signoff run signoff/posm_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_FLAGS)
 	signoff run signoff/posm_tile_shift_ir.toml --only power,ir --out build/signoff/tile-shift-ir -j $(SIGNOFF_JOBS)
 
-signoff-top: top signoff-tile
-	signoff run signoff/posm_top.toml -j $(SIGNOFF_JOBS)
+signoff-top-run:
+	signoff run signoff/posm_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_FLAGS)
 	signoff run signoff/posm_top_shift_ir.toml --only power,ir --out build/signoff/top-shift-ir -j $(SIGNOFF_JOBS)
 
-signoff: signoff-top
-	$(MAKE) -k tile-equiv top-equiv shift-sim shift-sim-top capture-sim xcheck bridge-stress \
-	  bridge-stress-near-clocks mutant-equiv mutant-formal bridge-formal targets flat-timing tile-budgets
+signoff-tile: tile-abstract
+	$(MAKE) signoff-tile-run
+
+signoff-top: top signoff-tile
+	$(MAKE) signoff-top-run
+
+# The proofs and benches that need no layout start at once and run beside the layout and the
+# sign-off runs. The top's layout is built while the tile is judged. The scripts on the routed
+# levels come last, with the layouts taken as built (-o), so that no flow stage runs twice.
+SIGNOFF_PROOFS  = bridge-formal mutant-formal survivors mutant-equiv bridge-stress bridge-stress-near-clocks xcheck
+SIGNOFF_SCRIPTS = tile-equiv top-equiv shift-sim shift-sim-top capture-sim targets flat-timing tile-budgets \
+                  abstract-check
+SIGNOFF_PARALLEL ?= 3
+
+signoff:
+	mkdir -p $(SIGNOFF_LOGS)
+	status=0; \
+	$(MAKE) -k -j $(SIGNOFF_PARALLEL) $(SIGNOFF_PROOFS) > $(SIGNOFF_LOGS)/proofs.log 2>&1 & proofs=$$!; \
+	$(MAKE) tile-abstract || status=1; \
+	$(MAKE) top > $(SIGNOFF_LOGS)/top.log 2>&1 & top=$$!; \
+	$(MAKE) signoff-tile-run || status=1; \
+	wait $$top || { status=1; tail -30 $(SIGNOFF_LOGS)/top.log; }; \
+	$(MAKE) signoff-top-run || status=1; \
+	$(MAKE) -k -j $(SIGNOFF_PARALLEL) -o tile-final -o top-final $(SIGNOFF_SCRIPTS) || status=1; \
+	$(MAKE) views || status=1; \
+	wait $$proofs || status=1; \
+	grep -E "^(bridge-stress|survivor-stress|mutant-equiv|mutant-formal|lane|xcheck|make.*Error)" \
+	  $(SIGNOFF_LOGS)/proofs.log; \
+	echo "make signoff: $$([ $$status -eq 0 ] && echo every step passed || echo a step failed)"; \
+	exit $$status
+
+# A release: the same from an empty build folder, with the release bars on both whole runs.
+release:
+	test ! -e build/tile && test ! -e build/top && test ! -e build/signoff || \
+	  { echo "release: the build folder is not empty"; exit 1; }
+	$(MAKE) signoff SIGNOFF_RUN_FLAGS=--release
 
 clean:
 	rm -rf build/tile build/top build/signoff build/equiv

@@ -126,7 +126,8 @@ not to change any output:
 
 The closure's whole runs drew new mutants. The tile's run on ``7944e29`` caught 27 of 30 (one
 more proved equivalent by the command) and 19 of 20, and the top's on ``d680349`` 28 of 30 and 16
-of 20. Every survivor but one is settled:
+of 20. Every survivor is settled, mutant 101 by a case added after the run, and ``make survivors``
+(part of ``make signoff``) reruns the searches, proofs and stress runs that settle the others:
 
 .. list-table::
    :header-rows: 1
@@ -168,10 +169,11 @@ of 20. Every survivor but one is settled:
        ``bridge-formal``)
    * - top 101
      - ``new_recover`` of the lane stream inverted at stage 6 of tile 2
-     - open: only a recovery frame of 12 to 15 bytes whose FCS starts in its first word reads the
-       bit, and tile 2's traffic has none. Adding such a frame to tile 2 of ``recover`` kills it
-       in a bench built with the bit inverted in every tile; the case is not changed on this
-       commit, because it would change the bench after both sign-off runs.
+     - caught: only a recovery frame of 12 to 15 bytes whose FCS starts in its first word reads
+       the bit, and tile 2's traffic had none. Case ``recover`` now sends a 12-byte recovery frame
+       in tile 2 that starts in lane 0 (commit ``1c7e723``). The mutant bench of the top's
+       sign-off run fails on it with mutant 101 selected, and passed on the case before the frame
+       was added.
 
 On commit ``d58e179``, with the first bridge, task ``lemma`` passed in 32 minutes and task
 ``regs`` in 16, and with free clocks both the lemma (task ``lemma_any_ratio``, 38 steps) and the

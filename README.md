@@ -134,7 +134,12 @@ levels, the top's on its synthesized netlist. Other entry points:
 | `make tile-budgets` | what the routed top delivers to or needs from each group of tile pins, against the tile's port budgets |
 | `make images` | the layout pictures in `doc/images/`: the tile, the top on its side and the cross-connect close up |
 | `make tile-loop-timing TILE_STAGE=3_place` | setup of the packer's fill-level loop and decision paths at a stage of the tile |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command and the scripts above |
+| `make survivors` | the state searches, proofs and stress runs that settle the surviving mutants of the sign-off runs |
+| `make abstract-check` | every path through a tile pin timed with the tile's Liberty view and flat, in every mode at SS, TT and FF |
+| `make views` | the hand-off views of both levels in `build/views/`: GDS, LEF, Liberty, netlist, SPEF, SDC, chain maps and a manifest |
+| `make chain-map-test` | the chain map's generator on small netlists made by hand and on bad copies of them |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command, the scripts above and the views |
+| `make release` | the same from an empty build folder, with the release bars on both whole runs of the sign-off command |
 
 Run records and the table of runs are in [runs/](runs/runs.rst). Open items stand in
 [signoff/pending](signoff/pending).
