@@ -9,20 +9,22 @@ the APB bus and the test signals, lays the bumps over it and drops its own proce
 each tile. The ports and registers are defined in *POS monitor and error injector: interface*, and
 the reasons behind the sizes and budgets are in the specification.
 
-Every figure comes from one of the runs below, on the layouts of the named commits. A release run
-repeats them, and its commit then replaces the one given here.
+Every figure comes from the run of release 1.0, one ``make release`` on commit ``d3eeea0`` from an
+empty build folder, whose layouts are byte for byte those of the tile of ``7944e29`` and the top of
+``d680349``. The parts of that run are named as follows.
 
-============================  ========================  ========================================
-Run                           Commit                    What it is
-============================  ========================  ========================================
-sign-off run of the tile      ``7944e29``               whole sign-off run of ``posm_tile``
-sign-off run of the top       ``d680349``               whole sign-off run of ``posm_top``
-shift drop runs               ``7944e29``, ``d680349``  power and drop in ``shift``, each level
-flat timing                   ``d680349``               routed tiles in place of their views
-tile budgets                  ``d680349``               ``make tile-budgets``
-scan and capture simulations  ``d680349``               ``make shift-sim-top capture-sim``
-layout targets                ``d680349``               ``make targets``
-============================  ========================  ========================================
+============================  ==========================================================
+Run                           What it is
+============================  ==========================================================
+sign-off run of the tile      whole release run of the sign-off command on ``posm_tile``
+sign-off run of the top       whole release run of the sign-off command on ``posm_top``
+shift drop runs               power and drop in ``shift``, each level
+flat timing                   ``make flat-timing``, routed tiles in place of their views
+abstract check                ``make abstract-check``, the tile's views against flat timing
+tile budgets                  ``make tile-budgets``
+scan and capture simulations  ``make shift-sim shift-sim-top capture-sim``
+layout targets                ``make targets``
+============================  ==========================================================
 
 Outline and pins
 ----------------
@@ -46,7 +48,7 @@ Tile    Origin (um)             Process monitor origin (um)
 7       (10.368, 10.800)        (125.496, 125.856)
 ======  ======================  ===================================
 
-The pins below are those of the routed top (``d680349``). Every signal pin sits on the die edge,
+The pins below are those of the routed top. Every signal pin sits on the die edge,
 the west and east ones 0.192 x 0.024 um on M4 and the south ones 0.024 x 0.192 um on M5. The north
 edge has none, and the supply pins are the M9 straps described under `Power`_.
 
@@ -147,8 +149,8 @@ TT, and the drop is static, with ideal supplies at the feed points, in percent o
 ===========  ==================================  ========  ===================================
 Mode         Workload                            Tile      Top, tiles included
 ===========  ==================================  ========  ===================================
-``func``     virus, case ``workload``            20.36 mW  169.6 mW, of it 8 x 20.19 mW tiles
-``shift``    busiest quarter of a shift cycle    11.31 mW  99.5 mW, of it 8 x 11.08 mW tiles
+``func``     virus, case ``workload``            20.36 mW  171.0 mW, of it 8 x 20.36 mW tiles
+``shift``    busiest quarter of a shift cycle    11.31 mW  101.3 mW, of it 8 x 11.31 mW tiles
 ``capture``  not measured
 ===========  ==================================  ========  ===================================
 
@@ -164,13 +166,12 @@ virus power. Drop is linear in current, so the block takes the sum of both level
 ==========  ===============  ===============  ===============  ===============  ==========
 Mode        Tile, VDD / VSS  Top, VDD / VSS   Sum, VDD / VSS   Judged (VDD)     Left of 3%
 ==========  ===============  ===============  ===============  ===============  ==========
-``func``    0.295 / 0.262%   1.031 / 0.805%   1.326 / 1.067%   1.66% (x 1.25)   1.34%
-``shift``   0.203 / 0.201%   1.065 / 0.652%   1.268 / 0.853%   1.27%            1.73%
+``func``    0.295 / 0.262%   1.031 / 0.810%   1.326 / 1.072%   1.66% (x 1.25)   1.34%
+``shift``   0.203 / 0.201%   1.066 / 0.654%   1.269 / 0.855%   1.27%            1.73%
 ==========  ===============  ===============  ===============  ===============  ==========
 
 What is left covers everything from the feed points outwards. The process monitors draw only
-their leakage here, and the top's runs drew a little less for each tile than the tile's own runs
-(see `Known limitations and open items`_).
+their leakage here.
 
 Clocks and resets
 -----------------
@@ -279,7 +280,7 @@ top, own     4       624 to 627       3                 2,501
 top, all     68      up to 1,368      3                 89,965 (and 204 latches)
 ===========  ======  ===============  ================  =============================
 
-The counts are from the chain maps of the routed tile (``7944e29``) and top (``d680349``). The
+The counts are from the chain maps of the release run. The
 shift simulation of the top passed 68 of 68 chains, with ``scan_out`` following ``scan_in`` after
 exactly as many shift cycles as the chain has flops, so a load takes 1,368 shift cycles (6.84 us).
 Each map (``*_scan_map.tsv``) gives every element's chain, position, group, instance and cell,
@@ -369,23 +370,22 @@ Known limitations and open items
 Item                            Figure and run
 ==============================  ====================================================================
 ``time_count`` tile budget      The routed top needs 500.84 ps against the tile's 500 ps (tile 7,
-                                ``time_count[12]``), 0.84 ps late (tile budgets, ``d680349``). Flat
+                                ``time_count[12]``), 0.84 ps late (tile budgets). Flat
                                 timing across the tile boundary keeps +133.5 ps of setup
-                                (``d680349``). The budget was left as the tile was signed off.
+                                (flat timing). The budget was left as the tile was signed off.
 Slew screen of the top's ECO    The twin pass repeats the screen of the resize pass. In the top's
-                                layout (``d680349``) twins went to the time stages beside tiles 5
+                                layout twins went to the time stages beside tiles 5
                                 and 7 (50.1 and 53.4 ps in the ECO's timing), and the sign-off run
                                 of the top read 37.6 ps of clock slew at TT against 60 ps. Noted,
                                 not changed.
 Process monitor                 No layout in the GDS and no power but 5,000 pW of leakage. DRC and
-                                LVS take it as its LEF pins (sign-off run of the tile, ``7944e29``).
+                                LVS take it as its LEF pins (sign-off run of the tile).
 DRC and LVS coverage            The deck ran on 36 of 169 windows of the tile and 404 of 2,016 of
                                 the top. The kit has no antenna rules and no LVS deck, so the metal
-                                was traced to the cells' pins (sign-off runs, ``7944e29`` and
-                                ``d680349``).
+                                was traced to the cells' pins (sign-off runs of the release).
 Parasitics by corner            One set of RC rules serves every corner, so the wire capacitance is
                                 the same at SS, TT and FF (44.36 pF tile, 133.65 pF top, sign-off
-                                runs, ``7944e29`` and ``d680349``).
+                                runs of the release).
 Power and drop                  Static drop only, on activity from runs without cell delays, so
                                 glitch power is left out. Capture power is not measured.
 ==============================  ====================================================================
@@ -417,4 +417,4 @@ folds the tile's clock latency into its pin checks and the bound drops it only i
 Every such pin has more than 2 ns of slack. The hold of the view can be 9.4 ps optimistic (at a
 ``scan_in`` pin in ``shift``), so a hold slack below 10 ps at a tile pin in a timing run on the
 views should be confirmed flat. The hold check of ``scan_in[1]`` is unconstrained in ``func`` and
-``capture`` in both analyses. The figures are from the layouts of ``d680349``.
+``capture`` in both analyses. The figures are from the abstract check of the release run.
