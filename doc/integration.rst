@@ -204,7 +204,7 @@ resets stay on them.
 Each tile and the top have one APB bridge, which crosses with a request and an acknowledge toggle
 through two-flop synchronizers and holds address and data while they settle. The constraints bound
 these crossings by one core period. The bridge's reset handshake is proved for any ratio of the two
-clocks (``make bridge-formal`` on ``bdafb28``, the bridge unchanged since), and the stress
+clocks (``make bridge-formal`` on ``bdafb28``, and again on ``d3eeea0`` when run alone), and the stress
 simulation passes 200 of 200 seeds with core clocks of 909 ps, 10, 13, 25 and 100 ns against a
 10 ns ``apb_clk``. Timing is closed for a 10 ns ``apb_clk`` only. An access takes five to six APB
 cycles.

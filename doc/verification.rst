@@ -183,7 +183,10 @@ first bridge's reset handshake at other clock ratios, which the link resets now 
 unchanged. On commit ``bdafb28`` ``make mutant-formal`` passes ``lemma`` in 13 minutes 25 s and
 ``regs`` in 16 minutes 46 s, and ``make bridge-formal`` passes ``lemma_any_ratio`` in 34 s and
 ``any_ratio``, the whole comparison with free clocks, in 86 minutes 40 s, within its budget of
-120 minutes (``BRIDGE_FORMAL_SECONDS``). The bridge has not changed since. The
+120 minutes (``BRIDGE_FORMAL_SECONDS``). The bridge has not changed since. In the release run on
+``d3eeea0``, beside the layouts and both sign-off runs, ``any_ratio`` ran out of that budget with
+no answer, and run again alone on the same commit it passed in 82 minutes 35 s. Its PDR engine
+takes a different course from run to run, so its time under load is not bounded by the budget. The
 free-clock lemma found one more fault on the way, in the first version of the new bridge (design
 review, V10). Task ``regs`` holds only the core clock, so ``lemma_any_ratio`` and ``regs``
 together prove the whole comparison at any clock ratio.

@@ -327,6 +327,28 @@ count. Area is placed standard-cell area. Records of the runs are beside this ta
      - 0
      - 3,514 (top's own)
      - "Closure: packer reserve, injector bound and bridge link resets"
+   * - Release 1.0, from an empty build folder
+     - tile
+     - ``d3eeea0``
+     - release sign-off, SIGNOFF PASS; same DEF as ``7944e29``
+     - +10.9 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - 0
+     - 0
+     - 8,184
+     - "Release 1.0"
+   * - Release 1.0, from an empty build folder
+     - top
+     - ``d3eeea0``
+     - release sign-off, SIGNOFF PASS; same DEF as ``d680349``
+     - +41.7 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     - 0
+     - 0
+     - 3,514 (top's own)
+     - "Release 1.0"
 
 Runs that build no layout have records of their own beside this table: "Surviving mutants of the
 top settled, and the bridge's handshake limited to the specified clocks" (proofs and simulations

@@ -9,98 +9,117 @@ word that arrives. The top holds the eight tiles, an 8x8 egress cross-connect, t
 the shared timebase that time-stamps every injected error. The block is built in ASAP7 at 1.1 GHz
 with full scan in four staggered shift groups and at-speed capture.
 
-![Routed tile](doc/images/posm_tile.png)
-
-The specification and plan are in [doc/spec.rst](doc/spec.rst), the ports and registers in
-[doc/interface.rst](doc/interface.rst), the verification plan in
-[doc/verification.rst](doc/verification.rst), and the review of the plan in
-[doc/design_review.rst](doc/design_review.rst).
-
 ![Routed top, turned on its side with tile 0 at the left](doc/images/posm_top.png)
 
-The top's die is shown on its side, north to the left: the column of eight tiles with the 10 um
-channels between them, the strip to the east (at the top of the picture) with the cross-connect
-at mid-height, which [doc/images/posm_top_middle.png](doc/images/posm_top_middle.png) shows close
-up between tiles 3 and 4.
+The die is shown on its side, north to the left: the column of eight tiles with 10 um channels
+between them, and the strip of the top's own logic along the top edge of the picture, with the
+cross-connect at mid-height. [The routed tile](doc/images/posm_tile.png) and [a close-up of the
+cross-connect](doc/images/posm_top_middle.png) are beside it.
 
-## Status
+## Release 1.0
 
-Both levels are signed off on the closure's RTL: the whole run of the sign-off command gave SIGNOFF
-PASS at the tile and at the top, every project script passes but `make tile-budgets`, which
-misses the `time_count` budget by 0.84 ps (below), and no sign-off item is open
-([signoff/pending](signoff/pending) is empty). The closure fixed two weaknesses at their cause: a
-FLAG lane may now send up to four extra flags, so that a tester repeating one recovered frame
-whose escaped FCS bytes regenerate as 0x5E can no longer drain the packer's reserve, and the APB
-bridge has link resets in both domains, so that its reset handshake holds at any ratio of the two
-clocks. A review of both changes before their RTL added a third, the injector's bound, which now
-keeps a recovery reserve until the frame's closing flag ([design review](doc/design_review.rst),
-section Closure review; [specification](doc/spec.rst), sections Packer, Latency and backlog, and
-Resets and the APB crossing). Each fix has a test that fails on the RTL as frozen and passes now
-([runs](runs/runs.rst), record "Closure: packer reserve, injector bound and bridge link resets").
+Release 1.0 is commit `d3eeea0` (tag `v1.0`). On a fresh clone of that commit, with an empty
+build folder, one `make release` (8 layout threads, 8 sign-off jobs) rebuilt both levels to GDS,
+ran the sign-off command on both with the release bars (`signoff run --release`), ran every
+project script and built the hand-off views, in 2 h 19 min. The run record is in [runs/](runs/runs.rst),
+"Release 1.0".
 
-The figures come from layouts built by `make`: the tile from commit `7944e29` and the top from
-commit `d680349` (with that tile), and from the whole runs `signoff run signoff/posm_tile.toml
---record` on `7944e29` and `signoff run signoff/posm_top.toml --record` on `d680349`; the top's run
-checks (its `levels` item) that the tile's run still stands on `d680349`, since none of the tile's
-inputs changed between the two commits. Figures marked (sign-off) come from those runs, the
-shift-mode drop from the runs `--only power,ir` of `signoff/posm_tile_shift_ir.toml` and
-`signoff/posm_top_shift_ir.toml` on the same layouts, and the others from the project's scripts on
-the same layouts (`make targets flat-timing shift-sim shift-sim-top capture-sim xcheck tile-equiv
-top-equiv tile-budgets`). Commits after `d680349` change only documents, pictures, survivor
-evidence, settings that no layout or sign-off run reads, and one more item of the floorplan check,
-which passes on the same tile.
+- **Signed off:** both levels. The sign-off command gave SIGNOFF PASS at the tile and at the top in
+  release runs, and [signoff/pending](signoff/pending) is empty.
+- **Project scripts:** every one passes in the release run but two. `make tile-budgets` stays in
+  as a listed miss: the routed top delivers tile 7's `time_count` 0.84 ps after the tile's 500 ps
+  input budget, while flat timing across that boundary has +133.5 ps of setup (see Known
+  limitations). `make bridge-formal`'s whole free-clock comparison ran out of its 120-minute
+  budget beside the layouts and both sign-off runs; run again alone on the same clone and commit,
+  it passed in 82 min 35 s.
+- **Same layouts:** the release run's tile and top DEFs are byte for byte those of the sign-off
+  runs before it (tile of `7944e29`, top of `d680349`), so the layouts repeat at a fixed thread
+  count. Commits after `d3eeea0` change only documents.
+
+The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC per mode, chain maps
+and a manifest) come from `make views` in the same run, and
+[doc/integration.rst](doc/integration.rst) is written for the chip team that places the block.
+
+## Targets and figures
+
+Every figure comes from the release run on `d3eeea0`: (sign-off) from the whole release runs of
+`signoff/posm_tile.toml` and `signoff/posm_top.toml`, the shift-mode drop from the runs `--only
+power,ir` of `signoff/posm_tile_shift_ir.toml` and `signoff/posm_top_shift_ir.toml`, and the rest
+from the project script named in the row.
 
 | Target | Limit | Tile | Top |
 |---|---|---|---|
 | Setup slack at SS, func / capture / shift | >= 0 | +10.9 / +10.9 / +134.7 ps (sign-off) | +41.7 / +41.7 / +170.3 ps (sign-off) |
 | Hold slack, worst of SS, TT and FF, all modes | >= 0 | +6.4 ps (sign-off) | +8.5 ps (sign-off) |
-| Flat timing across the tiles, setup / hold | >= 0 | | +24.4 / +7.5 ps, all modes at SS and FF; inside the tiles +24.4 / +11.5, across the boundary +133.5 / +10.8, the top's own +34.8 / +12.3, port paths +58.4 / +7.5 ps (`make flat-timing`) |
-| Throughput, longest latency (bench) | 100%, <= 24 cycles | 100%, 24 cycles | 100%, 24 cycles |
-| Static IR drop, functional | <= 0.6% tile, 1.8% top | 0.30% at 20.4 mW (sign-off) | 1.03% at 169.6 mW, with each tile's 20.4 mW (sign-off) |
-| Static IR drop, shift (busiest quarter) | same | 0.20% at 11.3 mW | 1.06% at 99.5 mW, with each tile's 11.3 mW |
-| Routed tile utilization | 52% +/- 1 | 52.34% (`make targets`) | |
-| Tile aspect, outline | <= 1.3, die <= 16,449 um2 | 1.00, die 128.25 x 128.25 um (16,448 um2) | die 179.44 x 1,111.05 um |
-| Channels between tiles | <= 10 um | | 9.99 um |
+| Flat timing across the tiles, setup / hold (`make flat-timing`) | >= 0 | | +24.4 / +7.5 ps in all modes at SS and FF; inside the tiles +24.4 / +11.5, across the boundary +133.5 / +10.8, the top's own +34.8 / +12.3, port paths +58.4 / +7.5 ps |
+| Tile Liberty view against flat timing at every tile pin (`make abstract-check`) | no violation hidden | | none hidden; on clock-edge paths setup +2.2 / -10.4 ps and hold +9.4 / -10.9 ps (view minus flat) |
+| Throughput, longest latency (bench) | 100%, <= 24 cycles | 100%, 24 cycles (sign-off) | 100%, 24 cycles (sign-off) |
+| Static IR drop, functional | <= 0.6% tile, 1.8% top | 0.30% at 20.4 mW (sign-off) | 1.03% at 171.0 mW, with each tile's 20.4 mW (sign-off) |
+| Static IR drop, shift (busiest quarter) | same | 0.20% at 11.3 mW | 1.07% at 101.3 mW, with each tile's 11.3 mW |
+| Routed tile utilization (`make targets`) | 52% +/- 1 | 52.34% | |
+| Tile aspect, outline | <= 1.3, die <= 16,449 um2 | 1.00, die 128.25 x 128.25 um (16,448 um2) (sign-off) | die 179.44 x 1,111.05 um |
+| Channels between tiles (`make targets`) | <= 10 um | | 9.99 um |
 | Cells | 50,000 / 32,000 | 44,516 synthesized (sign-off) | 11,774 synthesized of its own (sign-off) |
-| SLVT share of cells | <= 28% | 7.4% | 9.6% |
-| Hold buffers | < 8% of cell area | 4.72% | 6.24% (2,729 cells, 219 of 3,514 um2) |
+| SLVT share of cells (`make targets`) | <= 28% | 7.4% | 9.6% |
+| Hold buffers (`make targets`) | < 8% of cell area | 4.72% | 6.24% (2,729 cells, 219 of 3,514 um2) |
 | Clock insertion / skew, core_clk at SS (`make targets`) | | 322.8 / 52.3 ps, tile alone | 749.9 / 113.4 ps over all registers, tiles included |
 | DRC, LVS | clean | pass (sign-off) | pass (sign-off) |
-| Coverage, mutants | 90%, 26 of 30 / 14 of 20 | 99.6% lines, 98.7% branches, 27 of 30 (one more equivalent) / 19 of 20 | 99.6% lines, 98.9% branches, 28 of 30 / 16 of 20 |
+| Coverage, mutants | 90%, 26 of 30 / 14 of 20 | 99.6% lines, 98.7% branches, 27 of 30 (one more equivalent) / 19 of 20 (sign-off) | 99.6% lines, 98.9% branches, 28 of 30 / 17 of 20 (sign-off) |
+| Surviving mutants (`make survivors`) | better test or proof | 4, each unreachable, proved or caught by the stress bench | 5, the same |
 | Tile port budgets against the routed top (`make tile-budgets`) | top's need within the budget | rx 624 / 650 ps, time_count 500.8 / 500 ps (missed by 0.84 ps), capture_start 476 / 500 ps, APB inputs 6.20 / 6.5 ns, tx 598 / 700 ps, APB outputs 5.74 / 6.0 ns | |
-| Equivalence to the RTL | proved | routed tile proved | routed top proved (tiles as black boxes) |
-| Scan shift, capture pulses, four-state reset | every chain, two pulses, no X | 8 of 8 chains | 68 of 68 chains, 9 of 9 controllers, no X |
-| Repeated recovered frames (bench, case `repeat`) | no short word | passes (sign-off bench); fails on the RTL as frozen, `58be0b0` | same |
-| APB bridge under random resets of either domain (`make bridge-stress bridge-stress-near-clocks`) | every access answered with its own result | 200 of 200 seeds with core clocks of 909 ps, 10, 13, 25 and 100 ns (2.2 million accesses checked); the first bridge fails 12 and 15 of 100 seeds at 10 and 13 ns (stress bench of `8526aa4`) | same RTL, not run alone |
-| Bridge proofs with free clocks (`make bridge-formal`) | proved within the budget | `lemma_any_ratio` 34 s, `any_ratio` 86 min 40 s of 120 (bridge of `bdafb28`, unchanged since) | |
-| Survivors of the mutant runs | better test or proof | 4, all settled (below) | 6: five settled, one (101) open |
+| Equivalence to the RTL (`make tile-equiv top-equiv`) | proved | routed tile proved | routed top proved (tiles as black boxes) |
+| Scan shift, capture pulses, four-state reset (`make shift-sim shift-sim-top capture-sim xcheck`) | every chain, two pulses, no X | 8 of 8 chains | 68 of 68 chains, 9 of 9 controllers, no X |
+| APB bridge under random resets of either domain (`make bridge-stress bridge-stress-near-clocks`) | every access answered with its own result | 200 of 200 seeds with core clocks of 909 ps, 10, 13, 25 and 100 ns | same RTL |
+| Bridge proofs with free clocks (`make bridge-formal`) | proved within 120 min | `lemma_any_ratio` 44 s; `any_ratio` stopped at the 120-minute budget in the release run, beside the layouts; alone on the same commit right after, 13 s and 82 min 35 s | |
+| Hand-off views (`make views`) | every view checked | 30 files and the manifest | |
 
-Open: the top's mutant 101 (below), and the tile port budget of `time_count`, which the routed top
-needs 0.84 ps later than the tile's 500 ps (`make tile-budgets` fails on it and stays in as a listed
-miss). The tile's own sign-off slack on those inputs and flat timing across the boundary (+133.5 ps
-setup) cover it; the budget was not raised, because that would change the tile's constraints after
-its sign-off.
+## Known limitations
 
-The tile's survivors: one (a first-byte write of lane 10 at output byte 7) is unreachable, as a
-search of every state of the packer from reset shows (`tests/mutants/2_lane_start.py`); one (the
-core side's outstanding flag never set) is proved to change no output (`make mutant-formal
-MUTANT_FORMAL_PATCH=tests/mutants/17_outstanding.patch`); and two in the bridge's link-up are caught
-by the stress simulation at 909 ps, which the sign-off bench cannot do, as it never resets one
-domain within a few cycles of the other. Of the top's six, one (an open-frame byte of lane 8 at
-offset 2) is unreachable (`tests/mutants/8_open_offset.py`), three are proved to change no output
-(`make mutant-equiv` with `tests/mutants/20_clamp.patch` and `102_entry_valid.patch`, and the
-bridge's `req_addr` mutant by `make mutant-formal bridge-formal`), one is caught by the stress
-simulation at 909 ps, and one, `new_recover` of tile 2's lane stream inverted at stage 6, is open:
-no case sends tile 2 a recovery frame of 12 to 15 bytes whose FCS starts in its first word. A frame
-added to tile 2 of the `recover` case kills it in a bench built with the mutation, and is left for
-the next change of the cases, as it would change the bench after both sign-off runs ([verification
-plan](doc/verification.rst), section Mutants).
+- **Tile port budget of `time_count`:** the routed top delivers it to tile 7 at 500.84 ps against
+  the tile's 500 ps (`make tile-budgets`, a listed miss). The time stage beside tile 7 is clocked
+  later since its clock leaf got a twin to meet sign-off's clock slew limit. Flat timing across the
+  boundary has +133.5 ps of setup. Raising the budget would change the tile's constraints, and
+  moving the twin would change the top's layout, after both sign-off runs.
+- **Free-clock proof time:** the bridge's whole free-clock comparison (`make bridge-formal`) took
+  86 min 40 s and 82 min 35 s alone, but ran past its 120-minute budget under the load of
+  `make signoff`, where its PDR engine did not repeat its earlier course. The proof stands; its
+  time under load does not.
+- **The top ECO's slew screen:** its twin pass repeats the screen of the resize pass just above
+  it, and could be one loop. Folding them changes the order of the ECO's edits and so the top's
+  layout, so it waits for the next layout change.
+- **Liberty abstract of the tile:** against flat timing at the 2,728 tile pins it is within
+  +2.2 / -10.4 ps on setup paths timed against a clock edge, but its hold can be up to 9.4 ps
+  optimistic (a `scan_in` pin in shift mode), so a hold slack under 10 ps at a tile pin in a run
+  on the views needs flat timing (`make abstract-check`). On paths under a `set_max_delay` bound
+  the difference reaches hundreds of ps, because the view folds the tile's clock latency into its
+  pin checks; those pins have over 2 ns of slack. The hold of `scan_in[1]` is unconstrained in
+  functional and capture mode in both analyses.
+- **Parasitics:** the kit has one set of RC rules, so the SPEF of every corner is the same
+  extraction and wire capacitance does not change with the corner.
+- **Sampled checks:** DRC runs on 36 of the tile's 169 windows and 404 of the top's 2,016, as the
+  sign-off command draws them. The process monitor has no layout in the GDS and draws only its
+  leakage.
+- **Power and drop:** static drop only, on activity from runs without cell delays, so glitch power
+  is left out. Capture-mode power is not measured.
+- **Views:** the constraints that the views carry source the sign-off command's SDC helper for the
+  mean clock arrival of their port budgets, and the top's LEF declares the M7 and M8 strap ends at
+  the die edge as supply pins as well as the M9 straps under the bumps.
+- **Scan stitch:** a reading of the stitch script shows that its structural test for a
+  synchronizer stage cannot fire where it is used, because each flop's scan input still hangs on
+  its own output at that point. Its name patterns alone keep synchronizers off the ends of group
+  segments. The floorplan check and the chain map check the result, and both pass.
 
-The hold margin of every repair and ECO step is stated with its reason ([specification](doc/spec.rst),
-section Hold margins). Flat timing's port paths now keep +7.5 ps of hold, above the tile's own
-+6.4 ps; a larger ingress margin at the top was tried and cost the `rx` inputs their setup. DRC of
-the top runs on 404 of its 2,016 windows, as the command draws them. Known weaknesses are listed
-with their reasons in [doc/verification.rst](doc/verification.rst).
+Known weaknesses of the verification are listed with their reasons in the
+[verification plan](doc/verification.rst).
+
+## Documents
+
+The specification and plan are in [doc/spec.rst](doc/spec.rst), the ports and registers in
+[doc/interface.rst](doc/interface.rst), the integration notes in
+[doc/integration.rst](doc/integration.rst), the verification plan in
+[doc/verification.rst](doc/verification.rst), and the review of the plan and of later changes in
+[doc/design_review.rst](doc/design_review.rst). Run records and the table of runs are in
+[runs/](runs/runs.rst).
 
 ## Building and testing
 
