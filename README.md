@@ -136,7 +136,7 @@ The test command, which CI runs (`.ci/run`):
 It runs the function checks of both levels (bench, mutants, coverage), the model's self-checks,
 the four-state reset check, the bridge stress simulation at the specified clocks, the injector
 survivor's proof, the tile flow through placement with its floorplan and scan check, the
-equivalence proof of the placed tile against the RTL, and the early constraint checks of both
+equivalence proof of the placed tile against the RTL, the chain map's self-test, and the early constraint checks of both
 levels, the top's on its synthesized netlist. Other entry points:
 
 | Target | What it does |
