@@ -25,16 +25,18 @@ project script and built the hand-off views, in 2 h 19 min. The run record is in
 "Release 1.0".
 
 - **Signed off:** both levels. The sign-off command gave SIGNOFF PASS at the tile and at the top in
-  release runs, and [signoff/pending](signoff/pending) is empty.
+  release runs, with no sign-off item pending.
 - **Project scripts:** every one passes in the release run but two. `make tile-budgets` stays in
-  as a listed miss: the routed top delivers tile 7's `time_count` 0.84 ps after the tile's 500 ps
+  as a listed miss, the one row of [signoff/pending](signoff/pending): the routed top delivers tile 7's `time_count` 0.84 ps after the tile's 500 ps
   input budget, while flat timing across that boundary has +133.5 ps of setup (see Known
   limitations). `make bridge-formal`'s whole free-clock comparison ran out of its 120-minute
   budget beside the layouts and both sign-off runs; run again alone on the same clone and commit,
   it passed in 82 min 35 s.
 - **Same layouts:** the release run's tile and top DEFs are byte for byte those of the sign-off
   runs before it (tile of `7944e29`, top of `d680349`), so the layouts repeat at a fixed thread
-  count. Commits after `d3eeea0` change only documents.
+  count. Commits after `d3eeea0` change only documents and add the `tile-budgets` row to
+  signoff/pending, which the release commit left out although the miss stood; that row is the
+  project's own and no check of the sign-off command reads it.
 
 The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC per mode, chain maps
 and a manifest) come from `make views` in the same run, and
