@@ -35,8 +35,8 @@ project script and built the hand-off views, in 2 h 19 min. The run record is in
 - **Same layouts:** the release run's tile and top DEFs are byte for byte those of the sign-off
   runs before it (tile of `7944e29`, top of `d680349`), so the layouts repeat at a fixed thread
   count. Commits after `d3eeea0` change only documents and add the `tile-budgets` row to
-  signoff/pending, which the release commit left out although the miss stood; that row is the
-  project's own and no check of the sign-off command reads it.
+  signoff/pending, which the release commit left out although the miss stood. The row has a key of
+  the project's own, and a tile run with it (`--only lock,design`) still passes.
 
 The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC per mode, chain maps
 and a manifest) come from `make views` in the same run, and
