@@ -175,6 +175,91 @@ if {[llength $split] > 0} {
   detailed_placement
 }
 
+# TILE INPUT BUDGETS
+# In the top's view a tile input ends on the tile's setup arc, which leaves the timebase inputs over
+# 100 ps of slack, so the setup repair below never looks at them. The tile itself was signed off
+# with each input arriving at most its budget after the mean clock arrival of the top's registers
+# (the tile constraints' input delays, given again in TOP_TILE_INPUT_BUDGETS). On the release
+# layout time_count[12] of tile 7 came 500.84 ps after the mean against 500: its stage register,
+# in the channel north of the tile, is clocked 88 ps after the mean, and its path runs round the
+# tile to the pin on the south edge through six buffers. Each judged input whose latest arrival
+# lies less than TOP_TILE_BUDGET_MARGIN ps inside its budget has the slowest buffer or inverter on
+# its worst path made one size larger, until the margin is met or no cell on it can grow.
+set grow_sizes {
+  BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8
+  INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8
+}
+proc posm_next_size {ref_name} {
+  global grow_sizes
+  if {![regexp {^((BUF|INV)x[0-9]+f?)(_ASAP7_75t_[RLS]+)$} $ref_name -> size family suffix]} {
+    return ""
+  }
+  set at [lsearch -exact $grow_sizes $size]
+  if {$at < 0} {
+    return ""
+  }
+  set next [lindex $grow_sizes [expr {$at + 1}]]
+  if {$next eq "" || ![string match "${family}*" $next]} {
+    return ""
+  }
+  return $next$suffix
+}
+
+set budget_grown 0
+if {$eco_mode eq "func"} {
+  set core_mean [mean_clock_arrival core_clk slow]
+  set margin $::env(TOP_TILE_BUDGET_MARGIN)
+  foreach {patterns budget} $::env(TOP_TILE_INPUT_BUDGETS) {
+    set pins {}
+    foreach pattern $patterns {
+      lappend pins {*}[get_pins u_tile*/$pattern]
+    }
+    if {![llength $pins]} {
+      error "top_eco: no tile pin matches $patterns"
+    }
+    foreach pin $pins {
+      for {set round 0} {$round < 12} {incr round} {
+        set path [find_timing_paths -path_delay max -to $pin -group_path_count 1]
+        if {![llength $path]} {
+          error "top_eco: no path ends at [get_full_name $pin]"
+        }
+        set late [expr {[get_property $path arrival] - $core_mean}]
+        if {$late <= $budget - $margin} {
+          break
+        }
+        # The stage delay of each cell on the path is its output's arrival less its input's.
+        set slowest ""
+        set slowest_delay 0
+        set previous ""
+        foreach point [get_property $path points] {
+          set point_pin [get_property $point pin]
+          set time [get_property $point arrival]
+          if {$previous ne "" && [get_property $point_pin direction] eq "output"} {
+            set cell [get_cells -of_objects $point_pin]
+            set delay [expr {$time - $previous}]
+            if {[posm_next_size [get_property $cell ref_name]] ne "" && $delay > $slowest_delay} {
+              set slowest $cell
+              set slowest_delay $delay
+            }
+          }
+          set previous $time
+        }
+        if {$slowest eq ""} {
+          puts [format "tile budget: %s %.1f ps after the mean, budget %s: no cell left to grow" \
+            [get_full_name $pin] $late $budget]
+          break
+        }
+        set from [get_property $slowest ref_name]
+        replace_cell $slowest [posm_next_size $from]
+        incr budget_grown
+        puts [format "tile budget: %s %.1f ps after the mean, budget %s: %s %s made %s" \
+          [get_full_name $pin] $late $budget [get_full_name $slowest] $from [posm_next_size $from]]
+      }
+    }
+  }
+}
+puts "tile budget: $budget_grown cells grown"
+
 # REPAIR
 if {$eco_mode eq "func"} {
   repair_timing -setup -setup_margin 40 -skip_gate_cloning -skip_remap -verbose

@@ -121,3 +121,8 @@ export HOLD_SLACK_MARGIN = 15
 # ECO put a third buffer on most rx inputs, which then missed setup by 13.5 ps at SS.
 export TOP_INGRESS_HOLD_MARGIN = 25
 export SETUP_SLACK_MARGIN = 0
+# The ECO keeps each tile input this far (ps) inside the tile's own input budget, which the tile
+# constraints set and which is given again here, as pin patterns and ps after the mean arrival.
+# Sign-off's tile-budgets check reads the tile constraints themselves.
+export TOP_TILE_BUDGET_MARGIN = 10
+export TOP_TILE_INPUT_BUDGETS = {time_count[*] time_snap capture_start} 500 {rx_data[*] rx_valid} 650
