@@ -892,8 +892,8 @@ some margin for the next layout of the top:
        (``rx_data[9]`` of tile 7)
      - input 650 ps
    * - ``time_count``, ``time_snap``
-     - 501 ps after the edge, from the register stage beside each tile (tile 7), 0.84 ps over the
-       budget
+     - 496 ps after the edge, from the register stage beside each tile (``time_count[10]`` of
+       tile 0)
      - input 500 ps
    * - ``capture_start``
      - 476 ps (tile 7)
@@ -929,12 +929,13 @@ ahead of the pulse gate and the ECO's shift-mode session (run record "Top placem
 west rows, egress stages moved, tile budgets set", section "Two buffers ahead of the pulse gate").
 With two buffers instead of four, the top's registers are clocked earlier against the tile pins,
 so ``rx`` and ``time_count`` arrived later (609 against 553 ps, 475 against 430 ps) and ``tx`` was
-needed later (585 against 624 ps). The table gives ``make tile-budgets`` on the layouts of the
-closure (tile from ``7944e29``, top from ``d680349``). There the time stage beside tile 7 is
-clocked later, partly through the twin of its clock leaf (see `Closure at the top`_), and its
-``time_count`` arrives 0.84 ps after the 500 ps budget. The tile's sign-off slack on those inputs
-and flat timing across the boundary (+133.5 ps of setup) cover it, and the budget was left as
-the tile was signed off. The
+needed later (585 against 624 ps). On the layouts of the closure (tile from ``7944e29``, top from
+``d680349``) the time stage beside tile 7 is clocked later, partly through the twin of its clock leaf (see `Closure at the top`_), and its
+``time_count`` arrived 0.84 ps after the 500 ps budget. The budget was left as the tile was
+signed off, and the top's ECO now keeps every tile input 10 ps inside its budget as it measures
+it (see `Closure at the top`_). The table gives ``make tile-budgets`` on the layouts of the whole
+run on ``2c4d31d``: the tile of ``7944e29``, byte for byte, and the top with that ECO (run record
+"Tile input budgets kept by the top's ECO"). The
 budgets before that (470 ps for the timebase and ``capture_start``, 620 ps for ``tx`` and 56% for
 the APB outputs) came from an earlier top with ``core_clk`` on the south edge.
 
@@ -1014,6 +1015,19 @@ see 45 ps, and a leaf that is already the largest gets a twin of the same size o
 placed among the farther half of its sinks, which move to the twin. In the closure's layout the
 time stages beside tiles 5 and 7 took twins, after the stage beside tile 7 had read 73 ps at
 sign-off with a leaf one size larger.
+
+Tile input budgets. In the top's view a tile input ends on the tile's setup arc, which leaves the
+timebase inputs over 100 ps of slack, so the setup repair does not look at them; the tile itself
+was signed off with each input arriving no later than its budget after the mean clock arrival (see
+`Tile port budgets`_). On the closure's layout ``time_count[12]`` of tile 7 arrived 0.84 ps after
+its 500 ps budget: its stage register stands in the channel north of the tile, is clocked 88 ps
+after the mean, and its path runs round the tile to the pin on the south edge through six
+buffers. The functional ECO session therefore measures every core-clock input of every tile
+against the tile's budget (``TOP_TILE_INPUT_BUDGETS`` in the top's flow settings, the values of
+the tile constraints) and, where the latest arrival lies less than 10 ps inside it, makes the
+slowest buffer or inverter on the worst path one size larger, until the margin is met. The
+session's own extraction read that pin at 503.1 ps, and four steps took one BUFx2 to BUFx6f; no
+other pin was touched.
 
 After the tree is built, a register of the top that lies more than 30 ps after the mean arrival is
 moved to an earlier net of its own group root. Without this, one time-stage register at the south

@@ -349,6 +349,28 @@ count. Area is placed standard-cell area. Records of the runs are beside this ta
      - 0
      - 3,514 (top's own)
      - "Release 1.0"
+   * - Tile input budgets kept by the ECO, from an empty build folder
+     - tile
+     - ``2c4d31d``
+     - release sign-off, SIGNOFF PASS; same DEF as release 1.0
+     - +10.9 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - 0
+     - 0
+     - 8,184
+     - "Tile input budgets kept by the top's ECO"
+   * - Tile input budgets kept by the ECO, from an empty build folder
+     - top
+     - ``2c4d31d``
+     - release sign-off, SIGNOFF PASS; one cell grown against release 1.0
+     - +41.7 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     - 0
+     - 0
+     - 3,514 (top's own)
+     - "Tile input budgets kept by the top's ECO"
 
 Runs that build no layout have records of their own beside this table: "Surviving mutants of the
 top settled, and the bridge's handshake limited to the specified clocks" (proofs and simulations

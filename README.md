@@ -14,46 +14,52 @@ with full scan in four staggered shift groups and at-speed capture.
 The die is shown on its side, north to the left: the column of eight tiles with 10 um channels
 between them, and the strip of the top's own logic along the top edge of the picture, with the
 cross-connect at mid-height. [The routed tile](doc/images/posm_tile.png) and [a close-up of the
-cross-connect](doc/images/posm_top_middle.png) are beside it.
+cross-connect](doc/images/posm_top_middle.png) are beside it. The pictures are of release 1.0;
+the top of `2c4d31d` differs from it in one buffer's size.
 
-## Release 1.0
+## State
 
-Release 1.0 is commit `d3eeea0` (tag `v1.0`). On a fresh clone of that commit, with an empty
+Both levels are signed off on commit `2c4d31d`. On a fresh clone of that commit, with an empty
 build folder, one `make release` (8 layout threads, 8 sign-off jobs) rebuilt both levels to GDS,
 ran the sign-off command on both with the release bars (`signoff run --release`), ran every
-project script and built the hand-off views, in 2 h 19 min. The run record is in [runs/](runs/runs.rst),
-"Release 1.0".
+project script and built the hand-off views. The run record is in [runs/](runs/runs.rst), "Tile
+input budgets kept by the top's ECO".
 
 - **Signed off:** both levels. The sign-off command gave SIGNOFF PASS at the tile and at the top in
-  release runs, with no sign-off item pending.
-- **Project scripts:** every one passes in the release run but two. `make tile-budgets` stays in
-  as a listed miss, the one row of [signoff/pending](signoff/pending): the routed top delivers tile 7's `time_count` 0.84 ps after the tile's 500 ps
-  input budget, while flat timing across that boundary has +133.5 ps of setup (see Known
-  limitations). `make bridge-formal`'s whole free-clock comparison ran out of its 120-minute
-  budget beside the layouts and both sign-off runs; run again alone on the same clone and commit,
-  it passed in 82 min 35 s.
-- **Same layouts:** the release run's tile and top DEFs are byte for byte those of the sign-off
-  runs before it (tile of `7944e29`, top of `d680349`), so the layouts repeat at a fixed thread
-  count. Commits after `d3eeea0` change only documents and add the `tile-budgets` row to
-  signoff/pending, which the release commit left out although the miss stood. The row has a key of
-  the project's own, and a tile run with it (`--only lock,design`) still passes.
+  release runs.
+- **Project scripts:** every one passes in that run but `make bridge-formal`, whose whole
+  free-clock comparison ran past its 120-minute budget beside the layouts and both sign-off runs,
+  as in release 1.0. On `4165f74`, whose RTL and proof files are the same, it passed in 71 min 5 s
+  beside that run.
+- **Layouts:** the tile's DEF is byte for byte that of release 1.0 (and of `7944e29`). The top's
+  differs from release 1.0 in one cell, the buffer that the ECO grew on tile 7's `time_count[12]`
+  path, so that `make tile-budgets`, the one script that release 1.0 failed on the layouts, now
+  passes (see Known limitations for its margin).
 
-The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC per mode, chain maps
-and a manifest) come from `make views` in the same run, and
-[doc/integration.rst](doc/integration.rst) is written for the chip team that places the block.
+Open: the free-clock proof's time under load, the one row of [signoff/pending](signoff/pending),
+and the known limitations below. Commits after `2c4d31d` change only documents.
+
+### Release 1.0
+
+Release 1.0 is commit `d3eeea0` (tag `v1.0`), from one `make release` on a fresh clone in 2 h 19
+min (run record "Release 1.0"). Both levels gave SIGNOFF PASS with the release bars; `make
+tile-budgets` missed `time_count` by 0.84 ps and `make bridge-formal` ran past its budget in that
+run. The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC per mode, chain
+maps and a manifest) come from `make views`, and [doc/integration.rst](doc/integration.rst) is
+written for the chip team that places the block.
 
 ## Targets and figures
 
-Every figure comes from the release run on `d3eeea0`: (sign-off) from the whole release runs of
+Every figure comes from the whole run on `2c4d31d`: (sign-off) from the whole release runs of
 `signoff/posm_tile.toml` and `signoff/posm_top.toml`, the shift-mode drop from the runs `--only
 power,ir` of `signoff/posm_tile_shift_ir.toml` and `signoff/posm_top_shift_ir.toml`, and the rest
 from the project script named in the row.
 
 | Target | Limit | Tile | Top |
 |---|---|---|---|
-| Setup slack at SS, func / capture / shift | >= 0 | +10.9 / +10.9 / +134.7 ps (sign-off) | +41.7 / +41.7 / +170.3 ps (sign-off) |
+| Setup slack at SS, func / capture / shift | >= 0 | +10.9 / +10.9 / +134.7 ps (sign-off) | +41.7 / +41.7 / +171.0 ps (sign-off) |
 | Hold slack, worst of SS, TT and FF, all modes | >= 0 | +6.4 ps (sign-off) | +8.5 ps (sign-off) |
-| Flat timing across the tiles, setup / hold (`make flat-timing`) | >= 0 | | +24.4 / +7.5 ps in all modes at SS and FF; inside the tiles +24.4 / +11.5, across the boundary +133.5 / +10.8, the top's own +34.8 / +12.3, port paths +58.4 / +7.5 ps |
+| Flat timing across the tiles, setup / hold (`make flat-timing`) | >= 0 | | +24.4 / +7.5 ps in all modes at SS and FF; inside the tiles +24.4 / +11.5, across the boundary +133.5 / +10.8, the top's own +34.8 / +12.3, port paths +58.3 / +7.5 ps |
 | Tile Liberty view against flat timing at every tile pin (`make abstract-check`) | no violation hidden | | none hidden; on clock-edge paths setup +2.2 / -10.4 ps and hold +9.4 / -10.9 ps (view minus flat) |
 | Throughput, longest latency (bench) | 100%, <= 24 cycles | 100%, 24 cycles (sign-off) | 100%, 24 cycles (sign-off) |
 | Static IR drop, functional | <= 0.6% tile, 1.8% top | 0.30% at 20.4 mW (sign-off) | 1.03% at 171.0 mW, with each tile's 20.4 mW (sign-off) |
@@ -68,27 +74,28 @@ from the project script named in the row.
 | DRC, LVS | clean | pass (sign-off) | pass (sign-off) |
 | Coverage, mutants | 90%, 26 of 30 / 14 of 20 | 99.6% lines, 98.7% branches, 27 of 30 (one more equivalent) / 19 of 20 (sign-off) | 99.6% lines, 98.9% branches, 28 of 30 / 17 of 20 (sign-off) |
 | Surviving mutants (`make survivors`) | better test or proof | 4, each unreachable, proved or caught by the stress bench | 5, the same |
-| Tile port budgets against the routed top (`make tile-budgets`) | top's need within the budget | rx 624 / 650 ps, time_count 500.8 / 500 ps (missed by 0.84 ps), capture_start 476 / 500 ps, APB inputs 6.20 / 6.5 ns, tx 598 / 700 ps, APB outputs 5.74 / 6.0 ns | |
+| Tile port budgets against the routed top (`make tile-budgets`) | top's need within the budget | rx 623 / 650 ps, time_count 495.8 / 500 ps, capture_start 475 / 500 ps, APB inputs 6.20 / 6.5 ns, tx 598 / 700 ps, APB outputs 5.74 / 6.0 ns | |
 | Equivalence to the RTL (`make tile-equiv top-equiv`) | proved | routed tile proved | routed top proved (tiles as black boxes) |
 | Scan shift, capture pulses, four-state reset (`make shift-sim shift-sim-top capture-sim xcheck`) | every chain, two pulses, no X | 8 of 8 chains | 68 of 68 chains, 9 of 9 controllers, no X |
 | APB bridge under random resets of either domain (`make bridge-stress bridge-stress-near-clocks`) | every access answered with its own result | 200 of 200 seeds with core clocks of 909 ps, 10, 13, 25 and 100 ns | same RTL |
-| Bridge proofs with free clocks (`make bridge-formal`) | proved within 120 min | `lemma_any_ratio` 44 s; `any_ratio` stopped at the 120-minute budget in the release run, beside the layouts; alone on the same commit right after, 13 s and 82 min 35 s | |
-| Hand-off views (`make views`) | every view checked | 30 files and the manifest | |
+| Bridge proofs with free clocks (`make bridge-formal`) | proved within 120 min | `lemma_any_ratio` 26 s; `any_ratio` stopped at the 120-minute budget in the whole run, beside the layouts; on `4165f74` (same RTL and proof files) beside that run, 21 s and 71 min 5 s | |
+| Hand-off views (`make views`) | every view checked | 30 files and the manifest, commit `2c4d31d` | |
 
 ## Known limitations
 
-- **Tile port budget of `time_count`:** the routed top delivers it to tile 7 at 500.84 ps against
-  the tile's 500 ps (`make tile-budgets`, a listed miss). The time stage beside tile 7 is clocked
-  later since its clock leaf got a twin to meet sign-off's clock slew limit. Flat timing across the
-  boundary has +133.5 ps of setup. Raising the budget would change the tile's constraints, and
-  moving the twin would change the top's layout, after both sign-off runs.
-- **Free-clock proof time:** the bridge's whole free-clock comparison (`make bridge-formal`) took
-  86 min 40 s and 82 min 35 s alone, but ran past its 120-minute budget under the load of
-  `make signoff`, where its PDR engine did not repeat its earlier course. The proof stands; its
-  time under load does not.
+- **Free-clock proof time:** the bridge's whole free-clock comparison (`make bridge-formal`) passed
+  alone in 86 min 40 s and 82 min 35 s, and in 71 min 5 s on `4165f74` (same RTL and proof files)
+  beside the whole run on `2c4d31d`, but ran past its 120-minute budget inside both
+  whole runs (release 1.0 and `2c4d31d`), where its PDR engine did not repeat its earlier course.
+  The proof stands; its time under the load of `make signoff` does not. It is the one row of
+  [signoff/pending](signoff/pending).
+- **Tile input budgets in the ECO:** the top's ECO keeps each tile input 10 ps inside its budget
+  in its own timing, which reads before the changed nets are routed again. `make tile-budgets`
+  then found `time_count[10]` of tile 0, which the ECO had read inside 490 ps, at 495.84 ps:
+  the check passes with 4.16 ps in hand, not 10.
 - **The top ECO's slew screen:** its twin pass repeats the screen of the resize pass just above
   it, and could be one loop. Folding them changes the order of the ECO's edits and so the top's
-  layout, so it waits for the next layout change.
+  layout; the change of `2c4d31d` kept the order, so that the top's layout moved by one cell.
 - **Liberty abstract of the tile:** against flat timing at the 2,728 tile pins it is within
   +2.2 / -10.4 ps on setup paths timed against a clock edge, but its hold can be up to 9.4 ps
   optimistic (a `scan_in` pin in shift mode), so a hold slack under 10 ps at a tile pin in a run
