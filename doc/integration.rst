@@ -370,9 +370,10 @@ Known limitations and open items
 Item                            Figure and run
 ==============================  ====================================================================
 Free-clock proof time           The bridge's whole free-clock comparison ran past its 120-minute
-                                budget inside both whole runs (release 1.0 and ``2c4d31d``); alone
-                                it passed in 82 min 35 s and 71 min 5 s. Its time under the load
-                                of ``make signoff`` is not bounded.
+                                budget inside both whole runs (release 1.0 and ``2c4d31d``). It
+                                passed alone in 82 min 35 s, and in 71 min 5 s on the same RTL
+                                beside the run on ``2c4d31d``. Its time under the load of
+                                ``make signoff`` is not bounded.
 Slew screen of the top's ECO    The twin pass repeats the screen of the resize pass. In the top's
                                 layout twins went to the time stages beside tiles 5
                                 and 7 (50.1 and 53.4 ps in the ECO's timing), and the sign-off run

@@ -930,8 +930,8 @@ west rows, egress stages moved, tile budgets set", section "Two buffers ahead of
 With two buffers instead of four, the top's registers are clocked earlier against the tile pins,
 so ``rx`` and ``time_count`` arrived later (609 against 553 ps, 475 against 430 ps) and ``tx`` was
 needed later (585 against 624 ps). On the layouts of the closure (tile from ``7944e29``, top from
-``d680349``) the time stage beside tile 7 is clocked later, partly through the twin of its clock leaf (see `Closure at the top`_), and its
-``time_count`` arrived 0.84 ps after the 500 ps budget. The budget was left as the tile was
+``d680349``) the time stage beside tile 7 is clocked later, partly through the twin of its clock
+leaf (see `Closure at the top`_), and its ``time_count`` arrived 0.84 ps after the 500 ps budget. The budget was left as the tile was
 signed off, and the top's ECO now keeps every tile input 10 ps inside its budget as it measures
 it (see `Closure at the top`_). The table gives ``make tile-budgets`` on the layouts of the whole
 run on ``2c4d31d``: the tile of ``7944e29``, byte for byte, and the top with that ECO (run record
