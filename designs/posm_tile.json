@@ -94,6 +94,7 @@
       "+case=snapshot",
       "+case=resets",
       "+case=registers",
+      "+case=long",
       "+case=shift"
     ],
     "timescale": "1ns/1ps"

@@ -335,7 +335,8 @@ Addresses          Target                      Response
 =================  ==========================  ======================================
 0x0000 to 0x7FFF   tile ``apb_paddr[14:12]``   through the tile's bridge
 0x8000 to 0x8FFF   top registers               through the top's bridge
-0x9000 to 0xFFFF   none                        PSLVERR at once, reads 0
+0x9000 to 0xFFFF   none                        PSLVERR at once, reads 0, no
+                                               response in an APB reset
 =================  ==========================  ======================================
 
 The registers are given in *POS monitor and error injector: interface*, sections Address map, Tile

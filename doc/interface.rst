@@ -28,7 +28,8 @@ Stream format
 - An aborted frame ends with an abort, at any length including 0. It counts as an abort only.
 - The payload index of a byte is its 0-based position among the destuffed bytes of its frame, 16
   bits, saturating at 0xFFFF. The frame length is not limited, and a slot fires at most once per
-  frame.
+  frame. A frame of more than 65,535 bytes is not recovered. It leaves with its injected bytes and
+  its old FCS, and a recovery frame of that length counts in REGEN_LATE.
 
 On the egress side ``tx_data`` is 0 in all cycles in which ``tx_valid`` is 0, at the tile and at
 the top. All outputs are defined in all cycles.

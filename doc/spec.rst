@@ -339,8 +339,9 @@ same bytes.
 
 The result goes into a table of 4 entries indexed by ``tag[1:0]``. An entry holds valid, the 4-bit
 tag, recover, the length ``N`` (16 bits) and the FCS (32 bits), 216 bits in all. Each tagged frame
-writes its entry when it ends. Recover is 0 when the frame is not a recovery frame, is a runt or was
-aborted.
+writes its entry when it ends. Recover is 0 when the frame is not a recovery frame, is a runt, was
+aborted or holds more than 65,535 bytes. The last case needs a flag of its own beside the saturating
+length, which the destuffer keeps, because a saturated ``N`` cannot place the FCS bytes.
 
 Four entries are enough. A frame with tag ``t`` that closes in word ``F`` is read by the restuffer
 no later than ``c_F + 16``. The frame with tag ``t + 4`` must cross four more word boundaries before
@@ -670,7 +671,8 @@ Top
 
 - ``posm_apb_decode`` works on ``apb_clk``. ``apb_paddr[15:12]`` 0 to 7 selects tile ``k`` (which
   sees ``apb_paddr[11:0]``), 8 selects the top registers behind the top's bridge, and other
-  values complete at once with PSLVERR.
+  values complete at once with PSLVERR. While the synchronized APB reset is asserted the decode
+  answers 0 on all three response outputs, as the bridges do.
 - The timebase is a 48-bit counter of core cycles. ``time_count`` and ``time_snap`` reach each tile
   through one register stage beside the tile. That stage is fed with the timebase's next value, so
   a tile's ``time_count`` equals the timebase in the same cycle. The next value reaches the stages

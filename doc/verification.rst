@@ -14,7 +14,8 @@ Testbench and cases
 ``tests/cases/``, which ``model/gen_cases.py`` writes from the Python reference model. It compares
 every output word with the model's, and measures throughput and latency on frame starts without
 the model. In every APB cycle outside an APB reset it also checks that ``apb_pready`` is 1 only in
-an access phase and that ``apb_prdata`` is 0 while ``apb_pready`` is 0.
+an access phase and that ``apb_prdata`` is 0 while ``apb_pready`` is 0. In every APB cycle that
+follows an edge in an APB reset it checks that all three response outputs are 0.
 
 .. list-table::
    :header-rows: 1
@@ -34,10 +35,13 @@ an access phase and that ``apb_prdata`` is 0 while ``apb_pready`` is 0.
      - the event queue of every tile filled or kept and read back with its time stamps, and
        counter snapshots of every tile
    * - ``resets``
-     - each reset alone in mid-traffic, and an access to every tile in the core reset and after it
+     - each reset alone in mid-traffic, an access to every tile in the core reset and after it, and
+       APB resets with an access held on the bus, mapped and unmapped
    * - ``registers``
      - every register's reset value, access type and error response in every tile, the process
        monitor of every tile, and a ``TIME_LO`` and ``TIME_HI`` pair across a carry
+   * - ``long``
+     - frames of 65,535 to 65,543 bytes with recovery, at and beyond the largest payload index
    * - ``shift``
      - 160 shift cycles with the staggered shift clocks and random inputs; checks nothing, and
        gives the activity for the shift-mode drop analysis

@@ -26,6 +26,7 @@ OP_READ_CUT = 7
 OP_WRITE_ERROR = 8
 OP_READ_SPAN = 9
 OP_READ_RACE = 10
+OP_RESET_HOLD = 11
 OP_END = 15
 
 PHASE_BEFORE = 0
@@ -1596,6 +1597,15 @@ def case_resets():
         case.after.append((OP_READ, tile_address(tile, 0x008), 0, 0xFFFFFFFF))
         case.after.append((OP_READ, tile_address(tile, 0x014), 0, 0xFFFFFFFF))
 
+    # APB resets of 12 cycles with an access phase to an unmapped address, to the top and to a
+    # tile held on the bus, and with the bus idle on an unmapped address; the bus works after them
+    case.after.append((OP_RESET_HOLD, 0x9000, 12, 1))
+    case.after.append((OP_RESET_HOLD, TOP + 0x040, 12, 1))
+    case.after.append((OP_RESET_HOLD, tile_address(2, 0x00C), 12, 1))
+    case.after.append((OP_RESET_HOLD, 0xEBAD, 12, 0))
+    case.after.append((OP_READ_ERROR, 0x9000, 0, 0))
+    case.after.append((OP_READ, tile_address(2, 0x000), 0, 0xFFFFFFFF))
+
     def prepare(case):
         for tile in case.top.tiles[:2]:
             tile.fifo_probes[probe] = None
@@ -1609,6 +1619,41 @@ def case_resets():
             if slots[:3] != [0, 0, 1]:
                 raise m.ModelError("resets case event order %s" % slots)
     case.prepare = prepare
+    case.verify = verify
+    return case
+
+
+LONG_LENGTHS = (65539, 65535, 65536, 65537, 65540, 65541, 65542, 65543)
+
+
+def case_long():
+    """One frame per port at and above the largest payload index, recovered after a bit flip at
+    byte 7, then short recovered frames. Frames of 65,536 bytes and more keep their FCS and count
+    in REGEN_LATE."""
+    case = Case("long", 5700, 1111)
+    for tile, length in enumerate(LONG_LENGTHS):
+        rng = random.Random(11000 + tile)
+        port = case.ports[tile]
+        port.flags(3 + tile)
+        port.frame([rng.randrange(0x20, 0x70) for _ in range(length - 4)])
+        port.flags(4)
+        for _ in range(5):
+            port.frame(random_payload(rng, rng.randint(20, 60), 0.05))
+            port.flags(2)
+        port.flags(40 * LANES)
+        case.set_slots(tile, [(m.INJ_FLIP, 1, 1, 7, 0x01)])
+
+    snap_after(case)
+    for tile in range(8):
+        counter_reads(case, tile)
+        case.after.append((OP_READ, tile_address(tile, 0x010), 0, 0xFFFFFFFF))
+        slot_reads(case, tile, range(1))
+
+    def verify(case):
+        for tile, length in enumerate(LONG_LENGTHS):
+            late = case.top.tiles[tile].regen_late
+            if late != (length > m.INDEX_MAX):
+                raise m.ModelError("long case: tile %d REGEN_LATE %d for a frame of %d bytes" % (tile, late, length))
     case.verify = verify
     return case
 
@@ -1815,6 +1860,7 @@ CASES = {
     "snapshot": case_snapshot,
     "resets": case_resets,
     "registers": case_registers,
+    "long": case_long,
 }
 
 

@@ -493,7 +493,8 @@ class Tile:
                 continue
             if self.reset_after((frame.start_cycle, frame.end_cycle + REGEN_READY)):
                 continue
-            recover = frame.recovery and frame.end == "flag" and frame.length >= MIN_FRAME
+            # a frame longer than the largest payload index is not re-covered
+            recover = frame.recovery and frame.end == "flag" and MIN_FRAME <= frame.length <= INDEX_MAX
             if recover:
                 masked = [value ^ frame.masks.get(index, 0) for index, value in enumerate(frame.data)]
                 frame.new_fcs = fcs_bytes(masked[:-4])
@@ -525,7 +526,7 @@ class Tile:
                 out.append([item.wire])
                 continue
             if frame.tag is not None and not frame.decided and frame.end is not None \
-                    and item.index >= frame.length - 4:
+                    and item.index >= min(frame.length, INDEX_MAX) - 4:
                 frame.decided = True
                 entry = self.table_at(cycle + RESTUFF_READ, frame.tag & 3)
                 matched = entry is not None and entry[0] == frame.tag
@@ -533,9 +534,10 @@ class Tile:
                     frame.replace = True
                 elif frame.recovery:
                     if matched and not entry[1]:
-                        if frame.end == "flag" and frame.length >= MIN_FRAME:
+                        if frame.end == "flag" and MIN_FRAME <= frame.length <= INDEX_MAX:
                             raise ModelError("recovery frame without a recover entry")
-                        self.ambiguity("recovery runt or aborted frame, cycle %d" % cycle)
+                        if frame.end != "flag" or frame.length < MIN_FRAME:
+                            self.ambiguity("recovery runt or aborted frame, cycle %d" % cycle)
                     self.regen_late_cycles.append(cycle)
             if frame.fill:
                 out.append([FLAG])

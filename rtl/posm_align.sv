@@ -31,6 +31,7 @@ module posm_align
   output logic [WORD_BITS-1:0]  last_mask,
   output logic                  last_abort,
   output logic [INDEX_BITS-1:0] last_length,
+  output logic                  last_long,
   output logic [TAG_BITS-1:0]   last_tag,
   output logic                  last_recover,
 
@@ -154,6 +155,7 @@ module posm_align
     last_mask <= full ? rest_mask : head_mask;
     last_abort <= info_in.open_abort;
     last_length <= info_in.open_length;
+    last_long <= info_in.open_long;
     last_tag <= open_tag;
     last_recover <= open_recover;
     word_info <= info_in;

@@ -1,5 +1,7 @@
 // APB address decode from the top port to the tiles and the top registers.
 module posm_apb_decode (
+  input  logic             apb_reset_n,    // synchronized APB reset
+
   // TOP PORT
   input  logic             apb_psel,
   input  logic             apb_penable,
@@ -26,7 +28,8 @@ module posm_apb_decode (
     end
   end
 
-  // An unmapped target completes in its first access cycle with an error.
+  // An unmapped target completes in its first access cycle with an error, and not at all while
+  // the APB side is in reset, as the mapped targets.
   always_comb begin
     if (mapped) begin
       apb_prdata  = target_prdata[apb_target];
@@ -34,8 +37,8 @@ module posm_apb_decode (
       apb_pslverr = target_pslverr[apb_target];
     end else begin
       apb_prdata  = '0;
-      apb_pready  = apb_psel && apb_penable;
-      apb_pslverr = 1'b1;
+      apb_pready  = apb_reset_n && apb_psel && apb_penable;
+      apb_pslverr = apb_reset_n;
     end
   end
 

@@ -259,26 +259,34 @@ module posm_destuff
 
   // OPEN FRAME LENGTH AND TAG
   logic [INDEX_BITS-1:0] open_count;
+  logic                  open_over;    // the open frame's length has saturated
   logic [TAG_BITS-1:0]   tag_count;
   logic [INDEX_BITS:0]   length_sum;
   logic [INDEX_BITS-1:0] length_now;
+  logic                  long_now;
 
   always_comb begin
     length_sum = {1'b0, open_count} + {{(INDEX_BITS - 3){1'b0}}, open_bytes};
     length_now = length_sum[INDEX_BITS] ? '1 : length_sum[INDEX_BITS-1:0];
+    long_now = open_over | length_sum[INDEX_BITS];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       open_count <= '0;
+      open_over <= 1'b0;
       tag_count <= '0;
     end else if (s2_valid) begin
-      if (s2_new_start)
+      if (s2_new_start) begin
         open_count <= {{(INDEX_BITS - 4){1'b0}}, new_bytes};
-      else if (s2_open_end)
+        open_over <= 1'b0;
+      end else if (s2_open_end) begin
         open_count <= '0;
-      else
+        open_over <= 1'b0;
+      end else begin
         open_count <= length_now;
+        open_over <= long_now;
+      end
       if (s2_new_start)
         tag_count <= tag_count + 1'b1;
     end
@@ -314,6 +322,7 @@ module posm_destuff
     info_out.open_end <= s2_open_end;
     info_out.open_abort <= s2_open_abort;
     info_out.open_length <= length_now;
+    info_out.open_long <= long_now;
     info_out.new_start <= s2_new_start;
     info_out.inner_runts <= runt_count[2:0];
     info_out.inner_aborts <= abort_count[2:0];

@@ -17,6 +17,7 @@ module posm_fcs_regen
   input  logic [WORD_BITS-1:0]  last_mask,
   input  logic                  last_abort,
   input  logic [INDEX_BITS-1:0] last_length,
+  input  logic                  last_long,
   input  logic [TAG_BITS-1:0]   last_tag,
   input  logic                  last_recover,
 
@@ -96,7 +97,7 @@ module posm_fcs_regen
 
   always_ff @(posedge clk) begin
     end_tag <= {end_tag[2:0], last_tag};
-    end_recover <= {end_recover[2:0], last_recover & !last_abort & (last_length >= INDEX_BITS'(MIN_FRAME))};
+    end_recover <= {end_recover[2:0], last_recover & !last_abort & !last_long & (last_length >= INDEX_BITS'(MIN_FRAME))};
     end_length <= {end_length[2:0], last_length};
     end_fcs <= {end_fcs[2:0], sent_fcs};
   end

@@ -8,6 +8,7 @@ package posm_front_pkg;
     logic                  open_end;      // frame open at word start closes in this word
     logic                  open_abort;    // closed by an abort sequence
     logic [INDEX_BITS-1:0] open_length;   // its N, saturating
+    logic                  open_long;     // its N is above the largest length
     logic                  new_start;     // a frame starts in this word and stays open
     logic [2:0]            inner_runts;   // frames inside the word closed by a flag
     logic [2:0]            inner_aborts;  // frames inside the word closed by an abort

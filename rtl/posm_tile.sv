@@ -197,6 +197,7 @@ module posm_tile
   logic [WORD_BITS-1:0]  last_mask;
   logic                  last_abort;
   logic [INDEX_BITS-1:0] last_length;
+  logic                  last_long;
   logic [TAG_BITS-1:0]   last_tag;
   logic                  last_recover;
   logic                  word_valid;
@@ -225,6 +226,7 @@ module posm_tile
     .last_mask    (last_mask),
     .last_abort   (last_abort),
     .last_length  (last_length),
+    .last_long    (last_long),
     .last_tag     (last_tag),
     .last_recover (last_recover),
     .word_valid   (word_valid),
@@ -280,6 +282,7 @@ module posm_tile
     .last_mask    (last_mask),
     .last_abort   (last_abort),
     .last_length  (last_length),
+    .last_long    (last_long),
     .last_tag     (last_tag),
     .last_recover (last_recover),
     .regen_index  (regen_index),

@@ -151,6 +151,7 @@ module posm_top (
   logic [8:0]       target_pslverr;
 
   posm_apb_decode u_apb_decode (
+    .apb_reset_n    (apb_reset_n),
     .apb_psel       (apb_psel),
     .apb_penable    (apb_penable),
     .apb_target     (apb_paddr[15:12]),

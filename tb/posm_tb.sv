@@ -38,6 +38,7 @@ module posm_tb;
   localparam logic [3:0] OP_WRITE_ERR = 4'd8;
   localparam logic [3:0] OP_READ_SPAN = 4'd9;
   localparam logic [3:0] OP_READ_RACE = 4'd10;
+  localparam logic [3:0] OP_RESET_HOLD = 4'd11;
   localparam logic [3:0] OP_END       = 4'd15;
 
   // DUT SIGNALS
@@ -379,6 +380,41 @@ module posm_tb;
     end
   end
 
+  // APB RESPONSE IN AN APB RESET
+  // From the first APB rising edge that samples apb_rst_n low, every response output is 0.
+  bit apb_reset_sampled = 1'b0;
+
+  always @(posedge apb_clk) begin
+    apb_reset_sampled <= reset_done && !is_shift() && apb_rst_n === 1'b0;
+  end
+
+  always @(negedge apb_clk) begin
+    if (apb_reset_sampled && apb_rst_n === 1'b0) begin
+      if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== 32'h0)
+        fail($sformatf("APB reset: PREADY %b, PSLVERR %b, PRDATA 0x%08h (PSEL %b, PENABLE %b, address 0x%04h)",
+                       apb_pready, apb_pslverr, apb_prdata, apb_psel, apb_penable, apb_paddr));
+    end
+  end
+
+  // An APB reset of a given number of APB cycles while the bus holds the address, in an access
+  // phase or idle. The check above judges the outputs. The bus is idle when the reset ends.
+  task automatic apb_reset_hold(input logic [15:0] address, input int hold, input bit access);
+    @(posedge apb_clk);
+    #1;
+    apb_rst_n   = 1'b0;
+    apb_psel    = access;
+    apb_penable = access;
+    apb_pwrite  = 1'b0;
+    apb_paddr   = address;
+    apb_pwdata  = 32'h0;
+    repeat (hold) @(posedge apb_clk);
+    #1;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_paddr   = 16'h0;
+    apb_rst_n   = 1'b1;
+  endtask
+
   // An access that apb_rst_n cuts: the reset falls a given number of APB cycles after the setup
   // phase starts, and the access is dropped without a check.
   task automatic apb_cut(input logic write, input logic [15:0] address, input logic [31:0] data,
@@ -477,6 +513,9 @@ module posm_tb;
       end
       OP_WRITE_CUT, OP_READ_CUT: begin
         apb_cut(code == OP_WRITE_CUT, address, value, int'(op[39:24]), int'(op[23:8]));
+      end
+      OP_RESET_HOLD: begin
+        apb_reset_hold(address, int'(value), mask[0]);
       end
       OP_APB_RESET: begin
         @(posedge apb_clk);
@@ -644,7 +683,8 @@ module posm_tb;
     for (int index = 0; index < op_count; index++) begin
       if (op_mem[index][91:88] == OP_WAIT || op_mem[index][91:88] == OP_WAIT_STIM)
         core_cycles += op_mem[index][71:40];
-      else if (op_mem[index][91:88] == OP_APB_RESET) apb_cycles += op_mem[index][71:40] + 2;
+      else if (op_mem[index][91:88] == OP_APB_RESET || op_mem[index][91:88] == OP_RESET_HOLD)
+        apb_cycles += op_mem[index][71:40] + 2;
       else if (op_mem[index][91:88] == OP_WRITE_CUT || op_mem[index][91:88] == OP_READ_CUT)
         apb_cycles += op_mem[index][39:24] + op_mem[index][23:8] + 4;
       else apb_cycles += APB_TIMEOUT + 4;
