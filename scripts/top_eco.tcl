@@ -76,7 +76,7 @@ proc net_pin_places {} {
 }
 
 remove_fillers
-set before [net_pin_places]
+set places_before [net_pin_places]
 global_route -start_incremental
 
 # CLOCK SLEW
@@ -105,14 +105,14 @@ foreach pin $slew_pins {
     puts [format "clock slew %.1f ps at %s: driver %s (%s) not resized" $slew [get_full_name $pin] $name [get_property $driver ref_name]]
     continue
   }
-  set before $slew
+  set slew_before $slew
   while {$slew > 45 && $size < [llength $leaf_sizes] - 1} {
     incr size
     replace_cell $driver [lindex $leaf_sizes $size]
     set slew [get_property $pin slew_max]
   }
   lappend resized $name
-  puts [format "clock slew %.1f ps at %s: %s made %s, now %.1f ps" $before [get_full_name $pin] $name \
+  puts [format "clock slew %.1f ps at %s: %s made %s, now %.1f ps" $slew_before [get_full_name $pin] $name \
     [lindex $leaf_sizes $size] $slew]
 }
 
@@ -271,10 +271,10 @@ detailed_placement
 check_placement -verbose
 
 # ROUTING OF THE CHANGED NETS
-set after [net_pin_places]
+set places_after [net_pin_places]
 set changed 0
-dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+dict for {name pins} $places_after {
+  if {[dict exists $places_before $name] && [dict get $places_before $name] eq $pins} {
     continue
   }
   set net [[ord::get_db_block] findNet $name]
@@ -283,7 +283,12 @@ dict for {name pins} $after {
   }
   incr changed
 }
-puts "nets to route again: $changed"
+puts "nets to route again: $changed of [dict size $places_after]"
+# The repairs touch a few hundred nets. A count near every net means the pin places were lost, and
+# the ECO would hand over wires other than those it timed.
+if {$changed > [dict size $places_after] / 4} {
+  error "top_eco: $changed nets to route again, over a quarter of the design's"
+}
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
