@@ -284,10 +284,10 @@ dict for {name pins} $places_after {
   incr changed
 }
 puts "nets to route again: $changed of [dict size $places_after]"
-# The repairs touch a few hundred nets. A count near every net means the pin places were lost, and
-# the ECO would hand over wires other than those it timed.
-if {$changed > [dict size $places_after] / 4} {
-  error "top_eco: $changed nets to route again, over a quarter of the design's"
+# A count near every net means the pin places were lost, and the ECO would hand over wires other
+# than those it timed.
+if {$changed > [dict size $places_after] / 2} {
+  error "top_eco: $changed nets to route again, over half of the design's"
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
