@@ -243,6 +243,10 @@ signoff-top: top signoff-tile
 # The proofs and benches that need no layout start at once and run beside the layout and the
 # sign-off runs. The top's layout is built while the tile is judged. The scripts on the routed
 # levels come last, with the layouts taken as built (-o), so that no flow stage runs twice.
+# The layout and sign-off steps run at a lower priority than the proofs. The free-clock proof is
+# one process that took 71 minutes beside a load of about 10 and ran past its 2 hours among the
+# many threads of a whole run at equal priority, so it now keeps its core there.
+SIGNOFF_NICE    = nice -n 10
 SIGNOFF_PROOFS  = bridge-formal mutant-formal survivors mutant-equiv bridge-stress bridge-stress-near-clocks xcheck
 SIGNOFF_SCRIPTS = tile-equiv top-equiv shift-sim shift-sim-top capture-sim targets flat-timing tile-budgets \
                   abstract-check
@@ -252,13 +256,13 @@ signoff:
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	$(MAKE) -k -j $(SIGNOFF_PARALLEL) $(SIGNOFF_PROOFS) > $(SIGNOFF_LOGS)/proofs.log 2>&1 & proofs=$$!; \
-	$(MAKE) tile-abstract || status=1; \
-	$(MAKE) top > $(SIGNOFF_LOGS)/top.log 2>&1 & top=$$!; \
-	$(MAKE) signoff-tile-run || status=1; \
+	$(SIGNOFF_NICE) $(MAKE) tile-abstract || status=1; \
+	$(SIGNOFF_NICE) $(MAKE) top > $(SIGNOFF_LOGS)/top.log 2>&1 & top=$$!; \
+	$(SIGNOFF_NICE) $(MAKE) signoff-tile-run || status=1; \
 	wait $$top || { status=1; tail -30 $(SIGNOFF_LOGS)/top.log; }; \
-	$(MAKE) signoff-top-run || status=1; \
-	$(MAKE) -k -j $(SIGNOFF_PARALLEL) -o tile-final -o top-final $(SIGNOFF_SCRIPTS) || status=1; \
-	$(MAKE) views || status=1; \
+	$(SIGNOFF_NICE) $(MAKE) signoff-top-run || status=1; \
+	$(SIGNOFF_NICE) $(MAKE) -k -j $(SIGNOFF_PARALLEL) -o tile-final -o top-final $(SIGNOFF_SCRIPTS) || status=1; \
+	$(SIGNOFF_NICE) $(MAKE) views || status=1; \
 	wait $$proofs || status=1; \
 	grep -E "^(bridge-stress|survivor-stress|mutant-equiv|mutant-formal|lane|xcheck|make.*Error)" \
 	  $(SIGNOFF_LOGS)/proofs.log; \
