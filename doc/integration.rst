@@ -217,10 +217,10 @@ and is bounded by 1,818 ps (two core periods) from the pin. The release is judge
 synchronizers.
 
 - A core reset alone zeroes ``tx`` from the first ``core_clk`` edge after ``core_rst_n`` falls,
-  returns every ``XC_SEL_p`` to ``p`` at that edge and ignores ``rx``. Every APB access completes
-  with PSLVERR, and one in flight leaves no effect. After the release every register, counter and
-  slot holds its reset value, the event FIFOs are empty, the timebase starts at 0 and the tiles
-  hunt for a flag.
+  returns every ``XC_SEL_p`` to ``p`` at that edge and ignores ``rx``. Every new APB access
+  completes with PSLVERR, and one in flight leaves no effect. After the release every register,
+  counter and slot holds its reset value, the event FIFOs are empty, the timebase starts at 0 and
+  the tiles hunt for a flag.
 - An APB reset alone refuses every access and holds ``apb_prdata``, ``apb_pready`` and
   ``apb_pslverr`` at 0. Traffic, counters and registers carry on. An access cut by the reset may
   still run once on the core side, so a write may take effect and an EVENT0 read may pop.

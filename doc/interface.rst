@@ -310,7 +310,8 @@ Offsets are ``apb_paddr[11:0]``. All counters read here are 0 after a core reset
      - SLOT_INTERVAL
      - RW
      - 0
-     - [15:0] frames between injections (0 acts as 1)
+     - [15:0] frames between injections (0 acts as 1, except when written while the slot is
+       enabled, see Requests that meet)
    * - 0x108 + 0x20 s
      - SLOT_OFFSET
      - RW
@@ -345,8 +346,10 @@ PROCMON_START starts a window, and a write with PROCMON_EN clear starts nothing.
 and the tile counts the synchronized rising edges of ``osc_div`` for PROCMON_WINDOW core cycles. At
 the end of the window PROCMON_COUNT takes the count and PROCMON_BUSY falls. PROCMON_COUNT keeps its
 value until the next window ends, and a window of 0 sets it to 0 at once. A start while
-PROCMON_BUSY is 1 abandons the running window and starts a new one. The behavioural model toggles ``osc_div`` every 3.7 ns, so a window of
-``W`` cycles counts ``W * 0.909 / 7.4`` edges, within one.
+PROCMON_BUSY is 1 abandons the running window and starts a new one. Clearing PROCMON_EN does not end
+a running window. It ends as usual with the edges counted while the monitor was enabled. The
+behavioural model toggles ``osc_div`` every 3.7 ns, so a window of ``W`` cycles counts
+``W * 0.909 / 7.4`` edges, within one.
 
 Counters and snapshots
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -378,7 +381,7 @@ number of cycles after the word was on ``rx_data``, and these depths are given i
 (section Aligner and checker).
 
 REGEN_LATE counts recovery frames whose FCS was not replaced (specification, section Restuffer).
-EVENTS_LOST counts events that found their slot's pending register full. Both are read live,
+EVENTS_LOST counts lost events (specification, section Events). Both are read live,
 saturate at 0xFFFFFFFF and clear only on a core reset.
 
 Events
@@ -406,7 +409,7 @@ event, so EVENT1 and EVENT2 then read 0. STATUS[4:0] gives the FIFO level, 0 to 
      - lane of the injected byte on ``rx_data``
    * - egress lane
      - EVENT0 [11:8]
-     - lane of the injected byte's first output byte on ``tx_data``
+     - lane on ``tx_data`` of the first output byte that the injection changes
    * - offset
      - EVENT0 [1:0]
      - output words after the word's nominal output word (0 to 2)
@@ -414,10 +417,11 @@ event, so EVENT1 and EVENT2 then read 0. STATUS[4:0] gives the FIFO level, 0 to 
      - EVENT1 [31:0], EVENT2 [15:0]
      - ``time_count`` in the cycle in which the word was on ``rx_data``
 
-At the top the injected byte leaves on the selected ``tx`` port in the egress lane, in cycle
-``time + 22 + offset``, or one cycle later when an invalid cycle falls between its nominal word and
-the word that carries it. The egress lane and offset are those of the first byte that the injected
-byte sends (the escape character when it is sent escaped).
+The egress lane and offset are those of the first output byte that the injection changes. That is
+the added escape character when a byte that arrived unescaped leaves escaped, and for a byte that
+arrived escaped the byte after its escape character. At the top this byte leaves on the selected
+``tx`` port in the egress lane, in cycle ``time + 22 + offset``, or one cycle later when an invalid
+cycle falls between its nominal word and the word that carries it.
 
 Slot registers
 ~~~~~~~~~~~~~~
@@ -533,16 +537,22 @@ described in the specification (section Resets and the APB crossing).
    * - ``core_rst_n`` asserted
      - ``tx_valid`` and ``tx_data`` 0 at the tile and the top from the first core clock edge after
        ``core_rst_n`` falls (the cycle in which it falls still shows the old word), XC_SEL_p back to
-       ``p`` at that edge, ``rx`` ignored. Each new APB access completes at once with PSLVERR and
-       reads 0. An access in flight when the reset starts also ends with PSLVERR and leaves no
-       effect: if the core side had taken it, the reset undoes it.
+       ``p`` at that edge, ``rx`` ignored. Each new APB access completes with PSLVERR after one
+       wait state, without crossing, and reads 0. An access that the APB side has not yet issued
+       to the core side is refused in the same way once the APB side sees the reset, and only a
+       reset too short for the APB side to see lets it wait for the link and run normally. An
+       access whose response has already crossed back to the APB side completes normally, up to
+       three APB cycles after ``core_rst_n`` falls, and the reset then undoes a write. Any other
+       access in flight when the reset starts ends with PSLVERR and leaves no effect, because the
+       reset undoes it if the core side had taken it.
    * - after ``core_rst_n`` releases
      - all registers, counters, shadows and slots at their reset values, event FIFO empty, timebase
        0, the tile hunting for a flag
    * - ``apb_rst_n`` asserted
-     - no access is accepted, ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0. An access
-       cut by the reset may still run once on the core side, and its result is dropped (a write may
-       take effect, an EVENT0 read may pop). Traffic, counters and registers carry on.
+     - from the first ``apb_clk`` edge after ``apb_rst_n`` falls, no access is accepted and
+       ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0. An access cut by the reset may
+       still run once on the core side, and its result is dropped (a write may take effect, an
+       EVENT0 read may pop). Traffic, counters and registers carry on.
    * - first access after ``apb_rst_n`` releases
      - waits with ``apb_pready`` low until both sides of the bridge are live again, then runs
        normally
@@ -573,7 +583,9 @@ Requests that meet
    * - an APB write to a slot while it is armed
      - Writing enable 0 disarms the slot and restarts its count. Other changes apply from the next
        word, and the frame or count in progress may see the old or the new values (the order is
-       free). Software changes a slot while it is disabled.
+       free). A nonzero interval written at or below the frames that the enabled slot has counted
+       arms it only after its 16-bit count wraps, and an interval of 0 arms it at the next frame.
+       Software changes a slot while it is disabled.
    * - SNAP_NOW and an interval pulse in one cycle
      - One ``time_snap`` pulse and one snapshot. The interval continues as before.
    * - a TIME_HI write while the timebase counts

@@ -209,11 +209,12 @@ The escape state carries across words in a one-bit loop. An ESC followed by a fl
 flag lane stays a FLAG, closes the aborted frame and may open the next one. After a core reset the
 destuffer hunts, and bytes before the first flag belong to no frame.
 
-A word is cut into segments. Seg0 holds the bytes of the frame that is open at the start of the
-word, and that frame may end in the word. Inner frames start and end inside the word, so they hold
-at most 10 bytes and are only counted. Seg2 is the frame that starts in the word and is still open
-at its end. An ESC lane belongs to the segment of the byte that it escapes, and an ESC in lane 11
-belongs to the frame it is in.
+A word is cut into segments. A frame starts at its first byte, so a frame opened by a flag in
+lane 11 is a frame of the next word. Seg0 holds the bytes of the frame that is open at the start of
+the word, and that frame may end in the word. Inner frames have their first byte and closing flag
+in the word, so they hold at most 11 bytes and are only counted. Seg2 is the frame that starts in
+the word and is still open at its end. An ESC lane belongs to the segment of the byte that it
+escapes, and an ESC in lane 11 belongs to the frame it is in.
 
 - Each data byte carries its payload index (its 0-based position among the destuffed bytes of its
   frame, 16 bits, saturating at 0xFFFF). An ESC lane carries the index of the byte it escapes.
@@ -266,11 +267,11 @@ counter.
   an abort, and sent raw it would shrink the frame by one byte.
 - A bad escape with ``v' = 0x7E`` is held back alone, because 7D 7E would be an abort.
 - Word hold-back. Let ``X`` be the sum of the expansions of the word's candidates, plus 4 for each
-  frame that gets its first candidate with recover set (bit flip or bad escape) in this word. The
-  open frame and the new frame of a word count separately. If ``b_bound + X > B``, all candidates
-  of the word are held back. Otherwise all of them are accepted (each counts in FIRES), and a frame
-  hit by an accepted candidate with recover set now holds its recovery reserve. The 4 bytes cover
-  the regenerated FCS, whose four bytes may each need an escape.
+  frame that holds no reserve yet and gets a candidate with recover set (bit flip or bad escape) in
+  this word. The open frame and the new frame of a word count separately. If ``b_bound + X > B``,
+  all candidates of the word are held back. Otherwise all of them are accepted (each counts in
+  FIRES), and a frame hit by an accepted candidate with recover set now holds its recovery reserve.
+  The 4 bytes cover the regenerated FCS, whose four bytes may each need an escape.
 
 ``b_bound`` is the injector's upper bound on the packer backlog plus the escapes that the
 regenerated FCS of a reserved frame may still add. It is ``b_g + 4 r``, where ``r`` is 1 while the
@@ -417,7 +418,7 @@ shrinks of the frame still open at the end of the word:
 - A word with a FLAG lane closes the frame that was open at its start, whose shrinks, at most 4,
   were all that kept ``b`` below ``R``. Its first FLAG lane alone can add ``R = 4`` flags, so
   ``b' >= min(R, R - P' + R * F - 4) >= R - P'``, where ``P'`` counts the shrinks of the frame
-  that the word leaves open. Frames that start and end inside the word hold at most 10 bytes and
+  that the word leaves open. Frames that start and end inside the word hold at most 11 bytes and
   have no regenerated FCS.
 
 With ``P <= 4 = R`` the backlog never falls below 0, whatever the traffic, and a word never leaves
@@ -433,16 +434,18 @@ Events
 ~~~~~~
 
 The packer turns each accepted injection into an event. ``p`` is the backlog ahead of the word plus
-the position of the injected byte's first output byte among the bytes that the word sends after the
-drop and expand decisions. The event holds the slot, the ingress lane, the egress lane ``p mod 12``,
-the cycle offset ``p div 12``, and the ingress time, which is the ``time_count`` of the cycle in
-which the word was on ``rx_data``. The event leaves the packer at stage 19, where the registered
-``time_count`` holds the value of cycle ``c + 18``, so the event queue counts back 18 cycles.
+the position of the first output byte that the injection changes (interface specification, section
+Events) among the bytes that the word sends after the drop and expand decisions. The event holds
+the slot, the ingress lane, the egress lane ``p mod 12``, the cycle offset ``p div 12``, and the
+ingress time, which is the ``time_count`` of the cycle in which the word was on ``rx_data``. The
+event leaves the packer at stage 19, where the registered ``time_count`` holds the value of cycle
+``c + 18``, so the event queue counts back 18 cycles.
 
 Each slot has one pending-event register. An event that finds its slot's register full is lost and
-counts in EVENTS_LOST. Each cycle the lowest-numbered full pending register moves into the event
-FIFO (16 entries of 64 bits, 1,024 bits) unless the FIFO is full. A pending register that moves in
-a cycle can take a new event of its slot in the same cycle.
+counts in EVENTS_LOST. Of two events of one slot in one word, only the one of the lower ingress
+lane can be kept, and the other is lost. Each cycle the lowest-numbered full pending register moves
+into the event FIFO (16 entries of 64 bits, 1,024 bits) unless the FIFO is full. A pending register
+that moves in a cycle can take a new event of its slot in the same cycle.
 
 The FIFO takes one event per cycle and keeps a burst of ``16 + NUM_SLOTS`` events. Software drains
 it with three reads per event. With the access time given in the interface specification (section
@@ -576,10 +579,11 @@ Reset of the core domain alone.
   first core clock edge after ``core_rst_n`` is asserted, so the cycle in which ``core_rst_n``
   falls still shows the old word. The cross-connect select registers return to their reset values
   at the same edge. ``rx_data`` is ignored while the reset is asserted.
-- The APB side sees the core reset through a synchronizer and completes each new access at once
-  with PSLVERR, without a request, until it sees the reset released. An access in flight when the
-  reset starts ends with PSLVERR. If the core side took it before the reset, the reset of the
-  register file, counters and event FIFO undoes it.
+- The APB side sees the core reset through a synchronizer and completes each new access with
+  PSLVERR after one wait state, without a request, until it sees the reset released. An access in
+  flight when the reset starts ends with PSLVERR, except one whose response has already crossed
+  back (interface specification, section Reset behaviour). If the core side took it before the
+  reset, the reset of the register file, counters and event FIFO undoes it.
 - After the release the destuffer hunts, the packer holds ``R`` flags, ``b_bound = R``, the counters
   and the event FIFO are empty, and all registers hold their reset values.
 
@@ -627,7 +631,8 @@ one launch and one capture edge follow, here at the core clock rate.
 - The pulse controller runs on ``core_clk`` ahead of its gate, because it must count while the gate
   is closed. It is reset with the core and is not scanned.
 - ``capture_start`` is a level. Four cycles after the controller sees it fall, the controller raises
-  ``pulse_en`` for two cycles, so two ``core_clk`` pulses reach the groups. ``pulse_en`` then stays
+  ``pulse_en`` for two cycles, so two ``core_clk`` pulses reach the groups. At a tile the pulses are
+  the 6th and 7th rising ``core_clk`` edges after ``capture_start`` falls. ``pulse_en`` then stays
   low until ``capture_start`` has been 1 again.
 - The tester holds the shift clocks low across each ``scan_en`` edge, so the root muxes switch
   between two low inputs.
