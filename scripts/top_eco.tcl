@@ -58,7 +58,8 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
 # PIN PLACES OF EVERY NET
-# Nets whose pins change or move lose their wires, so that the router lays them again.
+# Nets whose pins change or move lose their wires, so that the router lays them again. A resized
+# cell keeps its place but not its pin shapes, so the master is part of a pin's place.
 proc net_pin_places {} {
   set places [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -68,7 +69,7 @@ proc net_pin_places {} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]"
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]/[[$inst getMaster] getName]"
     }
     dict set places [$net getName] [lsort $pins]
   }
