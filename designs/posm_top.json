@@ -94,8 +94,7 @@
       "+case=snapshot",
       "+case=resets",
       "+case=registers",
-      "+case=long",
-      "+case=shift"
+      "+case=long"
     ],
     "timescale": "1ns/1ps"
   },

@@ -44,7 +44,8 @@ follows an edge in an APB reset it checks that all three response outputs are 0.
      - frames of 65,535 to 65,543 bytes with recovery, at and beyond the largest payload index
    * - ``shift``
      - 160 shift cycles with the staggered shift clocks and random inputs; checks nothing, and
-       gives the activity for the shift-mode drop analysis
+       gives the activity for the shift-mode drop analysis, which alone runs it (the sign-off
+       command takes twelve bench runs at most, and the other twelve cases check)
 
 Capture windows (two pulses after ``scan_en`` falls) are opened from the stimulus in several
 cases, and the outputs are checked across them.
