@@ -176,16 +176,28 @@ if {[llength $split] > 0} {
   detailed_placement
 }
 
+# REPAIR
+if {$eco_mode eq "func"} {
+  repair_timing -setup -setup_margin 40 -skip_gate_cloning -skip_remap -verbose
+}
+# In shift mode sign-off read the scan paths between the APB bridge and the egress stages up to
+# 13 ps worse at FF than this session did (-9.5 against +3.6 ps), so they are repaired to 20 ps.
+repair_timing -hold -hold_margin [expr {$eco_mode eq "func" ? 5 : 20}] -verbose
+
 # TILE INPUT BUDGETS
 # In the top's view a tile input ends on the tile's setup arc, which leaves the timebase inputs over
-# 100 ps of slack, so the setup repair below never looks at them. The tile itself was signed off
+# 100 ps of slack, so the setup repair above never looks at them. The tile itself was signed off
 # with each input arriving at most its budget after the mean clock arrival of the top's registers
-# (the tile constraints' input delays, given again in TOP_TILE_INPUT_BUDGETS). On the release
-# layout time_count[12] of tile 7 came 500.84 ps after the mean against 500: its stage register,
-# in the channel north of the tile, is clocked 88 ps after the mean, and its path runs round the
-# tile to the pin on the south edge through six buffers. Each judged input whose latest arrival
-# lies less than TOP_TILE_BUDGET_MARGIN ps inside its budget has the slowest buffer or inverter on
-# its worst path made one size larger, until the margin is met or no cell on it can grow.
+# (the tile constraints' input delays, given again in TOP_TILE_INPUT_BUDGETS). Each judged input
+# whose latest arrival lies less than TOP_TILE_BUDGET_MARGIN ps inside its budget is mended on its
+# latest path, one cell at a time, and only while the input keeps the hold margin of the repair
+# above. A hold buffer whose delay at the fast corner the input's hold slack can spare is taken
+# out. Otherwise the slowest buffer or inverter is made one size larger, and put back when that
+# costs the input its hold margin. The flow's hold repairs can leave more hold buffers on an rx
+# path than its hold needs: on one layout four of them, with 35 ps of hold slack still in hand in
+# this session, brought rx_data[2] of tile 7 23 ps past its budget. The pass comes after the hold
+# repair, which would otherwise pad the same paths again.
+set budget_hold_margin 5
 set grow_sizes {
   BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8
   INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8
@@ -206,6 +218,46 @@ proc posm_next_size {ref_name} {
   return $next$suffix
 }
 
+# Stage delay of each cell on a path, as its output's arrival less its input's.
+proc posm_stage_delays {path} {
+  set delays {}
+  set previous ""
+  foreach point [get_property $path points] {
+    set point_pin [get_property $point pin]
+    set time [get_property $point arrival]
+    if {$previous ne "" && [get_property $point_pin direction] eq "output"} {
+      lappend delays [list [get_full_name [get_cells -of_objects $point_pin]] [expr {$time - $previous}]]
+    }
+    set previous $time
+  }
+  return $delays
+}
+
+# The latest path to a pin. The worst-slack path can be the other edge, whose setup arc at the tile
+# differs: for capture_start of tile 7 it arrived 10 ps before the latest.
+proc posm_latest_path {pin} {
+  set latest ""
+  foreach edge {-rise_to -fall_to} {
+    set path [find_timing_paths -path_delay max $edge $pin -group_path_count 1]
+    if {[llength $path] && ($latest eq "" || [get_property $path arrival] > [get_property $latest arrival])} {
+      set latest $path
+    }
+  }
+  if {$latest eq ""} {
+    error "top_eco: no path ends at [get_full_name $pin]"
+  }
+  return $latest
+}
+
+proc posm_hold_slack {pin} {
+  set path [find_timing_paths -path_delay min -to $pin -group_path_count 1]
+  if {![llength $path]} {
+    error "top_eco: no hold path ends at [get_full_name $pin]"
+  }
+  return [get_property $path slack]
+}
+
+set budget_removed 0
 set budget_grown 0
 if {$eco_mode eq "func"} {
   set core_mean [mean_clock_arrival core_clk slow]
@@ -218,56 +270,105 @@ if {$eco_mode eq "func"} {
     if {![llength $pins]} {
       error "top_eco: no tile pin matches $patterns"
     }
+    set worst_before 0
+    set worst_after 0
     foreach pin $pins {
+      set pin_name [get_full_name $pin]
+      set fixed {}
       for {set round 0} {$round < 12} {incr round} {
-        set path [find_timing_paths -path_delay max -to $pin -group_path_count 1]
-        if {![llength $path]} {
-          error "top_eco: no path ends at [get_full_name $pin]"
-        }
+        set path [posm_latest_path $pin]
         set late [expr {[get_property $path arrival] - $core_mean}]
+        if {$round == 0 && $late > $worst_before} {
+          set worst_before $late
+        }
         if {$late <= $budget - $margin} {
           break
         }
-        # The stage delay of each cell on the path is its output's arrival less its input's.
+        set hold [posm_hold_slack $pin]
+        set late_delays [posm_stage_delays $path]
+
+        # A hold buffer with one load, on both paths, whose fast delay the hold slack can spare
+        set early_delays [dict create]
+        foreach entry [posm_stage_delays [find_timing_paths -path_delay min -to $pin -group_path_count 1]] {
+          dict set early_delays {*}$entry
+        }
+        set spare ""
+        set spare_delay 0
+        foreach entry $late_delays {
+          lassign $entry name delay
+          if {![string match hold* $name] || ![dict exists $early_delays $name]} {
+            continue
+          }
+          set cell [get_cells $name]
+          if {![string match BUF* [get_property $cell ref_name]]} {
+            continue
+          }
+          set loads [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction==input"]
+          if {[llength $loads] != 1} {
+            continue
+          }
+          if {$hold - [dict get $early_delays $name] >= $budget_hold_margin + 2 && $delay > $spare_delay} {
+            set spare $name
+            set spare_delay $delay
+          }
+        }
+        if {$spare ne ""} {
+          remove_buffers [get_cells $spare]
+          incr budget_removed
+          puts [format "tile budget: %s %.1f ps after the mean, budget %s, hold slack %.1f: %s taken out" \
+            $pin_name $late $budget $hold $spare]
+          continue
+        }
+
+        # The slowest cell that can grow and has not cost the hold margin before
         set slowest ""
         set slowest_delay 0
-        set previous ""
-        foreach point [get_property $path points] {
-          set point_pin [get_property $point pin]
-          set time [get_property $point arrival]
-          if {$previous ne "" && [get_property $point_pin direction] eq "output"} {
-            set cell [get_cells -of_objects $point_pin]
-            set delay [expr {$time - $previous}]
-            if {[posm_next_size [get_property $cell ref_name]] ne "" && $delay > $slowest_delay} {
-              set slowest $cell
-              set slowest_delay $delay
-            }
+        foreach entry $late_delays {
+          lassign $entry name delay
+          if {$name in $fixed || [posm_next_size [get_property [get_cells $name] ref_name]] eq ""} {
+            continue
           }
-          set previous $time
+          if {$delay > $slowest_delay} {
+            set slowest $name
+            set slowest_delay $delay
+          }
         }
         if {$slowest eq ""} {
-          puts [format "tile budget: %s %.1f ps after the mean, budget %s: no cell left to grow" \
-            [get_full_name $pin] $late $budget]
+          puts [format "tile budget: %s %.1f ps after the mean, budget %s: no cell left to mend" \
+            $pin_name $late $budget]
           break
         }
-        set from [get_property $slowest ref_name]
-        replace_cell $slowest [posm_next_size $from]
+        set cell [get_cells $slowest]
+        set from [get_property $cell ref_name]
+        set to [posm_next_size $from]
+        replace_cell $cell $to
+        if {[posm_hold_slack $pin] < $budget_hold_margin} {
+          replace_cell $cell $from
+          lappend fixed $slowest
+          puts [format "tile budget: %s %.1f ps after the mean, budget %s: %s stays %s for hold" \
+            $pin_name $late $budget $slowest $from]
+          continue
+        }
         incr budget_grown
         puts [format "tile budget: %s %.1f ps after the mean, budget %s: %s %s made %s" \
-          [get_full_name $pin] $late $budget [get_full_name $slowest] $from [posm_next_size $from]]
+          $pin_name $late $budget $slowest $from $to]
+      }
+      set late [expr {[get_property [posm_latest_path $pin] arrival] - $core_mean}]
+      if {$late > $worst_after} {
+        set worst_after $late
       }
     }
+    puts [format "tile budget: %s latest %.1f ps before and %.1f ps after, budget %s" $patterns \
+      $worst_before $worst_after $budget]
   }
 }
-puts "tile budget: $budget_grown cells grown"
-
-# REPAIR
-if {$eco_mode eq "func"} {
-  repair_timing -setup -setup_margin 40 -skip_gate_cloning -skip_remap -verbose
+puts "tile budget: $budget_removed hold buffers taken out, $budget_grown cells grown"
+# A grown cell with other loads can speed their paths too, so hold is repaired once more, where it
+# misses.
+if {$budget_removed + $budget_grown > 0} {
+  repair_timing -hold -hold_margin $budget_hold_margin -verbose
 }
-# In shift mode sign-off read the scan paths between the APB bridge and the egress stages up to
-# 13 ps worse at FF than this session did (-9.5 against +3.6 ps), so they are repaired to 20 ps.
-repair_timing -hold -hold_margin [expr {$eco_mode eq "func" ? 5 : 20}] -verbose
+
 detailed_placement
 check_placement -verbose
 
