@@ -6,6 +6,6 @@ include = ["signoff/posm_tile.limits.toml", "signoff/posm_tile.common.toml"]
 # simulation picks from its switching activity (verification plan, section "Shift simulation").
 [power]
 mode = "shift"
-workload = "case=shift +quarter=0"
+workload = "+case=shift +quarter=0"
 from_ns = "shift_window_from_ns"
 to_ns = "shift_window_to_ns"

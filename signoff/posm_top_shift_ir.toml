@@ -6,7 +6,7 @@ include = ["signoff/posm_top.limits.toml", "signoff/posm_top_bumps.toml", "signo
 # simulation picks from its switching activity (verification plan, section "Shift simulation").
 [power]
 mode = "shift"
-workload = "case=shift +quarter=0"
+workload = "+case=shift +quarter=0"
 from_ns = "shift_window_from_ns"
 to_ns = "shift_window_to_ns"
 # The tile views carry no power, so each tile adds the power of its own shift-mode run in the same
