@@ -6,4 +6,4 @@ include = ["signoff/posm_top.limits.toml", "signoff/posm_top_bumps.toml", "signo
 mode = "func"
 workload = "case=workload"
 # The tile views carry no power, so each tile adds its own whole run's power on the virus workload.
-macro_mw.posm_tile = 20.36
+macro_mw.posm_tile = 20.48

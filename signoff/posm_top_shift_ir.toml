@@ -11,4 +11,4 @@ from_ns = "shift_window_from_ns"
 to_ns = "shift_window_to_ns"
 # The tile views carry no power, so each tile adds the power of its own shift-mode run in the same
 # quarter of the shift cycle.
-macro_mw.posm_tile = 11.31
+macro_mw.posm_tile = 12.06
