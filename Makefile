@@ -243,9 +243,8 @@ signoff-top: top signoff-tile
 # The proofs and benches that need no layout start at once and run beside the layout and the
 # sign-off runs. The top's layout is built while the tile is judged. The scripts on the routed
 # levels come last, with the layouts taken as built (-o), so that no flow stage runs twice.
-# The layout and sign-off steps run at a lower priority than the proofs. The free-clock proof is
-# one process that took 71 minutes beside a load of about 10 and ran past its 2 hours among the
-# many threads of a whole run at equal priority, so it now keeps its core there.
+# The layout and sign-off steps run at a lower priority than the proofs, so that each proof, a
+# single process, keeps a core of its own.
 SIGNOFF_NICE    = nice -n 10
 SIGNOFF_PROOFS  = bridge-formal mutant-formal survivors mutant-equiv bridge-stress bridge-stress-near-clocks xcheck
 SIGNOFF_SCRIPTS = tile-equiv top-equiv shift-sim shift-sim-top capture-sim targets flat-timing tile-budgets \
