@@ -11,7 +11,10 @@ the reasons behind the sizes and budgets are in the specification.
 
 Every figure comes from the run of release 1.0, one ``make release`` on commit ``d3eeea0`` from an
 empty build folder, whose layouts are byte for byte those of the tile of ``7944e29`` and the top of
-``d680349``. The parts of that run are named as follows.
+``d680349``. The layouts of ``0a54fe2``, which mend two RTL faults (a recovered frame of more
+than 65,535 bytes and the unmapped APB response during an APB reset), differ from these; their
+figures are in the run record "Long frames, the APB decode in reset and the top ECO's routing",
+and the views of release 1.0 still carry both faults. The parts of that run are named as follows.
 
 ============================  ==========================================================
 Run                           What it is

@@ -895,24 +895,24 @@ some margin for the next layout of the top:
      - Needed by the routed top (worst pin)
      - Tile budget
    * - ``rx_data``, ``rx_valid``
-     - 624 ps: the top's 455 ps of input delay plus the pin-to-pin wire and hold buffers
-       (``rx_data[9]`` of tile 7)
+     - 639 ps: the top's 455 ps of input delay plus the pin-to-pin wire and hold buffers
+       (``rx_data[62]`` of tile 7)
      - input 650 ps
    * - ``time_count``, ``time_snap``
-     - 496 ps after the edge, from the register stage beside each tile (``time_count[10]`` of
+     - 389 ps after the edge, from the register stage beside each tile (``time_count[32]`` of
        tile 0)
      - input 500 ps
    * - ``capture_start``
-     - 476 ps (tile 7)
+     - 484 ps (tile 0)
      - input 500 ps
    * - APB inputs
      - 6.20 ns: the top's 4 ns plus the way along the column to tile 0
      - input 65% of 10 ns
    * - ``tx_data``, ``tx_valid``
-     - the egress stage register needs the data 598 ps before the next edge (tile 7)
+     - the egress stage register needs the data 525 ps before the next edge (tile 7)
      - output 700 ps
    * - APB outputs
-     - the top needs 5.74 ns after the pin (tile 0)
+     - the top needs 5.50 ns after the pin (tile 0)
      - output 60% of 10 ns
    * - ``scan_in``, ``scan_out`` in ``func`` and ``capture``
      - no function there, bounded at the top by one shift period
@@ -941,8 +941,7 @@ needed later (585 against 624 ps). On the layouts of the closure (tile from ``79
 leaf (see `Closure at the top`_), and its ``time_count`` arrived 0.84 ps after the 500 ps budget. The budget was left as the tile was
 signed off, and the top's ECO now keeps every tile input 10 ps inside its budget as it measures
 it (see `Closure at the top`_). The table gives ``make tile-budgets`` on the layouts of the whole
-run on ``2c4d31d``: the tile of ``7944e29``, byte for byte, and the top with that ECO (run record
-"Tile input budgets kept by the top's ECO"). The
+run on ``0a54fe2`` (run record "Long frames, the APB decode in reset and the top ECO's routing"). The
 budgets before that (470 ps for the timebase and ``capture_start``, 620 ps for ``tx`` and 56% for
 the APB outputs) came from an earlier top with ``core_clk`` on the south edge.
 
@@ -978,8 +977,9 @@ The flow repairs the top with ``test_mode`` and ``scan_en`` free and on global-r
 extracted layout that left ingress paths up to 47 ps short of setup in ``func`` at SS, because of
 the hold buffers in front of them, and tile-to-top paths 8 ps short of hold at FF. A scripted ECO
 on the routed top (``scripts/top_eco.tcl``) therefore times ``func`` at both corners on extracted
-wires, repairs setup with 40 ps in hand and then hold, and routes the changed nets again before
-the top is finished. In the same step the clock leaves get their slew in hand (see Clock slew
+wires, repairs setup with 40 ps in hand and then hold, and routes again, before the top is
+finished, only the nets of the cells that it added, moved or resized; every other wire stays as
+the router laid it, so the margins that the ECO reads hold on the result. In the same step the clock leaves get their slew in hand (see Clock slew
 below).
 
 Hold buffers. The router's hold repair also pads ends that already meet the hold margin. In the
@@ -1026,15 +1026,19 @@ sign-off with a leaf one size larger.
 Tile input budgets. In the top's view a tile input ends on the tile's setup arc, which leaves the
 timebase inputs over 100 ps of slack, so the setup repair does not look at them; the tile itself
 was signed off with each input arriving no later than its budget after the mean clock arrival (see
-`Tile port budgets`_). On the closure's layout ``time_count[12]`` of tile 7 arrived 0.84 ps after
-its 500 ps budget: its stage register stands in the channel north of the tile, is clocked 88 ps
-after the mean, and its path runs round the tile to the pin on the south edge through six
-buffers. The functional ECO session therefore measures every core-clock input of every tile
-against the tile's budget (``TOP_TILE_INPUT_BUDGETS`` in the top's flow settings, the values of
-the tile constraints) and, where the latest arrival lies less than 10 ps inside it, makes the
-slowest buffer or inverter on the worst path one size larger, until the margin is met. The
-session's own extraction read that pin at 503.1 ps, and four steps took one BUFx2 to BUFx6f; no
-other pin was touched.
+`Tile port budgets`_). The functional ECO session therefore measures, after its hold repair, the
+latest arrival at every core-clock input of every tile against the tile's budget
+(``TOP_TILE_INPUT_BUDGETS`` in the top's flow settings, the values of the tile constraints). Where
+an input lies less than 10 ps inside its budget, it takes out a hold buffer on the latest path
+whose delay at FF the input's hold slack can spare, keeping 5 ps of hold, or else makes the slowest
+buffer or inverter one size larger, and puts it back if that costs the hold margin. The latest
+path is the later of the rise and fall paths: the tile's setup arc differs between edges, and the
+worst-slack path to ``capture_start`` of tile 7 arrived 10 ps before the latest. The flow's hold
+repairs can leave more hold buffers on an rx path than its hold needs. On the layout of ``0a54fe2``
+some rx paths of tiles 5 to 7 carried four, with about 35 ps of hold slack left in the session,
+and ``rx_data[2]`` of tile 7 arrived 23 ps after its 650 ps budget; the pass took out 49 hold
+buffers and grew two buffers on ``capture_start`` paths, and the margins that it read held on the
+routed layout (see `Tile port budgets`_).
 
 After the tree is built, a register of the top that lies more than 30 ps after the mean arrival is
 moved to an earlier net of its own group root. Without this, one time-stage register at the south
@@ -1087,4 +1091,6 @@ The closure after the first full sign-off changed three parts of the RTL for fin
 stated requirement, each with its failing test (design review, section Closure review): the
 packer's flag expansion, the injector's bound and the restuffer's FCS decision (the packer reserve
 under a repeated frame, and the bound under a late reserve), and the APB bridge's link resets (the
-reset handshake at other clock ratios).
+reset handshake at other clock ratios). Two later faults changed it again, each with a failing
+case: the destuffer's flag for frames longer than the payload index (the ``long`` case) and the
+unmapped APB response during an APB reset (the ``resets`` case).

@@ -192,8 +192,11 @@ unchanged. On commit ``bdafb28`` ``make mutant-formal`` passes ``lemma`` in 13 m
 ``d3eeea0``, beside the layouts and both sign-off runs, ``any_ratio`` ran out of that budget with
 no answer, and run again alone on the same commit it passed in 82 minutes 35 s. The same happened
 in the whole run on ``2c4d31d``; run on ``4165f74``, whose RTL and proof files are the same, beside
-that whole run at a load average of about 10, it passed in 71 minutes 5 s. Its PDR engine
-takes a different course from run to run, so its time under load is not bounded by the budget. The
+that whole run at a load average of about 10, it passed in 71 minutes 5 s. ``make signoff`` now
+runs the layout and sign-off steps at a lower priority than the proofs, and ``any_ratio`` still
+ran out of its budget in the whole runs on ``180f954`` and ``0a54fe2``, in the second with a full
+core of its own. Its PDR engine takes a different course from run to run, so its time is not
+bounded by the budget. The
 free-clock lemma found one more fault on the way, in the first version of the new bridge (design
 review, V10). Task ``regs`` holds only the core clock, so ``lemma_any_ratio`` and ``regs``
 together prove the whole comparison at any clock ratio.
@@ -331,10 +334,10 @@ Known weaknesses
   limit and in the bench, as V11 did, not in a proof.
 - Top mutant 101 survives: no case sends a recovery frame of 12 to 15 bytes whose FCS starts in
   the frame's first word, in tile 2 (section Mutants).
-- ``make tile-budgets`` failed on ``time_count`` up to release 1.0 (0.84 ps after the tile's
-  500 ps budget). The top's ECO now grows the buffers of any tile input within 10 ps of its budget
-  in its own timing; in the whole run on ``2c4d31d`` the script passes with 4.16 ps in hand, on a
-  pin that the ECO read inside its 10 ps (run record "Tile input budgets kept by the top's ECO").
+- ``make tile-budgets`` is judged on each layout of the top. The top's ECO mends every tile input
+  that lies within 10 ps of its budget in its own timing, which agrees with the script within
+  about 2 ps since it reads the latest path; on the layouts of ``0a54fe2`` every group has 11 ps or
+  more in hand (run record "Long frames, the APB decode in reset and the top ECO's routing").
 - No case reaches a word whose lanes from lane 1 on carry more than 16 bytes, where the packer's
   no-change position is negative. The RTL reads it as signed; a bench run with it read unsigned
   also passes every case.
