@@ -371,6 +371,72 @@ count. Area is placed standard-cell area. Records of the runs are beside this ta
      - 0
      - 3,514 (top's own)
      - "Tile input budgets kept by the top's ECO"
+   * - Long frames, whole run stopped at the tile's design check
+     - tile
+     - ``034353d``
+     - routed; sign-off design check failed (13 bench runs, at most 12)
+     - +12.2 (flow)
+     - 0
+     -
+     - 0
+     - 0
+     - 8,346
+     - "Long frames, the APB decode in reset and the top ECO's routing"
+   * - Long frames, whole run stopped in the top's sign-off
+     - tile
+     - ``180f954``
+     - whole sign-off, every check but record passed
+     - +2.6 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 0
+     - 0
+     - 8,346
+     - "Long frames, the APB decode in reset and the top ECO's routing"
+   * - Long frames, whole run stopped in the top's sign-off
+     - top
+     - ``180f954``
+     - routed with the ECO; ``make tile-budgets`` failed rx by 6.3 ps
+     - +21.1 (flow)
+     - 0
+     - +21.1 (flow)
+     - 1
+     - 0
+     - 3,576 (top's own)
+     - "Long frames, the APB decode in reset and the top ECO's routing"
+   * - ECO trial on that routed top, budgets after the hold repair
+     - top
+     - ``0a54fe2`` (ECO script)
+     - ECO and finish again; ``make tile-budgets`` passed; same DEF as the whole run below
+     - +21.2 (flow)
+     - 0
+     - +21.2 (flow)
+     - 1
+     - 0
+     - 3,568 (top's own)
+     - "Long frames, the APB decode in reset and the top ECO's routing"
+   * - Long frames and ECO, from an empty build folder, with ``--record``
+     - tile
+     - ``0a54fe2``
+     - whole sign-off, SIGNOFF PASS; same DEF as ``180f954``
+     - +2.6 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 0
+     - 0
+     - 8,346
+     - "Long frames, the APB decode in reset and the top ECO's routing"
+   * - Long frames and ECO, from an empty build folder, with ``--record``
+     - top
+     - ``0a54fe2``
+     - whole sign-off, SIGNOFF PASS; same DEF as the ECO trial
+     - +9.9 (sign-off)
+     - 0
+     - +3.6 (sign-off)
+     - 1
+     - 0
+     - 3,568 (top's own)
+     - "Long frames, the APB decode in reset and the top ECO's routing"
 
 Runs that build no layout have records of their own beside this table: "Surviving mutants of the
 top settled, and the bridge's handshake limited to the specified clocks" (proofs and simulations
