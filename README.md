@@ -14,30 +14,41 @@ with full scan in four staggered shift groups and at-speed capture.
 The die is shown on its side, north to the left: the column of eight tiles with 10 um channels
 between them, and the strip of the top's own logic along the top edge of the picture, with the
 cross-connect at mid-height. [The routed tile](doc/images/posm_tile.png) and [a close-up of the
-cross-connect](doc/images/posm_top_middle.png) are beside it. The pictures are of release 1.0;
-the top of `2c4d31d` differs from it in one buffer's size.
+cross-connect](doc/images/posm_top_middle.png) are beside it. The pictures are of the layouts of
+`0a54fe2`.
 
 ## State
 
-Both levels are signed off on commit `2c4d31d`. On a fresh clone of that commit, with an empty
-build folder, one `make release` (8 layout threads, 8 sign-off jobs) rebuilt both levels to GDS,
-ran the sign-off command on both with the release bars (`signoff run --release`), ran every
-project script and built the hand-off views. The run record is in [runs/](runs/runs.rst), "Tile
-input budgets kept by the top's ECO".
+Both levels are signed off on commit `0a54fe2`. On a fresh clone of that commit, with an empty
+build folder, one `make signoff SIGNOFF_RUN_FLAGS=--record` (8 layout threads, 8 sign-off jobs)
+rebuilt both levels to GDS, ran the sign-off command on both, ran every project script and built
+the hand-off views. It was run with `--record` rather than as `make release`, because the RTL
+change moved the figures that a release run compares with `runs/signoff.csv`, and a release run
+cannot write that file. The run record is in [runs/](runs/runs.rst), "Long frames, the APB
+decode in reset and the top ECO's routing".
 
-- **Signed off:** both levels. The sign-off command gave SIGNOFF PASS at the tile and at the top in
-  release runs.
-- **Project scripts:** every one passes in that run but `make bridge-formal`, whose whole
-  free-clock comparison ran past its 120-minute budget beside the layouts and both sign-off runs,
-  as in release 1.0. On `4165f74`, whose RTL and proof files are the same, it passed in 71 min 5 s
-  beside that run.
-- **Layouts:** the tile's DEF is byte for byte that of release 1.0 (and of `7944e29`). The top's
-  differs from release 1.0 in one cell, the buffer that the ECO grew on tile 7's `time_count[12]`
-  path, so that `make tile-budgets`, the one script that release 1.0 failed on the layouts, now
-  passes (see Known limitations for its margin).
+- **Signed off:** both levels. The sign-off command gave SIGNOFF PASS at the tile and at the top.
+- **Shift-mode and top drop runs:** in that run both shift-mode drop runs stopped on a fault of
+  their configuration (the shift workload named a run that had left the bench list). With the
+  workload given as plusargs (`7afa46a`) and the top's drop runs given the new tile's power
+  (`9fec3b3`), both levels' shift-mode runs and the top's functional drop run were run again
+  (`--only power,ir`, own `--out`) on the layouts of that run, and passed.
+- **Project scripts:** the proofs and benches ran in that run; the scripts on the routed levels
+  were run on a copy of its build folder while its top sign-off finished. All pass but two, which
+  stand in [signoff/pending](signoff/pending): `make targets`, where the new tile's utilization
+  is 53.37% against 52% +/- 1, and `make bridge-formal`, whose whole free-clock comparison ran past
+  its 120-minute budget as in the three whole runs before it, although the layout and sign-off
+  steps now run at a lower priority and the proof had a core of its own. `make abstract-check`
+  and `make views` had not finished on these layouts when the session ended.
+- **Change since release 1.0:** recovered frames of more than 65,535 bytes now leave with their
+  old FCS and count in `REGEN_LATE` instead of losing four payload bytes, the unmapped APB
+  response is silent during an APB reset, and the top's ECO routes again only the nets that it
+  changed and mends the tile input budgets after its hold repair. Both levels were laid out again.
 
-Open: the free-clock proof's time under load, the one row of [signoff/pending](signoff/pending),
-and the known limitations below. Commits after `2c4d31d` change only documents.
+Open: the tile's utilization, the free-clock proof's time, the abstract check and views on these
+layouts, a release run, and the known limitations below. Commits after `0a54fe2`
+change only the drop runs' configuration named above, `signoff/pending`, a Makefile comment and
+documents.
 
 ### Release 1.0
 
@@ -46,56 +57,58 @@ min (run record "Release 1.0"). Both levels gave SIGNOFF PASS with the release b
 tile-budgets` missed `time_count` by 0.84 ps and `make bridge-formal` ran past its budget in that
 run. The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC per mode, chain
 maps and a manifest) come from `make views`, and [doc/integration.rst](doc/integration.rst) is
-written for the chip team that places the block.
+written for the chip team that places the block. Its RTL has the two faults mended since.
 
 ## Targets and figures
 
-Every figure comes from the whole run on `2c4d31d`: (sign-off) from the whole release runs of
-`signoff/posm_tile.toml` and `signoff/posm_top.toml`, the shift-mode drop from the runs `--only
-power,ir` of `signoff/posm_tile_shift_ir.toml` and `signoff/posm_top_shift_ir.toml`, and the rest
-from the project script named in the row.
+Every figure comes from the whole run on `0a54fe2`: (sign-off) from its runs of
+`signoff/posm_tile.toml` and `signoff/posm_top.toml`, the drop figures marked (drop run) from the
+runs `--only power,ir` on its layouts with the configuration of `9fec3b3`, and the rest from the
+project script named in the row, run on a copy of its build folder.
 
 | Target | Limit | Tile | Top |
 |---|---|---|---|
-| Setup slack at SS, func / capture / shift | >= 0 | +10.9 / +10.9 / +134.7 ps (sign-off) | +41.7 / +41.7 / +171.0 ps (sign-off) |
-| Hold slack, worst of SS, TT and FF, all modes | >= 0 | +6.4 ps (sign-off) | +8.5 ps (sign-off) |
-| Flat timing across the tiles, setup / hold (`make flat-timing`) | >= 0 | | +24.4 / +7.5 ps in all modes at SS and FF; inside the tiles +24.4 / +11.5, across the boundary +133.5 / +10.8, the top's own +34.8 / +12.3, port paths +58.3 / +7.5 ps |
-| Tile Liberty view against flat timing at every tile pin (`make abstract-check`) | no violation hidden | | none hidden; on clock-edge paths setup +2.2 / -10.4 ps and hold +9.4 / -10.9 ps (view minus flat) |
+| Setup slack at SS, func / capture / shift | >= 0 | +2.6 / +2.6 / +123.5 ps (sign-off) | +9.9 / +9.9 / +161.0 ps (sign-off) |
+| Hold slack, worst of SS, TT and FF, all modes | >= 0 | +9.3 ps (sign-off) | +3.6 ps (sign-off) |
+| Flat timing across the tiles, setup / hold (`make flat-timing`) | >= 0 | | +20.6 / +10.5 ps in all modes at SS and FF; inside the tiles +30.4 / +12.9, across the boundary +153.8 / +13.3, the top's own +23.6 / +20.0 ps |
+| Tile Liberty view against flat timing at every tile pin (`make abstract-check`) | no violation hidden | | not run on these layouts (see State) |
 | Throughput, longest latency (bench) | 100%, <= 24 cycles | 100%, 24 cycles (sign-off) | 100%, 24 cycles (sign-off) |
-| Static IR drop, functional | <= 0.6% tile, 1.8% top | 0.30% at 20.4 mW (sign-off) | 1.03% at 171.0 mW, with each tile's 20.4 mW (sign-off) |
-| Static IR drop, shift (busiest quarter) | same | 0.20% at 11.3 mW | 1.07% at 101.3 mW, with each tile's 11.3 mW |
-| Routed tile utilization (`make targets`) | 52% +/- 1 | 52.34% | |
+| Static IR drop, functional | <= 0.6% tile, 1.8% top | 0.37% at 20.5 mW (sign-off) | 0.92% at 172.1 mW, with each tile's 20.5 mW (drop run) |
+| Static IR drop, shift (busiest quarter) | same | 0.22% at 12.1 mW (drop run) | 1.05% at 107.7 mW, with each tile's 12.1 mW (drop run) |
+| Routed tile utilization (`make targets`) | 52% +/- 1 | **53.37%, missed** | |
 | Tile aspect, outline | <= 1.3, die <= 16,449 um2 | 1.00, die 128.25 x 128.25 um (16,448 um2) (sign-off) | die 179.44 x 1,111.05 um |
 | Channels between tiles (`make targets`) | <= 10 um | | 9.99 um |
-| Cells | 50,000 / 32,000 | 44,516 synthesized (sign-off) | 11,774 synthesized of its own (sign-off) |
-| SLVT share of cells (`make targets`) | <= 28% | 7.4% | 9.6% |
-| Hold buffers (`make targets`) | < 8% of cell area | 4.72% | 6.24% (2,729 cells, 219 of 3,514 um2) |
-| Clock insertion / skew, core_clk at SS (`make targets`) | | 322.8 / 52.3 ps, tile alone | 749.9 / 113.4 ps over all registers, tiles included |
+| Cells | 50,000 / 32,000 | 45,277 synthesized (sign-off) | 11,542 synthesized of its own (sign-off) |
+| SLVT share of cells (`make targets`) | <= 28% | 7.8% | 12.6% |
+| Hold buffers (`make targets`) | < 8% of cell area | 5.53% | 7.32% (3,203 cells, 261 of 3,568 um2) |
+| Clock insertion / skew, core_clk at SS (`make targets`) | | 317.8 / 55.6 ps, tile alone | 725.3 / 121.9 ps over all registers, tiles included |
 | DRC, LVS | clean | pass (sign-off) | pass (sign-off) |
-| Coverage, mutants | 90%, 26 of 30 / 14 of 20 | 99.6% lines, 98.7% branches, 27 of 30 (one more equivalent) / 19 of 20 (sign-off) | 99.6% lines, 98.9% branches, 28 of 30 / 17 of 20 (sign-off) |
-| Surviving mutants (`make survivors`) | better test or proof | 4, each unreachable, proved or caught by the stress bench | 5, the same |
-| Tile port budgets against the routed top (`make tile-budgets`) | top's need within the budget | rx 623 / 650 ps, time_count 495.8 / 500 ps, capture_start 475 / 500 ps, APB inputs 6.20 / 6.5 ns, tx 598 / 700 ps, APB outputs 5.74 / 6.0 ns | |
+| Coverage, mutants | 90%, 26 of 30 / 14 of 20 | 99.6% lines, 99.0% branches, 27 of 30 / 19 of 20 (sign-off) | 99.6% lines, 99.1% branches, 28 of 30 / 17 of 20 (sign-off) |
+| Surviving mutants (`make survivors`) | better test or proof | searches, proofs and stress runs pass | the same |
+| Tile port budgets against the routed top (`make tile-budgets`) | top's need within the budget | rx 639 / 650 ps, time_count 389 / 500 ps, capture_start 484 / 500 ps, APB inputs 6.20 / 6.5 ns, tx 525 / 700 ps, APB outputs 5.50 / 6.0 ns | |
 | Equivalence to the RTL (`make tile-equiv top-equiv`) | proved | routed tile proved | routed top proved (tiles as black boxes) |
 | Scan shift, capture pulses, four-state reset (`make shift-sim shift-sim-top capture-sim xcheck`) | every chain, two pulses, no X | 8 of 8 chains | 68 of 68 chains, 9 of 9 controllers, no X |
 | APB bridge under random resets of either domain (`make bridge-stress bridge-stress-near-clocks`) | every access answered with its own result | 200 of 200 seeds with core clocks of 909 ps, 10, 13, 25 and 100 ns | same RTL |
-| Bridge proofs with free clocks (`make bridge-formal`) | proved within 120 min | `lemma_any_ratio` 26 s; `any_ratio` stopped at the 120-minute budget in the whole run, beside the layouts; on `4165f74` (same RTL and proof files) beside that run, 21 s and 71 min 5 s | |
-| Hand-off views (`make views`) | every view checked | 30 files and the manifest, commit `2c4d31d` | |
+| Bridge proofs with free clocks (`make bridge-formal`) | proved within 120 min | `lemma_any_ratio` 83 s; `any_ratio` stopped at the 120-minute budget | |
+| Hand-off views (`make views`) | every view checked | not run on these layouts (see State) | |
 
 ## Known limitations
 
 - **Free-clock proof time:** the bridge's whole free-clock comparison (`make bridge-formal`) passed
-  alone in 86 min 40 s and 82 min 35 s, and in 71 min 5 s on `4165f74` (same RTL and proof files)
-  beside the whole run on `2c4d31d`, but ran past its 120-minute budget inside both
-  whole runs (release 1.0 and `2c4d31d`), where its PDR engine did not repeat its earlier course.
-  The proof stands; its time under the load of `make signoff` does not. It is the one row of
-  [signoff/pending](signoff/pending).
-- **Tile input budgets in the ECO:** the top's ECO keeps each tile input 10 ps inside its budget
-  in its own timing, which reads before the changed nets are routed again. `make tile-budgets`
-  then found `time_count[10]` of tile 0, which the ECO had read inside 490 ps, at 495.84 ps:
-  the check passes with 4.16 ps in hand, not 10.
+  alone in 86 min 40 s and 82 min 35 s, and in 71 min 5 s beside a whole run, but ran past its
+  120-minute budget inside the last four whole runs (release 1.0, `2c4d31d`, `180f954` and
+  `0a54fe2`), in the last two with the layout and sign-off steps at a lower priority, in the last
+  with a full core of its own. Its PDR engine takes a different course from run to run. The proof
+  stands; its time does not. It is the one row of [signoff/pending](signoff/pending).
+- **Tile's setup margin:** the tile of `0a54fe2` meets setup at SS by +2.6 ps in the sign-off
+  run (release 1.0's tile by +10.9 ps), while the flow's own timing read +12.2 ps at its end.
+- **Shift case out of the bench list:** the sign-off command takes twelve bench runs, so the
+  `shift` case, which checks nothing and gives the shift-mode drop its activity, is run only by
+  the shift-mode drop runs.
 - **The top ECO's slew screen:** its twin pass repeats the screen of the resize pass just above
   it, and could be one loop. Folding them changes the order of the ECO's edits and so the top's
-  layout; the change of `2c4d31d` kept the order, so that the top's layout moved by one cell.
+  layout. The ECO's budgets are also given again in the top's flow settings
+  (`TOP_TILE_INPUT_BUDGETS`), where `make tile-budgets` reads them from the tile constraints.
 - **Liberty abstract of the tile:** against flat timing at the 2,728 tile pins it is within
   +2.2 / -10.4 ps on setup paths timed against a clock edge, but its hold can be up to 9.4 ps
   optimistic (a `scan_in` pin in shift mode), so a hold slack under 10 ps at a tile pin in a run
