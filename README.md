@@ -19,7 +19,8 @@ cross-connect](doc/images/posm_top_middle.png) are beside it. The pictures are o
 
 ## State
 
-Both levels are signed off on commit `0a54fe2`. On a fresh clone of that commit, with an empty
+The sign-off command gave SIGNOFF PASS at both levels on commit `0a54fe2`, but the design is not
+signed off, because two project scripts miss (see Project scripts below). On a fresh clone of that commit, with an empty
 build folder, one `make signoff SIGNOFF_RUN_FLAGS=--record` (8 layout threads, 8 sign-off jobs)
 rebuilt both levels to GDS, ran the sign-off command on both, ran every project script and built
 the hand-off views. It was run with `--record` rather than as `make release`, because the RTL
@@ -27,7 +28,7 @@ change moved the figures that a release run compares with `runs/signoff.csv`, an
 cannot write that file. The run record is in [runs/](runs/runs.rst), "Long frames, the APB
 decode in reset and the top ECO's routing".
 
-- **Signed off:** both levels. The sign-off command gave SIGNOFF PASS at the tile and at the top.
+- **Sign-off command:** SIGNOFF PASS at the tile and at the top.
 - **Shift-mode and top drop runs:** in that run both shift-mode drop runs stopped on a fault of
   their configuration (the shift workload named a run that had left the bench list). With the
   workload given as plusargs (`7afa46a`) and the top's drop runs given the new tile's power
