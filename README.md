@@ -19,11 +19,12 @@ cross-connect](doc/images/posm_top_middle.png) are beside it. The pictures are o
 
 ## State
 
-The sign-off command gave SIGNOFF PASS at both levels on commit `0a54fe2`, but the design is not
-signed off, because two project scripts miss (see Project scripts below). On a fresh clone of that commit, with an empty
-build folder, one `make signoff SIGNOFF_RUN_FLAGS=--record` (8 layout threads, 8 sign-off jobs)
-rebuilt both levels to GDS, ran the sign-off command on both, ran every project script and built
-the hand-off views. It was run with `--record` rather than as `make release`, because the RTL
+The sign-off command gave SIGNOFF PASS at both levels on commit `0a54fe2`, but the design is
+not signed off, because two project scripts miss (see Project scripts below). On a fresh clone
+of that commit, with an empty build folder, one `make signoff SIGNOFF_RUN_FLAGS=--record` (8
+layout threads, 8 sign-off jobs) rebuilt both levels to GDS, ran the proofs and benches and the
+sign-off command on both; its scripts on the routed levels and the views had not ended when the
+session did. It was run with `--record` rather than as `make release`, because the RTL
 change moved the figures that a release run compares with `runs/signoff.csv`, and a release run
 cannot write that file. The run record is in [runs/](runs/runs.rst), "Long frames, the APB
 decode in reset and the top ECO's routing".
