@@ -200,7 +200,8 @@ made equal so that no flow stage ran again) on ``0a54fe2``, with the flow target
      - ``lemma_any_ratio`` PASS in 83 s; ``any_ratio`` stopped at its 120-minute budget (PDR frame
        112), with a core of its own
    * - ``make abstract-check``, ``make views``
-     - not finished when the session ended
+     - not run to an end: in the copy the check stopped because it reads the tile sign-off's SPEF,
+       which was not copied, and in the whole run both still lay ahead when the session ended
 
 The tile's utilization rose from 52.34% to 53.37%: synthesis of the new RTL gave 45,277 cells
 against 44,516, and 8,346 um2 of placed cells against 8,184, far more than the one register and
