@@ -182,7 +182,8 @@ if {$eco_mode eq "func"} {
 }
 # In shift mode sign-off read the scan paths between the APB bridge and the egress stages up to
 # 13 ps worse at FF than this session did (-9.5 against +3.6 ps), so they are repaired to 20 ps.
-repair_timing -hold -hold_margin [expr {$eco_mode eq "func" ? 5 : 20}] -verbose
+set hold_margin [expr {$eco_mode eq "func" ? 5 : 20}]
+repair_timing -hold -hold_margin $hold_margin -verbose
 
 # TILE INPUT BUDGETS
 # In the top's view a tile input ends on the tile's setup arc, which leaves the timebase inputs over
@@ -197,7 +198,6 @@ repair_timing -hold -hold_margin [expr {$eco_mode eq "func" ? 5 : 20}] -verbose
 # path than its hold needs: on one layout four of them, with 35 ps of hold slack still in hand in
 # this session, brought rx_data[2] of tile 7 23 ps past its budget. The pass comes after the hold
 # repair, which would otherwise pad the same paths again.
-set budget_hold_margin 5
 set grow_sizes {
   BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8
   INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8
@@ -249,12 +249,12 @@ proc posm_latest_path {pin} {
   return $latest
 }
 
-proc posm_hold_slack {pin} {
+proc posm_earliest_path {pin} {
   set path [find_timing_paths -path_delay min -to $pin -group_path_count 1]
   if {![llength $path]} {
     error "top_eco: no hold path ends at [get_full_name $pin]"
   }
-  return [get_property $path slack]
+  return $path
 }
 
 set budget_removed 0
@@ -284,12 +284,14 @@ if {$eco_mode eq "func"} {
         if {$late <= $budget - $margin} {
           break
         }
-        set hold [posm_hold_slack $pin]
+        set early_path [posm_earliest_path $pin]
+        set hold [get_property $early_path slack]
         set late_delays [posm_stage_delays $path]
 
-        # A hold buffer with one load, on both paths, whose fast delay the hold slack can spare
+        # A hold buffer with one load, on both paths, whose fast delay the hold slack can spare with
+        # 2 ps to its margin, as the removal also changes the wire that remains
         set early_delays [dict create]
-        foreach entry [posm_stage_delays [find_timing_paths -path_delay min -to $pin -group_path_count 1]] {
+        foreach entry [posm_stage_delays $early_path] {
           dict set early_delays {*}$entry
         }
         set spare ""
@@ -307,7 +309,7 @@ if {$eco_mode eq "func"} {
           if {[llength $loads] != 1} {
             continue
           }
-          if {$hold - [dict get $early_delays $name] >= $budget_hold_margin + 2 && $delay > $spare_delay} {
+          if {$hold - [dict get $early_delays $name] >= $hold_margin + 2 && $delay > $spare_delay} {
             set spare $name
             set spare_delay $delay
           }
@@ -342,7 +344,7 @@ if {$eco_mode eq "func"} {
         set from [get_property $cell ref_name]
         set to [posm_next_size $from]
         replace_cell $cell $to
-        if {[posm_hold_slack $pin] < $budget_hold_margin} {
+        if {[get_property [posm_earliest_path $pin] slack] < $hold_margin} {
           replace_cell $cell $from
           lappend fixed $slowest
           puts [format "tile budget: %s %.1f ps after the mean, budget %s: %s stays %s for hold" \
@@ -366,7 +368,7 @@ puts "tile budget: $budget_removed hold buffers taken out, $budget_grown cells g
 # A grown cell with other loads can speed their paths too, so hold is repaired once more, where it
 # misses.
 if {$budget_removed + $budget_grown > 0} {
-  repair_timing -hold -hold_margin $budget_hold_margin -verbose
+  repair_timing -hold -hold_margin $hold_margin -verbose
 }
 
 detailed_placement
