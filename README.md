@@ -49,8 +49,9 @@ decode in reset and the top ECO's routing".
 
 Open: the tile's utilization, the free-clock proof's time, the abstract check and views on these
 layouts, a release run, and the known limitations below. Commits after `0a54fe2`
-change only the drop runs' configuration named above, `signoff/pending`, a Makefile comment and
-documents.
+change only the drop runs' configuration named above, `signoff/pending`, a Makefile comment,
+documents, and the top ECO's script in a form that gives the same top DEF byte for byte
+(`e148d76`).
 
 ### Release 1.0
 
