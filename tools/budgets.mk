@@ -24,7 +24,7 @@ tile-budgets:
 	test -x "$(BUDGETS_LAYPNR)" || { echo "tile budgets: laypnr is not installed"; exit 1; }
 	test -n "$(FLOW_HOME)" || { echo "tile budgets: FLOW_HOME is not set"; exit 1; }
 	for file in $(BUDGETS_TILE_LIB) $(BUDGETS_PROCMON_LIB) $(BUDGETS_TOP_NETLIST) $(BUDGETS_TOP_SPEF) \
-	            $(BUDGETS_TOP_SDC) $(BUDGETS_TILE_SDC) scripts/tile_budgets.tcl; do \
+	            $(BUDGETS_TOP_SDC) $(BUDGETS_TILE_SDC) scripts/tile_budgets.tcl scripts/tile_sdc_budgets.tcl; do \
 	  test -f $$file || { echo "tile budgets: $$file is missing"; exit 1; }; \
 	done
 	mkdir -p $(BUDGETS_WORK)
