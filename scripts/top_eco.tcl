@@ -15,6 +15,9 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 # pads only the ends that miss the hold margin.
 source_env_var_if_exists TOP_HOLD_REPAIR_TCL
 
+# TILE INPUT BUDGETS, READ FROM THE TILE CONSTRAINTS
+source [file join [file dirname [info script]] tile_sdc_budgets.tcl]
+
 # MODE
 set eco_mode [expr {[info exists ::env(TOP_ECO_MODE)] ? $::env(TOP_ECO_MODE) : "func"}]
 if {$eco_mode ni {func shift}} {
@@ -189,7 +192,8 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 # In the top's view a tile input ends on the tile's setup arc, which leaves the timebase inputs over
 # 100 ps of slack, so the setup repair above never looks at them. The tile itself was signed off
 # with each input arriving at most its budget after the mean clock arrival of the top's registers
-# (the tile constraints' input delays, given again in TOP_TILE_INPUT_BUDGETS). Each judged input
+# (the tile constraints' input delays, read from TOP_TILE_SDC for the pin groups of
+# TOP_TILE_INPUT_GROUPS, as the tile-budgets check reads them). Each judged input
 # whose latest arrival lies less than TOP_TILE_BUDGET_MARGIN ps inside its budget is mended on its
 # latest path, one cell at a time, and only while the input keeps the hold margin of the repair
 # above. A hold buffer whose delay at the fast corner the input's hold slack can spare is taken
@@ -262,13 +266,27 @@ set budget_grown 0
 if {$eco_mode eq "func"} {
   set core_mean [mean_clock_arrival core_clk slow]
   set margin $::env(TOP_TILE_BUDGET_MARGIN)
-  foreach {patterns budget} $::env(TOP_TILE_INPUT_BUDGETS) {
+  posm_read_tile_budgets $::env(TOP_TILE_SDC)
+  foreach patterns $::env(TOP_TILE_INPUT_GROUPS) {
     set pins {}
     foreach pattern $patterns {
       lappend pins {*}[get_pins u_tile*/$pattern]
     }
     if {![llength $pins]} {
       error "top_eco: no tile pin matches $patterns"
+    }
+    # One budget for the group, as the tile constraints give it for each of its ports
+    set budget ""
+    foreach pin $pins {
+      set port [get_property $pin name]
+      set value [budget_of input core_clk $port]
+      if {$value eq ""} {
+        error "top_eco: the tile constraints give $port no input delay on core_clk"
+      }
+      if {$budget ne "" && $value != $budget} {
+        error "top_eco: the tile constraints give the group $patterns budgets $budget and $value"
+      }
+      set budget $value
     }
     set worst_before 0
     set worst_after 0

@@ -121,8 +121,9 @@ export HOLD_SLACK_MARGIN = 15
 # ECO put a third buffer on most rx inputs, which then missed setup by 13.5 ps at SS.
 export TOP_INGRESS_HOLD_MARGIN = 25
 export SETUP_SLACK_MARGIN = 0
-# The ECO keeps each tile input this far (ps) inside the tile's own input budget, which the tile
-# constraints set and which is given again here, as pin patterns and ps after the mean arrival.
-# Sign-off's tile-budgets check reads the tile constraints themselves.
+# The ECO keeps each tile input this far (ps) inside the tile's own input budget. It reads the
+# budgets from the tile constraints, as the tile-budgets check does, for these groups of tile pins,
+# each of which has one budget there.
 export TOP_TILE_BUDGET_MARGIN = 10
-export TOP_TILE_INPUT_BUDGETS = {time_count[*] time_snap capture_start} 500 {rx_data[*] rx_valid} 650
+export TOP_TILE_SDC           = $(TOP_ROOT)/constraints/posm_tile_func.sdc
+export TOP_TILE_INPUT_GROUPS  = {time_count[*] time_snap capture_start} {rx_data[*] rx_valid}
