@@ -200,8 +200,11 @@ made equal so that no flow stage ran again) on ``0a54fe2``, with the flow target
      - ``lemma_any_ratio`` PASS in 83 s; ``any_ratio`` stopped at its 120-minute budget (PDR frame
        112), with a core of its own
    * - ``make abstract-check``, ``make views``
-     - not run to an end: in the copy the check stopped because it reads the tile sign-off's SPEF,
-       which was not copied, and in the whole run both still lay ahead when the session ended
+     - in the copy the check stopped because it reads the tile sign-off's SPEF, which was not
+       copied. The whole run ended both after the session had ended (its log, read in the next
+       session): abstract check PASS, no pin hidden and none over the 25 ps limit in 9 sessions
+       of 2,728 pins; views PASS, Liberty at SS, TT and FF of both levels and a manifest of 30
+       files
 
 The tile's utilization rose from 52.34% to 53.37%: synthesis of the new RTL gave 45,277 cells
 against 44,516, and 8,346 um2 of placed cells against 8,184, far more than the one register and
@@ -211,7 +214,6 @@ few gates that the change adds. The limit is a locked target, so the miss stands
 Not checked or left out
 -----------------------
 
-- ``make abstract-check`` and ``make views`` on these layouts, as above.
 - No release run: the record had to be renewed first.
 - DRC ran on the windows that the sign-off command drew, as in every run. The antenna check is not
   applicable on this kit, and capture-mode power is not measured.
