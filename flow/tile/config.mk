@@ -67,11 +67,6 @@ export POST_CTS_TCL          = $(TILE_ROOT)/scripts/tile_cts.tcl
 export HOLD_SLACK_MARGIN     = 15
 export SETUP_SLACK_MARGIN    = 10
 
-# GLOBAL ROUTE
-# The hook sets up the hold repair of this step as the clock tree hook does: only ends that miss
-# the hold margin are padded.
-export PRE_GLOBAL_ROUTE_TCL  = $(TILE_ROOT)/scripts/tile_global_route.tcl
-
 # FINISHING
 # The process monitor is a black box with no layout of its own.
 export GDS_ALLOW_EMPTY = posm_procmon
