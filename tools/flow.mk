@@ -34,41 +34,13 @@ TILE_SYNTH_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
                   $(PROCMON_DIR)/posm_procmon.lef
 TILE_DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
-# HOLD REPAIR
-# laypnr's hold repair also pads ends that already meet the hold margin. In the top's global route
-# step it found 527 ends short of the 15 ps margin and added 4,773 buffers, after which most of
-# them stood on paths with 80 to 140 ps of hold slack at FF. With -hold_missed_only it pads only
-# the ends that miss the margin: 738 buffers for the same ends, all at 15 ps or more (same step,
-# same database). In the tile's global route step of 0a54fe2 it added 1,650 buffers for 750 ends
-# short of the margin, 472 of them in a second round that left the worst end where it was; with
-# the option it added 412 (same step, same database). The clock tree and global route steps of
-# both levels, and the top's ECO, source this hook before they repair, and it adds the option to
-# every call of repair_timing that repairs hold.
-define HOLD_REPAIR_HOOK
-if {[info commands ::posm_padding_repair_timing] eq ""} {
-  rename ::repair_timing ::posm_padding_repair_timing
-  proc ::repair_timing {args} {
-    if {"-hold_missed_only" ni $$args && ("-hold" in $$args || "-setup" ni $$args)} {
-      lappend args -hold_missed_only
-    }
-    uplevel 1 [list ::posm_padding_repair_timing {*}$$args]
-  }
-}
-endef
-export HOLD_REPAIR_HOOK
-
-TILE_HOLD_REPAIR_HOOK := $(TILE_WORK)/hooks/hold_repair.tcl
-$(TILE_HOLD_REPAIR_HOOK): $(FLOW_TOOLS_DIR)/flow.mk
-	mkdir -p $(dir $@)
-	echo "$$HOLD_REPAIR_HOOK" > $@
-
 # LAYOUT
 # The netlist is handed over as the flow's synthesis result, and make is told that result is
 # current, so that a later call does not run the flow's own synthesis again.
 TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_WORK) FLOW_VARIANT=base \
             OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TILE_THREADS) PROCMON_DIR=$(PROCMON_DIR) \
-            SYNTH_NETLIST_FILES=$(TILE_NETLIST) TILE_HOLD_REPAIR_TCL=$(TILE_HOLD_REPAIR_HOOK) \
+            SYNTH_NETLIST_FILES=$(TILE_NETLIST) \
             -o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-check-floorplan \
@@ -105,16 +77,16 @@ tile-place: tile-floorplan
 	mkdir -p $(TILE_WORK)/place
 	cp $(TILE_RESULTS)/3_place.def $(TILE_WORK)/place/posm_tile.def
 
-tile-cts: tile-place $(TILE_HOLD_REPAIR_HOOK)
+tile-cts: tile-place
 	$(TILE_ORFS) cts
 	$(MAKE) -f $(FLOW_TOOLS_DIR)/flow.mk TILE_WORK=$(TILE_WORK) TILE_STAGE=4_cts tile-def
 
 # Global route alone, to judge timing and overflow before the detailed router runs.
-tile-grt: tile-cts $(TILE_HOLD_REPAIR_HOOK)
+tile-grt: tile-cts
 	$(TILE_ORFS) grt
 	$(MAKE) -f $(FLOW_TOOLS_DIR)/flow.mk TILE_WORK=$(TILE_WORK) TILE_STAGE=5_1_grt tile-def
 
-tile-route: tile-cts $(TILE_HOLD_REPAIR_HOOK)
+tile-route: tile-cts
 	$(TILE_ORFS) route
 	$(MAKE) -f $(FLOW_TOOLS_DIR)/flow.mk TILE_WORK=$(TILE_WORK) TILE_STAGE=5_route tile-def
 

@@ -91,13 +91,32 @@ set_opt_config -close_reachable 1
 endef
 export TOP_REPAIR_HOOK
 
+# HOLD REPAIR
+# laypnr's hold repair also pads ends that already meet the hold margin. In the top's global route
+# step it found 527 ends short of the 15 ps margin and added 4,773 buffers, after which most of
+# them stood on paths with 80 to 140 ps of hold slack at FF. With -hold_missed_only it pads only
+# the ends that miss the margin: 738 buffers for the same ends, all at 15 ps or more (same step,
+# same database). The clock tree, global route and ECO scripts source this hook before they
+# repair, and it adds the option to every call of repair_timing that repairs hold.
+define TOP_HOLD_REPAIR_HOOK
+if {[info commands ::posm_padding_repair_timing] eq ""} {
+  rename ::repair_timing ::posm_padding_repair_timing
+  proc ::repair_timing {args} {
+    if {"-hold_missed_only" ni $$args && ("-hold" in $$args || "-setup" ni $$args)} {
+      lappend args -hold_missed_only
+    }
+    uplevel 1 [list ::posm_padding_repair_timing {*}$$args]
+  }
+}
+endef
+export TOP_HOLD_REPAIR_HOOK
 
 TOP_HOOKS := $(TOP_BUILD)/hooks/dont_use.tcl $(TOP_BUILD)/hooks/repair.tcl $(TOP_BUILD)/hooks/hold_repair.tcl
-$(TOP_HOOKS): tools/top.mk tools/flow.mk
+$(TOP_HOOKS): tools/top.mk
 	mkdir -p $(TOP_BUILD)/hooks
 	echo "$$TOP_DONT_USE_HOOK" > $(TOP_BUILD)/hooks/dont_use.tcl
 	echo "$$TOP_REPAIR_HOOK" > $(TOP_BUILD)/hooks/repair.tcl
-	echo "$$HOLD_REPAIR_HOOK" > $(TOP_BUILD)/hooks/hold_repair.tcl
+	echo "$$TOP_HOLD_REPAIR_HOOK" > $(TOP_BUILD)/hooks/hold_repair.tcl
 
 .PHONY: top-floorplan top-place top-cts top-grt top-route top-final top-place-report top-check top-scan-map \
   top-bumps
