@@ -945,8 +945,8 @@ run on ``0a54fe2`` (run record "Long frames, the APB decode in reset and the top
 budgets before that (470 ps for the timebase and ``capture_start``, 620 ps for ``tx`` and 56% for
 the APB outputs) came from an earlier top with ``core_clk`` on the south edge.
 
-With these budgets the tile's repair keeps 10 ps of setup and 15 ps of hold in hand, because with
-no setup margin one ingress path ended 0.04 ps short at sign-off.
+With these budgets the tile's repair keeps 10 ps of setup in hand, because with no setup margin
+one ingress path ended 0.04 ps short at sign-off, and 12 ps of hold (see `Hold margins`_).
 
 Shift and functional ports between modes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1058,8 +1058,14 @@ layout again. The margins below are what each step asks for and why.
      - Margin
      - Reason
    * - Tile, repair after the tree and at global route
-     - 15 ps
-     - With 10 ps, sign-off's extraction left two scan inputs 2 ps short of hold.
+     - 12 ps
+     - The tile's repair pads every end, also those that meet the margin, so the margin sets the
+       tile's area. With 15 ps the routed tile of ``0a54fe2`` held 5,695 hold buffers and 53.37%
+       utilization, and sign-off read its worst ends inside the tile at +13.1 ps. With 12 ps the
+       same netlist routed at 52.35% with 3,940 hold buffers, and sign-off read +8.1 ps. With
+       10 ps, on an earlier tile, two scan inputs ended 2 ps short. Padding only the ends that miss,
+       as the top does, left a scan input at +2.1 ps and, through the top's placement, a
+       ``time_count`` input of tile 7 past its budget.
    * - Top, repair after the tree and at global route
      - 15 ps
      - With 10 ps the top's hold buffers fell from 3,295 to 2,915 cells, but sign-off's hold slack

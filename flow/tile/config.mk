@@ -62,9 +62,13 @@ export TNS_END_PERCENT       = 100
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL          = $(TILE_ROOT)/scripts/tile_cts.tcl
-# Repair keeps 10 ps of setup and 15 ps of hold in hand. With 0 and 10 ps, sign-off's extraction
-# left one ingress path 0.04 ps short of setup and two scan inputs 2 ps short of hold.
-export HOLD_SLACK_MARGIN     = 15
+# Repair keeps 10 ps of setup and 12 ps of hold in hand. With no setup margin, sign-off's extraction
+# left one ingress path 0.04 ps short of setup. The hold repair also pads ends that already meet the
+# margin, so the margin sets the tile's area: at 15 ps the routed tile of 0a54fe2 held 5,695 hold
+# buffers and 53.37% utilization against the 52% target, and its worst ends inside the tile kept
+# 13.1 ps at sign-off. At 12 ps the same netlist routed at 52.35% with 3,940 hold buffers, and
+# sign-off read +8.1 ps of hold (an end inside the injector at FF) and +3.6 ps of setup.
+export HOLD_SLACK_MARGIN     = 12
 export SETUP_SLACK_MARGIN    = 10
 
 # FINISHING
