@@ -197,8 +197,10 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 # whose latest arrival lies less than TOP_TILE_BUDGET_MARGIN ps inside its budget is mended on its
 # latest path, one cell at a time, and only while the input keeps the hold margin of the repair
 # above. A hold buffer whose delay at the fast corner the input's hold slack can spare is taken
-# out. Otherwise the slowest buffer or inverter is made one size larger, and put back when that
-# costs the input its hold margin. The flow's hold repairs can leave more hold buffers on an rx
+# out. Otherwise the slowest buffer or inverter on the path is made one size larger, and put back
+# when that costs the input its hold margin or does not make the input earlier: a larger cell also
+# loads the stage before it, and on one layout such a step made time_count[17] of tile 7 13 ps
+# later. The flow's hold repairs can leave more hold buffers on an rx
 # path than its hold needs: on one layout four of them, with 35 ps of hold slack still in hand in
 # this session, brought rx_data[2] of tile 7 23 ps past its budget. The pass comes after the hold
 # repair, which would otherwise pad the same paths again.
@@ -293,7 +295,7 @@ if {$eco_mode eq "func"} {
     foreach pin $pins {
       set pin_name [get_full_name $pin]
       set fixed {}
-      for {set round 0} {$round < 12} {incr round} {
+      for {set round 0} {$round < 20} {incr round} {
         set path [posm_latest_path $pin]
         set late [expr {[get_property $path arrival] - $core_mean}]
         if {$round == 0 && $late > $worst_before} {
@@ -367,6 +369,14 @@ if {$eco_mode eq "func"} {
           lappend fixed $slowest
           puts [format "tile budget: %s %.1f ps after the mean, budget %s: %s stays %s for hold" \
             $pin_name $late $budget $slowest $from]
+          continue
+        }
+        set now [expr {[get_property [posm_latest_path $pin] arrival] - $core_mean}]
+        if {$now >= $late} {
+          replace_cell $cell $from
+          lappend fixed $slowest
+          puts [format "tile budget: %s %.1f ps after the mean, budget %s: %s stays %s, %s made it %.1f" \
+            $pin_name $late $budget $slowest $from $to $now]
           continue
         }
         incr budget_grown
