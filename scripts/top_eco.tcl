@@ -262,7 +262,9 @@ proc posm_earliest_path {pin} {
   }
   return $path
 }
-
+# The pass, with the hold repair after it, is kept as a script, so that it can run again on the
+# routed result below.
+set budget_pass {
 set budget_removed 0
 set budget_grown 0
 if {$eco_mode eq "func"} {
@@ -398,7 +400,11 @@ puts "tile budget: $budget_removed hold buffers taken out, $budget_grown cells g
 if {$budget_removed + $budget_grown > 0} {
   repair_timing -hold -hold_margin $hold_margin -verbose
 }
+}
+eval $budget_pass
 
+# The placement, routing and extraction of the changes, kept as a script for the same reason.
+set route_pass {
 detailed_placement
 check_placement -verbose
 
@@ -442,4 +448,46 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
+}
+eval $route_pass
+
+# TILE INPUT BUDGETS ON THE ROUTED RESULT
+# The pass above times a changed net on its old wire, and the router then lays it again. On one
+# top the pass left capture_start of tile 0 at 479 ps, and the routed result, extracted, read
+# 500.4 ps, as the tile-budgets check did. So the judged inputs are measured again on the routed
+# and extracted result, and while one lies less than TOP_TILE_BUDGET_ROUTED_MARGIN ps inside its
+# budget the pass and the routing run again, up to TOP_TILE_BUDGET_ROUNDS times. An input still
+# over its budget after that is left to the tile-budgets check, which fails on it.
+proc posm_budget_misses {margin} {
+  global core_mean
+  set misses {}
+  posm_read_tile_budgets $::env(TOP_TILE_SDC)
+  foreach patterns $::env(TOP_TILE_INPUT_GROUPS) {
+    foreach pattern $patterns {
+      foreach pin [get_pins u_tile*/$pattern] {
+        set budget [budget_of input core_clk [get_property $pin name]]
+        set late [expr {[get_property [posm_latest_path $pin] arrival] - $core_mean}]
+        if {$late > $budget - $margin} {
+          lappend misses [format "%s %.1f/%s" [get_full_name $pin] $late $budget]
+        }
+      }
+    }
+  }
+  return $misses
+}
+if {$eco_mode eq "func"} {
+  for {set budget_round 1} {1} {incr budget_round} {
+    set core_mean [mean_clock_arrival core_clk slow]
+    set misses [posm_budget_misses $::env(TOP_TILE_BUDGET_ROUTED_MARGIN)]
+    puts "tile budget, routed: [llength $misses] inputs less than $::env(TOP_TILE_BUDGET_ROUTED_MARGIN) ps inside their budgets after round $budget_round: [lrange $misses 0 9]"
+    if {![llength $misses] || $budget_round > $::env(TOP_TILE_BUDGET_ROUNDS)} {
+      break
+    }
+    remove_fillers
+    set places_before [net_pin_places]
+    global_route -start_incremental
+    eval $budget_pass
+    eval $route_pass
+  }
+}
 write_db $::env(RESULTS_DIR)/5_route.odb

@@ -127,3 +127,8 @@ export SETUP_SLACK_MARGIN = 0
 export TOP_TILE_BUDGET_MARGIN = 10
 export TOP_TILE_SDC           = $(TOP_ROOT)/constraints/posm_tile_func.sdc
 export TOP_TILE_INPUT_GROUPS  = {time_count[*] time_snap capture_start} {rx_data[*] rx_valid}
+# The ECO measures these inputs again on its routed and extracted result, and repeats the pass and
+# the routing, up to this many times, while one lies less than the routed margin (ps) inside its
+# budget. The ECO's session then reads what the tile-budgets check reads.
+export TOP_TILE_BUDGET_ROUTED_MARGIN = 3
+export TOP_TILE_BUDGET_ROUNDS = 2
