@@ -1027,11 +1027,16 @@ Tile input budgets. In the top's view a tile input ends on the tile's setup arc,
 timebase inputs over 100 ps of slack, so the setup repair does not look at them; the tile itself
 was signed off with each input arriving no later than its budget after the mean clock arrival (see
 `Tile port budgets`_). The functional ECO session therefore measures, after its hold repair, the
-latest arrival at every core-clock input of every tile against the tile's budget
-(``TOP_TILE_INPUT_BUDGETS`` in the top's flow settings, the values of the tile constraints). Where
+latest arrival at every core-clock input of every tile against the tile's budget, which it reads
+from the tile constraints as ``make tile-budgets`` does (``scripts/tile_sdc_budgets.tcl``). Where
 an input lies less than 10 ps inside its budget, it takes out a hold buffer on the latest path
 whose delay at FF the input's hold slack can spare, keeping 5 ps of hold, or else makes the slowest
-buffer or inverter one size larger, and puts it back if that costs the hold margin. The latest
+buffer or inverter one size larger, and puts it back if that costs the hold margin or does not make
+the input earlier. The pass times a changed net on its old wire, and the router then lays it again:
+on the top of ``fb2db03`` it left ``capture_start`` of tile 0 at 479 ps, and the routed result read
+500.4 ps. After routing and extraction the session therefore measures the inputs again, and while
+one lies less than 3 ps inside its budget it runs the pass and the routing of the changed nets
+again, up to twice. The latest
 path is the later of the rise and fall paths: the tile's setup arc differs between edges, and the
 worst-slack path to ``capture_start`` of tile 7 arrived 10 ps before the latest. The flow's hold
 repairs can leave more hold buffers on an rx path than its hold needs. On the layout of ``0a54fe2``
