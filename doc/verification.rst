@@ -335,9 +335,12 @@ Known weaknesses
 - Top mutant 101 survives: no case sends a recovery frame of 12 to 15 bytes whose FCS starts in
   the frame's first word, in tile 2 (section Mutants).
 - ``make tile-budgets`` is judged on each layout of the top. The top's ECO mends every tile input
-  that lies within 10 ps of its budget in its own timing, which agrees with the script within
-  about 2 ps since it reads the latest path; on the layouts of ``0a54fe2`` every group has 11 ps or
-  more in hand (run record "Long frames, the APB decode in reset and the top ECO's routing").
+  that lies within 10 ps of its budget in its own timing, then measures the inputs again on its
+  routed and extracted result, which reads as the script does (500.4 against 500.31 ps on one
+  input), and mends again what lies within 3 ps of its budget. Its timing ahead of routing had
+  read ``capture_start`` of tile 0 21 ps early on the top of ``fb2db03``. On the layouts of
+  ``60599e1`` every group has 10 ps or more in hand (run record "Tile utilization and the hold
+  margin").
 - No case reaches a word whose lanes from lane 1 on carry more than 16 bytes, where the packer's
   no-change position is negative. The RTL reads it as signed; a bench run with it read unsigned
   also passes every case.
