@@ -437,6 +437,116 @@ count. Area is placed standard-cell area. Records of the runs are beside this ta
      - 0
      - 3,568 (top's own)
      - "Long frames, the APB decode in reset and the top ECO's routing"
+   * - Hold margin 12 ps, every end padded (trial ``h12``)
+     - tile
+     - ``4ed5611`` with the margin changed
+     - GDS; sign-off slack check only, setup and hold pass
+     - +3.6 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - 0
+     - 0
+     - 8,186
+     - "Tile utilization and the hold margin"
+   * - Hold margin 15 ps, missing ends padded (trial ``hm``)
+     - tile
+     - ``14cd71d``
+     - GDS; sign-off slack check only, setup and hold pass
+     - +2.5 (sign-off)
+     - 0
+     - +2.1 (sign-off)
+     - 0
+     - 0
+     - 8,236
+     - "Tile utilization and the hold margin"
+   * - Top on the ``hm`` tile
+     - top
+     - ``14cd71d``
+     - ECO and finish; ``time_count`` of tile 7 507.1 ps against 500 in the ECO
+     - +42.8 (ECO)
+     - 0
+     - +5.1 (ECO)
+     - 0
+     - 0
+     - not read
+     - "Tile utilization and the hold margin"
+   * - Top on the ``hm`` tile, time and capture stages moved to their channels
+     - top
+     - ``14cd71d`` with the move
+     - ECO and finish; 776 ``rx`` inputs short of hold, not kept
+     - -16.7 (ECO)
+     - not read
+     - -21.1 (ECO)
+     - not read
+     - not read
+     - not read
+     - "Tile utilization and the hold margin"
+   * - Top on the ``h12`` tile
+     - top
+     - ``4ed5611`` with the tile's margin changed
+     - ECO and finish; every tile input budget met in the ECO (``time_count`` 489.3 ps)
+     - +41.4 (ECO)
+     - 0
+     - +5.2 (ECO)
+     - 1
+     - 0
+     - not read
+     - "Tile utilization and the hold margin"
+   * - Run 16, from an empty build folder, stopped in the tile's sign-off
+     - tile
+     - ``fb2db03``
+     - GDS; same DEF as trial ``h12``; ``make targets`` 52.35%
+     - +3.6 (trial's sign-off slack check)
+     - 0
+     - +8.1 (trial's sign-off slack check)
+     - 0
+     - 0
+     - 8,186
+     - "Tile utilization and the hold margin"
+   * - Run 16, top
+     - top
+     - ``fb2db03``
+     - ECO and finish; ``make tile-budgets`` failed: timebase 501.63, capture 504.72 ps against 500
+     - +41.4 (ECO)
+     - 0
+     - +5.2 (ECO)
+     - 1
+     - 0
+     - not read
+     - "Tile utilization and the hold margin"
+   * - ECO trials on the routed top of run 16: margin 20 ps; then measured again after routing
+     - top
+     - ``fb2db03``, then ``60599e1`` (ECO script)
+     - ECO and finish; ``make tile-budgets``: capture 500.31 ps (FAIL), then every group passed
+     - +41.4 (ECO)
+     - 0
+     - +5.2 (ECO)
+     - 1
+     - 0
+     - not read
+     - "Tile utilization and the hold margin"
+   * - Run 17, from an empty build folder, with ``--record``
+     - tile
+     - ``60599e1``
+     - whole sign-off, SIGNOFF PASS; same DEF as trial ``h12``; ``make targets`` 52.35%
+     - +3.6 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - 0
+     - 0
+     - 8,186
+     - "Tile utilization and the hold margin"
+   * - Run 17, from an empty build folder, with ``--record``
+     - top
+     - ``60599e1``
+     - whole sign-off, SIGNOFF FAIL on hold at FF (one endpoint, -0.15 ps); same DEF as the ECO trial
+     - +38.1 (sign-off)
+     - 0
+     - -0.15 (sign-off)
+     - 1
+     - 0
+     - 3,455 (top's own)
+     - "Tile utilization and the hold margin"
 
 Runs that build no layout have records of their own beside this table: "Surviving mutants of the
 top settled, and the bridge's handshake limited to the specified clocks" (proofs and simulations

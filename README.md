@@ -15,43 +15,45 @@ The die is shown on its side, north to the left: the column of eight tiles with 
 between them, and the strip of the top's own logic along the top edge of the picture, with the
 cross-connect at mid-height. [The routed tile](doc/images/posm_tile.png) and [a close-up of the
 cross-connect](doc/images/posm_top_middle.png) are beside it. The pictures are of the layouts of
-`0a54fe2`.
+`60599e1`.
 
 ## State
 
-The sign-off command gave SIGNOFF PASS at both levels on commit `0a54fe2`, but the design is
-not signed off, because two project scripts miss (see Project scripts below). On a fresh clone
-of that commit, with an empty build folder, one `make signoff SIGNOFF_RUN_FLAGS=--record` (8
-layout threads, 8 sign-off jobs) rebuilt both levels to GDS, ran the proofs and benches and the
-sign-off command on both; its scripts on the routed levels and the views had not ended when the
-session did. It was run with `--record` rather than as `make release`, because the RTL
-change moved the figures that a release run compares with `runs/signoff.csv`, and a release run
-cannot write that file. The run record is in [runs/](runs/runs.rst), "Long frames, the APB
-decode in reset and the top ECO's routing".
+On commit `60599e1`, one `make signoff SIGNOFF_RUN_FLAGS=--record` on a fresh clone with an empty
+build folder (8 layout threads, 8 sign-off jobs) rebuilt both levels to GDS and ran the proofs,
+the benches and the sign-off command on both levels. Its record is in [runs/](runs/runs.rst),
+"Tile utilization and the hold margin". The RTL is that of `0a54fe2`; the layout changed. Commits
+after `60599e1` change only documents, the layout pictures, `signoff/pending` and the sign-off
+record that the run wrote (`runs/signoff.csv`).
 
-- **Sign-off command:** SIGNOFF PASS at the tile and at the top.
-- **Shift-mode and top drop runs:** in that run both shift-mode drop runs stopped on a fault of
-  their configuration (the shift workload named a run that had left the bench list). With the
-  workload given as plusargs (`7afa46a`) and the top's drop runs given the new tile's power
-  (`9fec3b3`), both levels' shift-mode runs and the top's functional drop run were run again
-  (`--only power,ir`, own `--out`) on the layouts of that run, and passed.
-- **Project scripts:** the proofs and benches ran in that run; the scripts on the routed levels
-  were run on a copy of its build folder while its top sign-off finished. All pass but two, which
-  stand in [signoff/pending](signoff/pending): `make targets`, where the new tile's utilization
-  is 53.37% against 52% +/- 1, and `make bridge-formal`, whose whole free-clock comparison ran past
-  its 120-minute budget as in the three whole runs before it, although the layout and sign-off
-  steps now run at a lower priority and the proof had a core of its own. `make abstract-check`
-  and `make views` had not finished on these layouts when the session ended.
-- **Change since release 1.0:** recovered frames of more than 65,535 bytes now leave with their
-  old FCS and count in `REGEN_LATE` instead of losing four payload bytes, the unmapped APB
-  response is silent during an APB reset, and the top's ECO routes again only the nets that it
-  changed and mends the tile input budgets after its hold repair. Both levels were laid out again.
-
-Open: the tile's utilization, the free-clock proof's time, the abstract check and views on these
-layouts, a release run, and the known limitations below. Commits after `0a54fe2`
-change only the drop runs' configuration named above, `signoff/pending`, a Makefile comment,
-documents, and the top ECO's script in a form that gives the same top DEF byte for byte
-(`e148d76`).
+- **Sign-off command:** SIGNOFF PASS at the tile (28 checks). At the top every check passed
+  but `slack`, where hold at FF misses by 0.15 ps on one endpoint in functional and capture mode
+  (`u_top_regs.resp_rdata[15]` to `u_apb_bridge.result_rdata[15]`, a path between two group roots
+  of the core clock whose capture clock is 87 ps later), so the top's run ended SIGNOFF FAIL. The
+  ECO's functional session, which loads both corners, had read every hold end above its 5 ps
+  margin. The miss now stands in [signoff/pending](signoff/pending).
+- **Project scripts:** all pass: equivalence of both routed levels, the shift and capture
+  simulations (8 of 8 and 68 of 68 chains, 9 of 9 pulse controllers), xcheck, `make targets`
+  (tile 52.35%), flat timing (no miss), `make tile-budgets` (every group) and `make
+  abstract-check`, and `make views`. The scripts on the routed levels and the views were run on a
+  copy of the run's build folder with the same commit (both DEFs equal), because the run's own
+  script stage, which comes after both sign-off runs, ends after the session; the proofs and
+  benches are the run's own.
+- **Open:** the top's hold miss above, and `make bridge-formal`, whose whole free-clock
+  comparison ran past its 120-minute budget again, as in the three whole runs before it. Both
+  stand in [signoff/pending](signoff/pending), so the design is not signed off. No release run was
+  made on these layouts: the record had to be renewed first, and a release run compares against
+  it.
+- **Changes since `0a54fe2`:**
+  - The tile's repairs keep 12 ps of hold in hand instead of 15 ps. The router's hold repair pads
+    every end, so that margin set the tile's area: 53.37% utilization before, 52.35% now, with
+    3,940 hold buffers instead of 5,695. Padding only the ends that miss, as the top does, was
+    tried and taken back; the specification's hold-margin table gives the reasons.
+  - The top's ECO reads the tile input budgets from the tile constraints, as `make tile-budgets`
+    does, instead of a copy in its settings. It puts back a step that does not make its input
+    earlier, and it measures the inputs again on its routed and extracted result and mends again
+    what is short: its estimate ahead of routing had read one input 21 ps early, and `make
+    tile-budgets` had failed on that top by 4.72 ps.
 
 ### Release 1.0
 
@@ -64,58 +66,66 @@ written for the chip team that places the block. Its RTL has the two faults mend
 
 ## Targets and figures
 
-Every figure comes from the whole run on `0a54fe2`: (sign-off) from its runs of
-`signoff/posm_tile.toml` and `signoff/posm_top.toml`, the drop figures marked (drop run) from the
-runs `--only power,ir` on its layouts with the configuration of `9fec3b3`, and the rest from the
-project script named in the row, run on a copy of its build folder.
+Every figure comes from the whole run on `60599e1`: (sign-off) from its runs of
+`signoff/posm_tile.toml` and `signoff/posm_top.toml`, (drop run) from the shift-mode drop runs
+(`--only power,ir`, own `--out`), and the rest from the project script named in the row. The
+tile's drop run, the proofs and the benches ran in the whole run; the top's drop run, the scripts
+on the routed levels and the views ran on a copy of its build folder with the same commit, whose
+DEFs are equal to the run's.
 
 | Target | Limit | Tile | Top |
 |---|---|---|---|
-| Setup slack at SS, func / capture / shift | >= 0 | +2.6 / +2.6 / +123.5 ps (sign-off) | +9.9 / +9.9 / +161.0 ps (sign-off) |
-| Hold slack, worst of SS, TT and FF, all modes | >= 0 | +9.3 ps (sign-off) | +3.6 ps (sign-off) |
-| Flat timing across the tiles, setup / hold (`make flat-timing`) | >= 0 | | +20.6 / +10.5 ps in all modes at SS and FF; inside the tiles +30.4 / +12.9, across the boundary +153.8 / +13.3, the top's own +23.6 / +20.0 ps |
-| Tile Liberty view against flat timing at every tile pin (`make abstract-check`) | no violation hidden | | not run on these layouts (see State) |
+| Setup slack at SS, func / capture / shift | >= 0 | +3.6 / +3.6 / +151.1 ps (sign-off) | +38.1 / +38.1 / +139.5 ps (sign-off) |
+| Hold slack, worst of SS, TT and FF, all modes | >= 0 | +8.1 ps (sign-off) | **-0.15 ps at FF, one endpoint: missed** (sign-off) |
+| Flat timing across the tiles, setup / hold (`make flat-timing`) | >= 0 | | +22.8 / +8.2 ps in all modes at SS and FF; inside the tiles +22.8 / +9.1, across the boundary +128.6 / +41.1, the top's own +40.5 / +8.2, ports +55.2 / +10.6 ps |
+| Tile Liberty view against flat timing at every tile pin (`make abstract-check`) | no violation hidden | | PASS: no pin hidden, none over the 25 ps limit, in every mode at SS, TT and FF |
 | Throughput, longest latency (bench) | 100%, <= 24 cycles | 100%, 24 cycles (sign-off) | 100%, 24 cycles (sign-off) |
-| Static IR drop, functional | <= 0.6% tile, 1.8% top | 0.37% at 20.5 mW (sign-off) | 0.92% at 172.1 mW, with each tile's 20.5 mW (drop run) |
-| Static IR drop, shift (busiest quarter) | same | 0.22% at 12.1 mW (drop run) | 1.05% at 107.7 mW, with each tile's 12.1 mW (drop run) |
-| Routed tile utilization (`make targets`) | 52% +/- 1 | **53.37%, missed** | |
+| Static IR drop, functional | <= 0.6% tile, 1.8% top | 0.36% at 20.45 mW (sign-off) | 0.86% at 171.7 mW, with each tile's 20.48 mW (sign-off) |
+| Static IR drop, shift (busiest quarter) | same | 0.22% at 11.87 mW (drop run) | 0.98% at 106.8 mW, with each tile's 12.06 mW (drop run) |
+| Routed tile utilization (`make targets`) | 52% +/- 1 | 52.35% | |
 | Tile aspect, outline | <= 1.3, die <= 16,449 um2 | 1.00, die 128.25 x 128.25 um (16,448 um2) (sign-off) | die 179.44 x 1,111.05 um |
 | Channels between tiles (`make targets`) | <= 10 um | | 9.99 um |
-| Cells | 50,000 / 32,000 | 45,277 synthesized (sign-off) | 11,542 synthesized of its own (sign-off) |
-| SLVT share of cells (`make targets`) | <= 28% | 7.8% | 12.6% |
-| Hold buffers (`make targets`) | < 8% of cell area | 5.53% | 7.32% (3,203 cells, 261 of 3,568 um2) |
-| Clock insertion / skew, core_clk at SS (`make targets`) | | 317.8 / 55.6 ps, tile alone | 725.3 / 121.9 ps over all registers, tiles included |
+| Cells | 50,000 / 32,000 | 45,277 synthesized (sign-off) | 11,675 synthesized of its own (sign-off) |
+| SLVT share of cells (`make targets`) | <= 28% | 8.3% | 7.3% |
+| Hold buffers (`make targets`) | < 8% of cell area | 3.86% (3,940 cells) | 5.49% (2,275 cells, 190 of 3,455 um2) |
+| Clock insertion / skew, core_clk at SS (`make targets`) | | 317.8 / 54.8 ps, tile alone | 691.7 / 97.7 ps over all registers, tiles included |
 | DRC, LVS | clean | pass (sign-off) | pass (sign-off) |
-| Coverage, mutants | 90%, 26 of 30 / 14 of 20 | 99.6% lines, 99.0% branches, 27 of 30 / 19 of 20 (sign-off) | 99.6% lines, 99.1% branches, 28 of 30 / 17 of 20 (sign-off) |
+| Coverage, mutants | 90%, 26 of 30 / 14 of 20 | 99.6% lines, 99.0% branches, 27 of 30 / 19 of 20 (sign-off) | 99.7% lines, 99.1% branches, 28 of 30 / 17 of 20 (sign-off) |
 | Surviving mutants (`make survivors`) | better test or proof | searches, proofs and stress runs pass | the same |
-| Tile port budgets against the routed top (`make tile-budgets`) | top's need within the budget | rx 639 / 650 ps, time_count 389 / 500 ps, capture_start 484 / 500 ps, APB inputs 6.20 / 6.5 ns, tx 525 / 700 ps, APB outputs 5.50 / 6.0 ns | |
+| Tile port budgets against the routed top (`make tile-budgets`) | top's need within the budget | rx 623 / 650 ps, time_count and time_snap 486 / 500 ps, capture_start 490 / 500 ps, APB inputs 6.42 / 6.5 ns, tx 618 / 700 ps, APB outputs 5.79 / 6.0 ns | |
 | Equivalence to the RTL (`make tile-equiv top-equiv`) | proved | routed tile proved | routed top proved (tiles as black boxes) |
 | Scan shift, capture pulses, four-state reset (`make shift-sim shift-sim-top capture-sim xcheck`) | every chain, two pulses, no X | 8 of 8 chains | 68 of 68 chains, 9 of 9 controllers, no X |
 | APB bridge under random resets of either domain (`make bridge-stress bridge-stress-near-clocks`) | every access answered with its own result | 200 of 200 seeds with core clocks of 909 ps, 10, 13, 25 and 100 ns | same RTL |
-| Bridge proofs with free clocks (`make bridge-formal`) | proved within 120 min | `lemma_any_ratio` 83 s; `any_ratio` stopped at the 120-minute budget | |
-| Hand-off views (`make views`) | every view checked | not run on these layouts (see State) | |
+| Bridge proofs with free clocks (`make bridge-formal`) | proved within 120 min | `lemma_any_ratio` 98 s; `any_ratio` stopped at the 120-minute budget (PDR frame 56) | |
+| Hand-off views (`make views`) | every view checked | PASS: Liberty at SS, TT and FF of both levels, a manifest of 30 files | |
 
 ## Known limitations
 
 - **Free-clock proof time:** the bridge's whole free-clock comparison (`make bridge-formal`) passed
   alone in 86 min 40 s and 82 min 35 s, and in 71 min 5 s beside a whole run, but ran past its
-  120-minute budget inside the last four whole runs (release 1.0, `2c4d31d`, `180f954` and
-  `0a54fe2`), in the last two with the layout and sign-off steps at a lower priority, in the last
-  with a full core of its own. Its PDR engine takes a different course from run to run. The proof
-  stands; its time does not. It is the one row of [signoff/pending](signoff/pending).
-- **Tile's setup margin:** the tile of `0a54fe2` meets setup at SS by +2.6 ps in the sign-off
-  run (release 1.0's tile by +10.9 ps), while the flow's own timing read +12.2 ps at its end.
+  120-minute budget inside the last five whole runs (release 1.0, `2c4d31d`, `180f954`, `0a54fe2`
+  and `60599e1`), in the last three with the layout and sign-off steps at a lower priority. Its PDR
+  engine takes a different course from run to run. The proof stands; its time does not. It is one of
+  the rows of [signoff/pending](signoff/pending).
+- **Tile's setup and hold margins:** the tile of `60599e1` meets setup at SS by +3.6 ps in the
+  sign-off run (release 1.0's tile by +10.9 ps), while the flow's own timing read +12.6 ps at its
+  end. Its worst hold, +8.1 ps at FF on an end inside the injector, is what the 12 ps margin of
+  its repairs leaves; with 15 ps the worst end inside the tile kept 13.1 ps, at 53.37% utilization.
+- **Tile's hold repair:** the router's hold repair pads every end, also those that meet the
+  margin, so the tile's area follows the margin. Padding only the ends that miss, as at the top,
+  left a scan input at +2.1 ps on the tile alone, and the top laid out on that tile's views missed
+  a `time_count` budget; the tile has no ECO that repairs hold on extracted wires, as the top has.
 - **Shift case out of the bench list:** the sign-off command takes twelve bench runs, so the
   `shift` case, which checks nothing and gives the shift-mode drop its activity, is run only by
   the shift-mode drop runs.
 - **The top ECO's slew screen:** its twin pass repeats the screen of the resize pass just above
   it, and could be one loop. Folding them changes the order of the ECO's edits and so the top's
-  layout. The ECO's budgets are also given again in the top's flow settings
-  (`TOP_TILE_INPUT_BUDGETS`), where `make tile-budgets` reads them from the tile constraints.
-- **Liberty abstract of the tile:** against flat timing at the 2,728 tile pins it is within
-  +2.2 / -10.4 ps on setup paths timed against a clock edge, but its hold can be up to 9.4 ps
-  optimistic (a `scan_in` pin in shift mode), so a hold slack under 10 ps at a tile pin in a run
-  on the views needs flat timing (`make abstract-check`). On paths under a `set_max_delay` bound
+  layout.
+- **Liberty abstract of the tile:** against flat timing at the 2,728 tile pins of `60599e1` it
+  is within +2.8 / -8.8 ps on setup paths timed against a clock edge, but its hold can be up to
+  6.9 ps optimistic (`scan_in[5]` of tile 5 in shift mode at SS; up to 9.4 ps on earlier
+  layouts), so a hold slack under 10 ps at a tile pin in a run on the views needs flat timing
+  (`make abstract-check`). On paths under a `set_max_delay` bound
   the difference reaches hundreds of ps, because the view folds the tile's clock latency into its
   pin checks; those pins have over 2 ns of slack. The hold of `scan_in[1]` is unconstrained in
   functional and capture mode in both analyses.
