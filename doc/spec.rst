@@ -982,6 +982,20 @@ finished, only the nets of the cells that it added, moved or resized; every othe
 the router laid it, so the margins that the ECO reads hold on the result. In the same step the clock leaves get their slew in hand (see Clock slew
 below).
 
+Extraction. The ECO writes its database as DEF and extracts it in OpenROAD
+(``scripts/extract_def.tcl``), with the platform's extraction rules, and times the SPEF that this
+writes. The router's own extraction, with the same rules, read other capacitances: on the routed
+top of ``60599e1`` the totals of nets over 2 fF lay between 33% below and 42% above OpenROAD's
+(median 5% below), and the clock net of group root 2 read 41.4 fF against 47.7. With that
+extraction the ECO read 11.4 ps of hold slack at FF on ``u_top_regs.resp_rdata[15]`` to
+``u_apb_bridge.result_rdata[15]``, whose capture clock runs through group root 2, and sign-off found
+it 0.15 ps short. OpenROAD's extraction of the same DEF gave sign-off's capacitance on every net of
+that top (within 0.001%), and the same resistances once the via layers get the platform's values,
+which the technology LEF leaves out and the ECO hands over from its own session. On that top the
+ECO then found the path short and mended it, and sign-off read the result's worst hold at +5.1 ps,
+the ECO's margin, where the ECO read +5.1 ps. Loading one corner or both changed nothing on this
+path: with sign-off's parasitics the session read -0.07 ps either way.
+
 Hold buffers. The router's hold repair also pads ends that already meet the hold margin. In the
 top's global route step it found 527 ends short of the 15 ps margin and added 4,773 buffers, after
 which most of them stood on paths with 80 to 140 ps of hold slack at FF; hold buffers were then
@@ -1017,8 +1031,8 @@ shift-mode session, it holds 2,275, 5.49% on the layout of ``60599e1`` (``make t
 tile's flow keeps the padding repair with a margin of 12 ps (see `Hold margins`_); its 3,940 hold
 buffers are 3.86% of its cell area.
 
-Clock slew. Sign-off reads the top's clock slew at TT up to 1.2 times what the ECO's session sees
-at SS, against 60 ps. The ECO therefore enlarges a clock leaf, one size at a time, until its sinks
+Clock slew. Sign-off read the top's clock slew at TT up to 1.2 times what the ECO's session saw
+at SS on the router's own extraction, against 60 ps. The ECO therefore enlarges a clock leaf, one size at a time, until its sinks
 see 45 ps, and a leaf that is already the largest gets a twin of the same size on the same input,
 placed among the farther half of its sinks, which move to the twin. In the closure's layout the
 time stages beside tiles 5 and 7 took twins, after the stage beside tile 7 had read 73 ps at
@@ -1027,7 +1041,14 @@ sign-off with a leaf one size larger.
 Tile input budgets. In the top's view a tile input ends on the tile's setup arc, which leaves the
 timebase inputs over 100 ps of slack, so the setup repair does not look at them; the tile itself
 was signed off with each input arriving no later than its budget after the mean clock arrival (see
-`Tile port budgets`_). The functional ECO session therefore measures, after its hold repair, the
+`Tile port budgets`_). The functional ECO session therefore first gives every judged tile input a
+path delay limit, for the session only, that its setup repair meets with 40 ps in hand exactly
+when the input arrives 10 ps inside its budget; the limit's required time adds the tile's clock
+arrival, uncertainty, pessimism removal and setup arc, which the session reads from the normal
+check of each edge. On OpenROAD's extraction of the top of ``60599e1``, ``capture_start`` of tile 0
+arrived 525 ps after the mean, against 500, behind 14 small buffers; enlarging cells alone left it
+at 505.7 ps, and with the limits the setup repair brought the group to 484.4 ps. The session then
+measures, after its hold repair, the
 latest arrival at every core-clock input of every tile against the tile's budget, which it reads
 from the tile constraints as ``make tile-budgets`` does (``scripts/tile_sdc_budgets.tcl``). Where
 an input lies less than 10 ps inside its budget, it takes out a hold buffer on the latest path
@@ -1078,17 +1099,20 @@ layout again. The margins below are what each step asks for and why.
        fell from 8.8 to 4.0 ps.
    * - Top ECO, functional session, on extracted wires
      - 5 ps
-     - The session times the extracted layout as sign-off does, so a small margin suffices, and
-       every buffer it adds costs setup on the paths that it has just repaired with 40 ps.
+     - The session times the layout on OpenROAD's extraction, which gives sign-off's capacitances
+       (see Extraction above), so a small margin suffices, and every buffer it adds costs setup on
+       the paths that it has just repaired with 40 ps.
    * - Top ECO, ``rx`` inputs
-     - 30 ps below the minimum input delay of 0
+     - 25 ps below the minimum input delay of 0
      - Flat timing counts the ``rx`` delay from the mean arrival of every register, the tiles'
-       included, which the session cannot see. With 25 ps the inputs kept 1.0 ps at FF in flat
-       timing, below the tile's own hold slack; 30 ps keeps them above it.
+       included, which the session cannot see. With 15 ps flat timing found 81 ``rx`` inputs up
+       to 3.3 ps short of hold at FF; with 25 ps they met, for 272 more hold buffers. With 30 ps
+       the ECO put a third buffer on most ``rx`` inputs, which then missed setup by 13.5 ps at SS.
    * - Top ECO, shift session
      - 20 ps
      - Sign-off read the scan paths from the APB bridge to the egress stages up to 13 ps worse
-       than the session did.
+       than the session did while the session used the router's own extraction; the margin was
+       set then and is kept.
 
 RTL freeze
 ----------

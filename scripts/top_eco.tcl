@@ -16,7 +16,8 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source_env_var_if_exists TOP_HOLD_REPAIR_TCL
 
 # TILE INPUT BUDGETS, READ FROM THE TILE CONSTRAINTS
-source [file join [file dirname [info script]] tile_sdc_budgets.tcl]
+set ::posm_scripts [file dirname [file normalize [info script]]]
+source [file join $::posm_scripts tile_sdc_budgets.tcl]
 
 # MODE
 set eco_mode [expr {[info exists ::env(TOP_ECO_MODE)] ? $::env(TOP_ECO_MODE) : "func"}]
@@ -29,11 +30,42 @@ read_db $::env(RESULTS_DIR)/5_route.odb
 source $::env(LAYER_PARASITICS_FILE)
 
 # EXTRACTION
-# The extracted wires reach the timer only through a SPEF file.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/${spef_stem}_before.spef
-read_spef $::env(RESULTS_DIR)/${spef_stem}_before.spef
+# The design is written as DEF and extracted in OpenROAD (TOP_EXTRACT_EXE, scripts/extract_def.tcl),
+# whose extraction gives sign-off's capacitances, with the via resistances that this session has
+# from the platform's layer settings, and the timer reads the SPEF. The router's own
+# extraction read a group root's clock net 15% lighter, and this session then found 11 ps of hold
+# slack where sign-off found the path 0.15 ps short.
+proc posm_extract {stem} {
+  set def $::env(RESULTS_DIR)/$stem.def
+  set spef $::env(RESULTS_DIR)/$stem.spef
+  file delete -force $def $spef
+  write_def $def
+  set ::env(EXTRACT_LEFS) [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_RULES) $::env(RCX_RULES)
+  set ::env(EXTRACT_SPEF) $spef
+  set cuts {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
+      lappend cuts [$layer getName] [$layer getResistance]
+    }
+  }
+  if {![llength $cuts]} {
+    error "top_eco: the session's via layers have no resistance"
+  }
+  set ::env(EXTRACT_CUTS) $cuts
+  set log $::env(LOG_DIR)/${stem}_extract.log
+  if {[catch {exec $::env(TOP_EXTRACT_EXE) -exit -no_init -threads $::env(NUM_CORES) \
+                [file join $::posm_scripts extract_def.tcl] >& $log} message]} {
+    error "top_eco: the extraction of $stem failed ($message), see $log"
+  }
+  if {![file isfile $spef]} {
+    error "top_eco: the extraction of $stem wrote no SPEF, see $log"
+  }
+  file delete $def
+  read_spef $spef
+}
+posm_extract ${spef_stem}_before
 
 # CONSTRAINTS OF THE MODE
 # Read after the wires, because the port budgets count from the mean clock arrival, which the
@@ -177,6 +209,52 @@ foreach pin $slew_pins {
 }
 if {[llength $split] > 0} {
   detailed_placement
+}
+
+# TILE INPUT BUDGETS AS PATH DELAYS
+# In the top's view a tile input ends on the tile's setup arc, which leaves the timebase and
+# capture inputs over 100 ps of slack, while the tile was signed off with each input arriving at
+# most its budget after the mean clock arrival (see TILE INPUT BUDGETS below). On the top of
+# 60599e1, timed on OpenROAD's extraction, capture_start of tile 0 arrived 525 ps after the mean,
+# against 500, behind 14 small buffers, and enlarging cells one at a time left it at 505.7 ps. So
+# each judged input gets a path delay limit, for this session only, that the setup repair below
+# meets with its 40 ps margin exactly when the input arrives TOP_TILE_BUDGET_MARGIN ps inside its
+# budget. The limit's required time adds the tile's clock arrival, uncertainty, pessimism removal
+# and setup arc to the limit, as the normal check adds them to the period, so these are read from
+# the normal check of each edge, and the larger sum is taken.
+if {$eco_mode eq "func"} {
+  set core_mean [mean_clock_arrival core_clk slow]
+  set period [get_property [get_clocks core_clk] period]
+  posm_read_tile_budgets $::env(TOP_TILE_SDC)
+  set limited 0
+  foreach patterns $::env(TOP_TILE_INPUT_GROUPS) {
+    foreach pattern $patterns {
+      foreach pin [get_pins u_tile*/$pattern] {
+        set budget [budget_of input core_clk [get_property $pin name]]
+        if {$budget eq ""} {
+          error "top_eco: the tile constraints give [get_property $pin name] no input delay on core_clk"
+        }
+        set offset ""
+        foreach edge {-rise_to -fall_to} {
+          set path [find_timing_paths -path_delay max $edge $pin -group_path_count 1]
+          if {![llength $path]} {
+            continue
+          }
+          set edge_offset [expr {[get_property $path required] - $period}]
+          if {$offset eq "" || $edge_offset > $offset} {
+            set offset $edge_offset
+          }
+        }
+        if {$offset eq ""} {
+          error "top_eco: no path ends at [get_full_name $pin]"
+        }
+        set target [expr {$core_mean + $budget - $::env(TOP_TILE_BUDGET_MARGIN)}]
+        set_max_delay [expr {$target + 40 - $offset}] -to $pin
+        incr limited
+      }
+    }
+  }
+  puts "tile budget: $limited tile inputs limited as path delays"
 }
 
 # REPAIR
@@ -440,9 +518,7 @@ global_connect
 check_placement -verbose
 
 # TIMING AFTER THE ECO
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/${spef_stem}_after.spef
-read_spef $::env(RESULTS_DIR)/${spef_stem}_after.spef
+posm_extract ${spef_stem}_after
 puts "after the ECO"
 report_worst_slack -max -digits 1
 report_tns -digits 1

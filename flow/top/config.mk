@@ -132,3 +132,6 @@ export TOP_TILE_INPUT_GROUPS  = {time_count[*] time_snap capture_start} {rx_data
 # budget. The ECO's session then reads what the tile-budgets check reads.
 export TOP_TILE_BUDGET_ROUTED_MARGIN = 3
 export TOP_TILE_BUDGET_ROUNDS = 2
+# The ECO extracts its routed database in OpenROAD, whose extraction gives sign-off's capacitances
+# (scripts/extract_def.tcl); this names the OpenROAD binary.
+export TOP_EXTRACT_EXE ?= openroad
