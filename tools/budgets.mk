@@ -10,7 +10,9 @@ BUDGETS_TILE_LIB    ?= build/tile/final/posm_tile_slow.lib
 BUDGETS_PROCMON_LIB ?= views/posm_procmon_ss.lib
 BUDGETS_TOP_BASE    ?= build/top/orfs/results/asap7/posm_top/base
 BUDGETS_TOP_NETLIST ?= $(BUDGETS_TOP_BASE)/6_final.v
-BUDGETS_TOP_SPEF    ?= $(BUDGETS_TOP_BASE)/6_final.spef
+# Sign-off's extraction at SS: laypnr's own (6_final.spef) read capture_start of tile 0 12 ps
+# earlier on the top of the ECO that first measured with OpenROAD's extraction.
+BUDGETS_TOP_SPEF    ?= build/signoff/posm_top/parasitics/SS.spef
 BUDGETS_TOP_SDC     ?= constraints/posm_top_func.sdc
 BUDGETS_TILE_SDC    ?= constraints/posm_tile_func.sdc
 BUDGETS_OUT         := $(BUDGETS_WORK)/tile_budgets
