@@ -314,6 +314,14 @@ tile boundary, inside the top and at the ports. ``make targets`` measures what s
 SLVT share, hold buffer area, routed tile utilization, tile aspect, channel width, and clock
 insertion delay and skew.
 
+``make flat-timing``, ``make tile-budgets`` and ``make abstract-check`` read the parasitics that
+the sign-off command extracted for the tile and the top (``build/signoff/NAME/parasitics``), so
+they run after both sign-offs. Until ``272d4a8`` the first two read the flow's own extraction,
+which the router makes with other capacitances than sign-off's, from the same rules
+(specification, section "Closure at the top"). On the layout of ``60599e1``, ``tile-budgets`` on
+the router's extraction passed the timebase and capture groups at 486.25 and 489.85 ps, and on
+sign-off's parasitics of the same layout it reads 507.41 and 509.35 ps against 500.
+
 Each script was seen to fail on bad input: a map with two entries swapped or one dropped, a chain
 left open, an input wired to a scan enable, a controller giving one pulse, a truncated DEF or
 SPEF, a missing report, and a session that ran out of time. The floorplan check's item on
@@ -334,13 +342,13 @@ Known weaknesses
   limit and in the bench, as V11 did, not in a proof.
 - Top mutant 101 survives: no case sends a recovery frame of 12 to 15 bytes whose FCS starts in
   the frame's first word, in tile 2 (section Mutants).
-- ``make tile-budgets`` is judged on each layout of the top. The top's ECO mends every tile input
-  that lies within 10 ps of its budget in its own timing, then measures the inputs again on its
-  routed and extracted result, which reads as the script does (500.4 against 500.31 ps on one
-  input), and mends again what lies within 3 ps of its budget. Its timing ahead of routing had
-  read ``capture_start`` of tile 0 21 ps early on the top of ``fb2db03``. On the layouts of
-  ``60599e1`` every group has 10 ps or more in hand (run record "Tile utilization and the hold
-  margin").
+- ``make tile-budgets`` is judged on each layout of the top. The top's ECO limits every judged tile
+  input to 10 ps inside its budget as a path delay for its setup repair, mends what still lies
+  within 10 ps by taking out hold buffers or enlarging cells, then measures the inputs again on its
+  routed and extracted result and mends again what lies within 3 ps of its budget. Its extraction
+  is OpenROAD's, as sign-off's is. The run record on ``60599e1`` reported the check as passed on the
+  router's extraction; on sign-off's parasitics that layout missed the timebase and capture
+  budgets by 7.41 and 9.35 ps (see above).
 - No case reaches a word whose lanes from lane 1 on carry more than 16 bytes, where the packer's
   no-change position is negative. The RTL reads it as signed; a bench run with it read unsigned
   also passes every case.
