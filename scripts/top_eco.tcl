@@ -211,77 +211,8 @@ if {[llength $split] > 0} {
   detailed_placement
 }
 
-# TILE INPUT BUDGETS AS PATH DELAYS
-# In the top's view a tile input ends on the tile's setup arc, which leaves the timebase and
-# capture inputs over 100 ps of slack, while the tile was signed off with each input arriving at
-# most its budget after the mean clock arrival (see TILE INPUT BUDGETS below). On the top of
-# 60599e1, timed on OpenROAD's extraction, capture_start of tile 0 arrived 525 ps after the mean,
-# against 500, behind 14 small buffers, and enlarging cells one at a time left it at 505.7 ps. So
-# each judged input gets a path delay limit, for this session only, that the setup repair below
-# meets with its 40 ps margin exactly when the input arrives TOP_TILE_BUDGET_MARGIN ps inside its
-# budget. The limit's required time adds the tile's clock arrival, uncertainty, pessimism removal
-# and setup arc to the limit, as the normal check adds them to the period, so these are read from
-# the normal check of each edge, and the larger sum is taken.
-if {$eco_mode eq "func"} {
-  set core_mean [mean_clock_arrival core_clk slow]
-  set period [get_property [get_clocks core_clk] period]
-  posm_read_tile_budgets $::env(TOP_TILE_SDC)
-  set limited 0
-  foreach patterns $::env(TOP_TILE_INPUT_GROUPS) {
-    foreach pattern $patterns {
-      foreach pin [get_pins u_tile*/$pattern] {
-        set budget [budget_of input core_clk [get_property $pin name]]
-        if {$budget eq ""} {
-          error "top_eco: the tile constraints give [get_property $pin name] no input delay on core_clk"
-        }
-        set offset ""
-        foreach edge {-rise_to -fall_to} {
-          set path [find_timing_paths -path_delay max $edge $pin -group_path_count 1]
-          if {![llength $path]} {
-            continue
-          }
-          set edge_offset [expr {[get_property $path required] - $period}]
-          if {$offset eq "" || $edge_offset > $offset} {
-            set offset $edge_offset
-          }
-        }
-        if {$offset eq ""} {
-          error "top_eco: no path ends at [get_full_name $pin]"
-        }
-        set target [expr {$core_mean + $budget - $::env(TOP_TILE_BUDGET_MARGIN)}]
-        set_max_delay [expr {$target + 40 - $offset}] -to $pin
-        incr limited
-      }
-    }
-  }
-  puts "tile budget: $limited tile inputs limited as path delays"
-}
-
-# REPAIR
-if {$eco_mode eq "func"} {
-  repair_timing -setup -setup_margin 40 -skip_gate_cloning -skip_remap -verbose
-}
-# In shift mode sign-off read the scan paths between the APB bridge and the egress stages up to
-# 13 ps worse at FF than this session did (-9.5 against +3.6 ps), so they are repaired to 20 ps.
-set hold_margin [expr {$eco_mode eq "func" ? 5 : 20}]
-repair_timing -hold -hold_margin $hold_margin -verbose
-
-# TILE INPUT BUDGETS
-# In the top's view a tile input ends on the tile's setup arc, which leaves the timebase inputs over
-# 100 ps of slack, so the setup repair above never looks at them. The tile itself was signed off
-# with each input arriving at most its budget after the mean clock arrival of the top's registers
-# (the tile constraints' input delays, read from TOP_TILE_SDC for the pin groups of
-# TOP_TILE_INPUT_GROUPS, as the tile-budgets check reads them). Each judged input
-# whose latest arrival lies less than TOP_TILE_BUDGET_MARGIN ps inside its budget is mended on its
-# latest path, one cell at a time, and only while the input keeps the hold margin of the repair
-# above. A hold buffer whose delay at the fast corner the input's hold slack can spare is taken
-# out. Otherwise the slowest buffer or inverter on the path is made one size larger, and put back
-# when that costs the input its hold margin or does not make the input earlier: a larger cell also
-# loads the stage before it, and on one layout such a step made time_count[17] of tile 7 13 ps
-# later. The flow's hold repairs can leave more hold buffers on an rx
-# path than its hold needs: on one layout four of them, with 35 ps of hold slack still in hand in
-# this session, brought rx_data[2] of tile 7 23 ps past its budget. The pass comes after the hold
-# repair, which would otherwise pad the same paths again.
+# TILE INPUTS: PINS, BUDGETS AND PATHS
+# Shared by the path delay limits, the budget pass and the measurement on the routed result.
 set grow_sizes {
   BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8
   INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8
@@ -340,192 +271,283 @@ proc posm_earliest_path {pin} {
   }
   return $path
 }
-# The pass, with the hold repair after it, is kept as a script, so that it can run again on the
-# routed result below.
-set budget_pass {
-set budget_removed 0
-set budget_grown 0
+# The judged tile inputs, one entry a group of TOP_TILE_INPUT_GROUPS: its patterns, its budget
+# and its pins. The tile constraints give each group one budget, for each of its ports, and are
+# read once; the pins are found again at each call.
+proc posm_judged_inputs {} {
+  if {![info exists ::posm_group_budgets]} {
+    posm_read_tile_budgets $::env(TOP_TILE_SDC)
+    set ::posm_group_budgets {}
+    foreach patterns $::env(TOP_TILE_INPUT_GROUPS) {
+      set budget ""
+      foreach pin [posm_group_pins $patterns] {
+        set port [get_property $pin name]
+        set value [budget_of input core_clk $port]
+        if {$value eq ""} {
+          error "top_eco: the tile constraints give $port no input delay on core_clk"
+        }
+        if {$budget ne "" && $value != $budget} {
+          error "top_eco: the tile constraints give the group $patterns budgets $budget and $value"
+        }
+        set budget $value
+      }
+      lappend ::posm_group_budgets $patterns $budget
+    }
+  }
+  set groups {}
+  foreach {patterns budget} $::posm_group_budgets {
+    lappend groups [list $patterns $budget [posm_group_pins $patterns]]
+  }
+  return $groups
+}
+
+proc posm_group_pins {patterns} {
+  set pins {}
+  foreach pattern $patterns {
+    lappend pins {*}[get_pins u_tile*/$pattern]
+  }
+  if {![llength $pins]} {
+    error "top_eco: no tile pin matches $patterns"
+  }
+  return $pins
+}
+
+# How far after the mean clock arrival of the top's registers at SS (::core_mean) the latest path
+# reaches a pin.
+proc posm_lateness {pin} {
+  return [expr {[get_property [posm_latest_path $pin] arrival] - $::core_mean}]
+}
+
+# TILE INPUT BUDGETS AS PATH DELAYS
+# In the top's view a tile input ends on the tile's setup arc, which leaves the timebase and
+# capture inputs over 100 ps of slack, while the tile was signed off with each input arriving at
+# most its budget after the mean clock arrival (see TILE INPUT BUDGETS below). On the top of
+# 60599e1, timed on OpenROAD's extraction, capture_start of tile 0 arrived 525 ps after the mean,
+# against 500, behind 14 small buffers, and enlarging cells one at a time left it at 505.7 ps. So
+# each judged input gets a path delay limit, for this session only, that the setup repair below
+# meets with its 40 ps margin exactly when the input arrives TOP_TILE_BUDGET_MARGIN ps inside its
+# budget. The limit's required time adds the tile's clock arrival, uncertainty, pessimism removal
+# and setup arc to the limit, as the normal check adds them to the period, so these are read from
+# the normal check of each edge, and the larger sum is taken.
 if {$eco_mode eq "func"} {
-  set core_mean [mean_clock_arrival core_clk slow]
-  set margin $::env(TOP_TILE_BUDGET_MARGIN)
-  posm_read_tile_budgets $::env(TOP_TILE_SDC)
-  foreach patterns $::env(TOP_TILE_INPUT_GROUPS) {
-    set pins {}
-    foreach pattern $patterns {
-      lappend pins {*}[get_pins u_tile*/$pattern]
-    }
-    if {![llength $pins]} {
-      error "top_eco: no tile pin matches $patterns"
-    }
-    # One budget for the group, as the tile constraints give it for each of its ports
-    set budget ""
+  set ::core_mean [mean_clock_arrival core_clk slow]
+  set period [get_property [get_clocks core_clk] period]
+  set limited 0
+  foreach group [posm_judged_inputs] {
+    lassign $group patterns budget pins
     foreach pin $pins {
-      set port [get_property $pin name]
-      set value [budget_of input core_clk $port]
-      if {$value eq ""} {
-        error "top_eco: the tile constraints give $port no input delay on core_clk"
+      set offset ""
+      foreach edge {-rise_to -fall_to} {
+        set path [find_timing_paths -path_delay max $edge $pin -group_path_count 1]
+        if {![llength $path]} {
+          continue
+        }
+        set edge_offset [expr {[get_property $path required] - $period}]
+        if {$offset eq "" || $edge_offset > $offset} {
+          set offset $edge_offset
+        }
       }
-      if {$budget ne "" && $value != $budget} {
-        error "top_eco: the tile constraints give the group $patterns budgets $budget and $value"
+      if {$offset eq ""} {
+        error "top_eco: no path ends at [get_full_name $pin]"
       }
-      set budget $value
+      set target [expr {$::core_mean + $budget - $::env(TOP_TILE_BUDGET_MARGIN)}]
+      set_max_delay [expr {$target + 40 - $offset}] -to $pin
+      incr limited
     }
-    set worst_before 0
-    set worst_after 0
-    foreach pin $pins {
-      set pin_name [get_full_name $pin]
-      set fixed {}
-      for {set round 0} {$round < 20} {incr round} {
-        set path [posm_latest_path $pin]
-        set late [expr {[get_property $path arrival] - $core_mean}]
-        if {$round == 0 && $late > $worst_before} {
-          set worst_before $late
-        }
-        if {$late <= $budget - $margin} {
-          break
-        }
-        set early_path [posm_earliest_path $pin]
-        set hold [get_property $early_path slack]
-        set late_delays [posm_stage_delays $path]
+  }
+  puts "tile budget: $limited tile inputs limited as path delays"
+}
 
-        # A hold buffer with one load, on both paths, whose fast delay the hold slack can spare with
-        # 2 ps to its margin, as the removal also changes the wire that remains
-        set early_delays [dict create]
-        foreach entry [posm_stage_delays $early_path] {
-          dict set early_delays {*}$entry
-        }
-        set spare ""
-        set spare_delay 0
-        foreach entry $late_delays {
-          lassign $entry name delay
-          if {![string match hold* $name] || ![dict exists $early_delays $name]} {
-            continue
-          }
-          set cell [get_cells $name]
-          if {![string match BUF* [get_property $cell ref_name]]} {
-            continue
-          }
-          set loads [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction==input"]
-          if {[llength $loads] != 1} {
-            continue
-          }
-          if {$hold - [dict get $early_delays $name] >= $hold_margin + 2 && $delay > $spare_delay} {
-            set spare $name
-            set spare_delay $delay
-          }
-        }
-        if {$spare ne ""} {
-          remove_buffers [get_cells $spare]
-          incr budget_removed
-          puts [format "tile budget: %s %.1f ps after the mean, budget %s, hold slack %.1f: %s taken out" \
-            $pin_name $late $budget $hold $spare]
-          continue
-        }
+# REPAIR
+if {$eco_mode eq "func"} {
+  repair_timing -setup -setup_margin 40 -skip_gate_cloning -skip_remap -verbose
+}
+# In shift mode sign-off read the scan paths between the APB bridge and the egress stages up to
+# 13 ps worse at FF than this session did (-9.5 against +3.6 ps), so they are repaired to 20 ps.
+set hold_margin [expr {$eco_mode eq "func" ? 5 : 20}]
+repair_timing -hold -hold_margin $hold_margin -verbose
 
-        # The slowest cell that can grow and has not cost the hold margin before
-        set slowest ""
-        set slowest_delay 0
-        foreach entry $late_delays {
-          lassign $entry name delay
-          if {$name in $fixed || [posm_next_size [get_property [get_cells $name] ref_name]] eq ""} {
+# TILE INPUT BUDGETS
+# The setup repair can leave a path delay limit above unmet, and the hold repair can make an input
+# later again. The budgets are the tile constraints' input delays, read from TOP_TILE_SDC for the
+# pin groups of TOP_TILE_INPUT_GROUPS, as the tile-budgets check reads them. Each judged input
+# whose latest arrival lies less than TOP_TILE_BUDGET_MARGIN ps inside its budget is mended on its
+# latest path, one cell at a time, and only while the input keeps the hold margin of the repair
+# above. A hold buffer whose delay at the fast corner the input's hold slack can spare is taken
+# out. Otherwise the slowest buffer or inverter on the path is made one size larger, and put back
+# when that costs the input its hold margin or does not make the input earlier: a larger cell also
+# loads the stage before it, and on one layout such a step made time_count[17] of tile 7 13 ps
+# later. The flow's hold repairs can leave more hold buffers on an rx
+# path than its hold needs: on one layout four of them, with 35 ps of hold slack still in hand in
+# this session, brought rx_data[2] of tile 7 23 ps past its budget. The pass comes after the hold
+# repair, which would otherwise pad the same paths again. The pass, with the hold repair after it,
+# runs again on the routed result below.
+proc posm_budget_pass {} {
+  global eco_mode hold_margin
+  set removed 0
+  set grown 0
+  if {$eco_mode eq "func"} {
+    set ::core_mean [mean_clock_arrival core_clk slow]
+    set margin $::env(TOP_TILE_BUDGET_MARGIN)
+    foreach group [posm_judged_inputs] {
+      lassign $group patterns budget pins
+      set worst_before 0
+      set worst_after 0
+      foreach pin $pins {
+        set pin_name [get_full_name $pin]
+        set fixed {}
+        for {set round 0} {$round < 20} {incr round} {
+          set path [posm_latest_path $pin]
+          set late [expr {[get_property $path arrival] - $::core_mean}]
+          if {$round == 0 && $late > $worst_before} {
+            set worst_before $late
+          }
+          if {$late <= $budget - $margin} {
+            break
+          }
+          set early_path [posm_earliest_path $pin]
+          set hold [get_property $early_path slack]
+          set late_delays [posm_stage_delays $path]
+
+          # A hold buffer with one load, on both paths, whose fast delay the hold slack can spare with
+          # 2 ps to its margin, as the removal also changes the wire that remains
+          set early_delays [dict create]
+          foreach entry [posm_stage_delays $early_path] {
+            dict set early_delays {*}$entry
+          }
+          set spare ""
+          set spare_delay 0
+          foreach entry $late_delays {
+            lassign $entry name delay
+            if {![string match hold* $name] || ![dict exists $early_delays $name]} {
+              continue
+            }
+            set cell [get_cells $name]
+            if {![string match BUF* [get_property $cell ref_name]]} {
+              continue
+            }
+            set loads [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction==input"]
+            if {[llength $loads] != 1} {
+              continue
+            }
+            if {$hold - [dict get $early_delays $name] >= $hold_margin + 2 && $delay > $spare_delay} {
+              set spare $name
+              set spare_delay $delay
+            }
+          }
+          if {$spare ne ""} {
+            remove_buffers [get_cells $spare]
+            incr removed
+            puts [format "tile budget: %s %.1f ps after the mean, budget %s, hold slack %.1f: %s taken out" \
+              $pin_name $late $budget $hold $spare]
             continue
           }
-          if {$delay > $slowest_delay} {
-            set slowest $name
-            set slowest_delay $delay
+
+          # The slowest cell that can grow and has not cost the hold margin before
+          set slowest ""
+          set slowest_delay 0
+          foreach entry $late_delays {
+            lassign $entry name delay
+            if {$name in $fixed || [posm_next_size [get_property [get_cells $name] ref_name]] eq ""} {
+              continue
+            }
+            if {$delay > $slowest_delay} {
+              set slowest $name
+              set slowest_delay $delay
+            }
           }
+          if {$slowest eq ""} {
+            puts [format "tile budget: %s %.1f ps after the mean, budget %s: no cell left to mend" \
+              $pin_name $late $budget]
+            break
+          }
+          set cell [get_cells $slowest]
+          set from [get_property $cell ref_name]
+          set to [posm_next_size $from]
+          replace_cell $cell $to
+          if {[get_property [posm_earliest_path $pin] slack] < $hold_margin} {
+            replace_cell $cell $from
+            lappend fixed $slowest
+            puts [format "tile budget: %s %.1f ps after the mean, budget %s: %s stays %s for hold" \
+              $pin_name $late $budget $slowest $from]
+            continue
+          }
+          set now [posm_lateness $pin]
+          if {$now >= $late} {
+            replace_cell $cell $from
+            lappend fixed $slowest
+            puts [format "tile budget: %s %.1f ps after the mean, budget %s: %s stays %s, %s made it %.1f" \
+              $pin_name $late $budget $slowest $from $to $now]
+            continue
+          }
+          incr grown
+          puts [format "tile budget: %s %.1f ps after the mean, budget %s: %s %s made %s" \
+            $pin_name $late $budget $slowest $from $to]
         }
-        if {$slowest eq ""} {
-          puts [format "tile budget: %s %.1f ps after the mean, budget %s: no cell left to mend" \
-            $pin_name $late $budget]
-          break
+        set late [posm_lateness $pin]
+        if {$late > $worst_after} {
+          set worst_after $late
         }
-        set cell [get_cells $slowest]
-        set from [get_property $cell ref_name]
-        set to [posm_next_size $from]
-        replace_cell $cell $to
-        if {[get_property [posm_earliest_path $pin] slack] < $hold_margin} {
-          replace_cell $cell $from
-          lappend fixed $slowest
-          puts [format "tile budget: %s %.1f ps after the mean, budget %s: %s stays %s for hold" \
-            $pin_name $late $budget $slowest $from]
-          continue
-        }
-        set now [expr {[get_property [posm_latest_path $pin] arrival] - $core_mean}]
-        if {$now >= $late} {
-          replace_cell $cell $from
-          lappend fixed $slowest
-          puts [format "tile budget: %s %.1f ps after the mean, budget %s: %s stays %s, %s made it %.1f" \
-            $pin_name $late $budget $slowest $from $to $now]
-          continue
-        }
-        incr budget_grown
-        puts [format "tile budget: %s %.1f ps after the mean, budget %s: %s %s made %s" \
-          $pin_name $late $budget $slowest $from $to]
       }
-      set late [expr {[get_property [posm_latest_path $pin] arrival] - $core_mean}]
-      if {$late > $worst_after} {
-        set worst_after $late
-      }
+      puts [format "tile budget: %s latest %.1f ps before and %.1f ps after, budget %s" $patterns \
+        $worst_before $worst_after $budget]
     }
-    puts [format "tile budget: %s latest %.1f ps before and %.1f ps after, budget %s" $patterns \
-      $worst_before $worst_after $budget]
+  }
+  puts "tile budget: $removed hold buffers taken out, $grown cells grown"
+  # A grown cell with other loads can speed their paths too, so hold is repaired once more, where it
+  # misses.
+  if {$removed + $grown > 0} {
+    repair_timing -hold -hold_margin $hold_margin -verbose
   }
 }
-puts "tile budget: $budget_removed hold buffers taken out, $budget_grown cells grown"
-# A grown cell with other loads can speed their paths too, so hold is repaired once more, where it
-# misses.
-if {$budget_removed + $budget_grown > 0} {
-  repair_timing -hold -hold_margin $hold_margin -verbose
-}
-}
-eval $budget_pass
+posm_budget_pass
 
-# The placement, routing and extraction of the changes, kept as a script for the same reason.
-set route_pass {
-detailed_placement
-check_placement -verbose
+# The placement, routing and extraction of the changes, which also run again below.
+proc posm_route_pass {} {
+  global places_before spef_stem
+  detailed_placement
+  check_placement -verbose
 
-# ROUTING OF THE CHANGED NETS
-set places_after [net_pin_places]
-set changed 0
-dict for {name pins} $places_after {
-  if {[dict exists $places_before $name] && [dict get $places_before $name] eq $pins} {
-    continue
+  # ROUTING OF THE CHANGED NETS
+  set places_after [net_pin_places]
+  set changed 0
+  dict for {name pins} $places_after {
+    if {[dict exists $places_before $name] && [dict get $places_before $name] eq $pins} {
+      continue
+    }
+    set net [[ord::get_db_block] findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
   }
-  set net [[ord::get_db_block] findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  puts "nets to route again: $changed of [dict size $places_after]"
+  # A count near every net means the pin places were lost, and the ECO would hand over wires other
+  # than those it timed.
+  if {$changed > [dict size $places_after] / 2} {
+    error "top_eco: $changed nets to route again, over half of the design's"
   }
-  incr changed
-}
-puts "nets to route again: $changed of [dict size $places_after]"
-# A count near every net means the pin places were lost, and the ECO would hand over wires other
-# than those it timed.
-if {$changed > [dict size $places_after] / 2} {
-  error "top_eco: $changed nets to route again, over half of the design's"
-}
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-if {![design_is_routed]} {
-  error "top_eco: nets are left unrouted"
-}
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  if {![design_is_routed]} {
+    error "top_eco: nets are left unrouted"
+  }
 
-# FILL AND SUPPLIES
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+  # FILL AND SUPPLIES
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
 
-# TIMING AFTER THE ECO
-posm_extract ${spef_stem}_after
-puts "after the ECO"
-report_worst_slack -max -digits 1
-report_tns -digits 1
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
+  # TIMING AFTER THE ECO
+  posm_extract ${spef_stem}_after
+  puts "after the ECO"
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
 }
-eval $route_pass
+posm_route_pass
 
 # TILE INPUT BUDGETS ON THE ROUTED RESULT
 # The pass above times a changed net on its old wire, and the router then lays it again. On one
@@ -535,17 +557,13 @@ eval $route_pass
 # budget the pass and the routing run again, up to TOP_TILE_BUDGET_ROUNDS times. An input still
 # over its budget after that is left to the tile-budgets check, which fails on it.
 proc posm_budget_misses {margin} {
-  global core_mean
   set misses {}
-  posm_read_tile_budgets $::env(TOP_TILE_SDC)
-  foreach patterns $::env(TOP_TILE_INPUT_GROUPS) {
-    foreach pattern $patterns {
-      foreach pin [get_pins u_tile*/$pattern] {
-        set budget [budget_of input core_clk [get_property $pin name]]
-        set late [expr {[get_property [posm_latest_path $pin] arrival] - $core_mean}]
-        if {$late > $budget - $margin} {
-          lappend misses [format "%s %.1f/%s" [get_full_name $pin] $late $budget]
-        }
+  foreach group [posm_judged_inputs] {
+    lassign $group patterns budget pins
+    foreach pin $pins {
+      set late [posm_lateness $pin]
+      if {$late > $budget - $margin} {
+        lappend misses [format "%s %.1f/%s" [get_full_name $pin] $late $budget]
       }
     }
   }
@@ -553,7 +571,7 @@ proc posm_budget_misses {margin} {
 }
 if {$eco_mode eq "func"} {
   for {set budget_round 1} {1} {incr budget_round} {
-    set core_mean [mean_clock_arrival core_clk slow]
+    set ::core_mean [mean_clock_arrival core_clk slow]
     set misses [posm_budget_misses $::env(TOP_TILE_BUDGET_ROUTED_MARGIN)]
     puts "tile budget, routed: [llength $misses] inputs less than $::env(TOP_TILE_BUDGET_ROUTED_MARGIN) ps inside their budgets after round $budget_round: [lrange $misses 0 9]"
     if {![llength $misses] || $budget_round > $::env(TOP_TILE_BUDGET_ROUNDS)} {
@@ -562,8 +580,8 @@ if {$eco_mode eq "func"} {
     remove_fillers
     set places_before [net_pin_places]
     global_route -start_incremental
-    eval $budget_pass
-    eval $route_pass
+    posm_budget_pass
+    posm_route_pass
   }
 }
 write_db $::env(RESULTS_DIR)/5_route.odb
