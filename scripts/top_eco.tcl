@@ -78,9 +78,10 @@ foreach clock [all_clocks] {
 set_dont_use $::env(DONT_USE_CELLS)
 
 # INGRESS HOLD
-# Sign-off, timing one corner at a time, found 17 ingress paths 4.7 ps short of hold at FF where
-# this session's timing saw them met. Ingress hold is therefore repaired against less than the
-# budget's minimum delay of 0, by TOP_INGRESS_HOLD_MARGIN (see the flow settings for its value).
+# Flat timing counts the rx input delays from the mean arrival of every register, the tiles'
+# included, which this session cannot see. Ingress hold is therefore repaired against less than the
+# budget's minimum delay of 0, by TOP_INGRESS_HOLD_MARGIN (see the flow settings for its value and
+# reason).
 if {$eco_mode eq "func"} {
   set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$::env(TOP_INGRESS_HOLD_MARGIN)}] \
     [get_ports {rx*_data[*] rx*_valid}]
@@ -116,10 +117,11 @@ set places_before [net_pin_places]
 global_route -start_incremental
 
 # CLOCK SLEW
-# Sign-off's extraction reads clock slew at TT up to 1.2 times this session's at SS, against a
-# limit of 60 ps, so a leaf buffer whose sinks see more than 45 ps here is made larger, one size
-# at a time, until they see 45 ps or it is the largest. One size alone left a time stage's leaf at
-# 60.6 ps here, which sign-off read as 73 ps.
+# Sign-off's limit is 60 ps. While this session timed the router's own extraction, sign-off read
+# clock slew at TT up to 1.2 times this session's at SS, so a leaf buffer whose sinks see more than
+# 45 ps here is made larger, one size at a time, until they see 45 ps or it is the largest. One
+# size alone left a time stage's leaf at 60.6 ps here, which sign-off read as 73 ps. The screen is
+# kept with OpenROAD's extraction.
 set leaf_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set resized {}
 # In shift mode the clock network is that of the functional session, and is left as it is.
@@ -362,8 +364,9 @@ if {$eco_mode eq "func"} {
 if {$eco_mode eq "func"} {
   repair_timing -setup -setup_margin 40 -skip_gate_cloning -skip_remap -verbose
 }
-# In shift mode sign-off read the scan paths between the APB bridge and the egress stages up to
-# 13 ps worse at FF than this session did (-9.5 against +3.6 ps), so they are repaired to 20 ps.
+# In shift mode, while this session timed the router's own extraction, sign-off read the scan
+# paths between the APB bridge and the egress stages up to 13 ps worse at FF than this session did
+# (-9.5 against +3.6 ps), so they are repaired to 20 ps, a margin kept with OpenROAD's extraction.
 set hold_margin [expr {$eco_mode eq "func" ? 5 : 20}]
 repair_timing -hold -hold_margin $hold_margin -verbose
 
