@@ -990,11 +990,10 @@ top of ``60599e1`` the totals of nets over 2 fF lay between 33% below and 42% ab
 extraction the ECO read 11.4 ps of hold slack at FF on ``u_top_regs.resp_rdata[15]`` to
 ``u_apb_bridge.result_rdata[15]``, whose capture clock runs through group root 2, and sign-off found
 it 0.15 ps short. OpenROAD's extraction of the same DEF gave sign-off's capacitance on every net of
-that top (within 0.001%), and the same resistances once the via layers get the platform's values,
-which the technology LEF leaves out and the ECO hands over from its own session. On that top the
-ECO then found the path short and mended it, and sign-off read the result's worst hold at +5.1 ps,
-the ECO's margin, where the ECO read +5.1 ps. Loading one corner or both changed nothing on this
-path: with sign-off's parasitics the session read -0.07 ps either way.
+that top, and the same resistances once the via layers get the platform's values, which the
+technology LEF leaves out and the ECO hands over from its own session (run record "Extraction at the
+top's ECO"). Loading one corner or both changed nothing on this path: with sign-off's parasitics
+the session read -0.07 ps either way.
 
 Hold buffers. The router's hold repair also pads ends that already meet the hold margin. In the
 top's global route step it found 527 ends short of the 15 ps margin and added 4,773 buffers, after

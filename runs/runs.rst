@@ -547,6 +547,29 @@ count. Area is placed standard-cell area. Records of the runs are beside this ta
      - 0
      - 3,455 (top's own)
      - "Tile utilization and the hold margin"
+   * - ECO trial on the routed top of run 17: OpenROAD's extraction, vias without resistance
+     - top
+     - ``60599e1`` with the ECO extracting in OpenROAD
+     - ECO and finish; sign-off ``--only slack``: hold -0.15 ps on the same endpoint
+     - +33.5 (sign-off)
+     - 0
+     - -0.15 (sign-off)
+     - not read
+     - not read
+     - not read
+     - "Extraction at the top's ECO"
+   * - ECO trial on the routed top of run 17: via resistances and tile input limits
+     - top
+     - ``a877460``
+     - ECO and finish; sign-off ``--only slack``: slack passed; ``make tile-budgets`` on sign-off's
+       SPEF passed, capture 467.04 ps; ``make flat-timing`` no miss
+     - +40.1 (sign-off)
+     - 0
+     - +5.1 (sign-off)
+     - not read
+     - not read
+     - not read
+     - "Extraction at the top's ECO"
 
 Runs that build no layout have records of their own beside this table: "Surviving mutants of the
 top settled, and the bridge's handshake limited to the specified clocks" (proofs and simulations

@@ -1,0 +1,100 @@
+Extraction at the top's ECO
+===========================
+
+The whole run on ``60599e1`` passed the tile and failed the top's sign-off on one hold path at FF:
+``u_top_regs.resp_rdata[15]`` to ``u_apb_bridge.result_rdata[15]``, -0.15 ps in ``func`` and in
+``capture``, launched on group root 1 and captured on group root 2. The top's ECO had read that
+path above its 5 ps hold margin. This record gives the cause, the trials on that routed top and
+the deciding whole run.
+
+Cause
+-----
+
+The ECO's session loads both corners, and several corners in one session can mix a generated
+clock's latencies. That was the first suspicion, and it was not the cause. Each probe below is a
+session of the router on the routed top of ``60599e1`` (``6_final.odb``) with the functional
+constraints, timing hold at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corners loaded
+     - Parasitics
+     - Worst hold at FF
+     - Ends under 5 ps
+   * - FF alone
+     - sign-off's ``FF.spef``
+     - -0.07 ps (the path above)
+     - 11, all ``u_apb_bridge.result_rdata``
+   * - SS and FF
+     - sign-off's ``FF.spef``
+     - -0.07 ps
+     - 11
+   * - FF alone
+     - the router's own extraction
+     - +8.24 ps (the path above: +11.38 ps)
+     - 0
+   * - SS and FF
+     - the router's own extraction
+     - +8.24 ps
+     - 0
+
+The corners make no difference; the parasitics make all of it. On the capture side of the path
+the clock net of group root 2 (``clknet_2_0_0__03592_``) carried 47.7 fF in sign-off's SPEF and
+41.4 fF in the router's. With sign-off's parasitics the capture clock reached its flop 19 ps later
+(456.6 against 437.7 ps) and the launch clock 9 ps later (369.9 against 361.1 ps).
+
+Sign-off extracts with OpenROAD, from the same rules file
+(``platforms/asap7/rcx_patterns.rules``) and with the same two commands as the ECO. The router's
+extraction of the final DEF and OpenROAD's of the same DEF and LEFs differ net by net: of the
+16,769 nets over 2 fF, OpenROAD's total lies between 0.67 and 1.42 times the router's (median
+0.95). OpenROAD's totals equal those of sign-off's SPEF on every one of the 32,049 nets (within
+0.001%). The resistances differ too until the via layers get the platform's resistances (V1 to V3
+17.2, V4 and V5 11.8, V6 and V7 8.2, V8 6.3 ohm), which the technology LEF leaves out: with them,
+OpenROAD's SPEF of a final DEF equals sign-off's of the same DEF line for line, apart from the
+date.
+
+The project's ``tile-budgets`` check read the router's extraction too (the flow's
+``6_final.spef``). On the layout of ``60599e1``, whose run passed it with the timebase and capture
+groups at 486.25 and 489.85 ps, it reads them at 507.41 and 509.35 ps on sign-off's SPEF at SS:
+7.41 and 9.35 ps over their 500 ps budgets. ``flat-timing`` read the same file.
+
+Trials on the routed top of 60599e1
+-----------------------------------
+
+Each trial copied the tile and top build folders of that whole run, put the routed database from
+before the ECO (``5_3_fillcell.odb``) back as ``5_route.odb``, ran ``make top-eco`` and
+``make top-final`` with 8 threads, and judged the result with
+``signoff run signoff/posm_top.toml --only slack`` (own ``--out``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - ECO
+     - Sign-off slack check
+   * - OpenROAD's extraction, vias without resistance
+     - 373 hold buffers in ``func`` (320 before), 120 in ``shift``; worst hold +5.1 ps
+     - setup +33.5 ps, hold -0.15 ps on the same path; the ECO's own SPEF read it at +6.99 ps,
+       with the last wire to the capture flop at 0.38 ps against 1.24 and the stage
+       ``clkbuf_3_1_0__03592_`` at 45.6 ps against 51.3
+   * - OpenROAD's extraction with the platform's via resistances (``a877460`` without the path
+       delay limits)
+     - ``capture_start`` of tile 0 at 525.0 ps after the mean against 500; enlarging cells took
+       it to 504.4 ps after two routed rounds, with no cell left to mend; ``time_snap`` of tile 7
+       from 547.1 to 497.7 ps
+     - not run
+   * - ``a877460``: the same, each judged tile input limited as a path delay
+     - the setup repair took the timebase and capture groups to 484.4 ps, the budget pass had
+       nothing left to mend, and one routed round met every input
+     - setup +40.1 ps, hold +5.1 ps; the two pending hold rows had nothing left under them
+
+On the layout of the last trial (top DEF md5 ``c3afc860``), ``tile-budgets`` read the rx,
+timebase and capture groups at 622.66, 481.84 and 467.04 ps on sign-off's SPEF, and at 622.83,
+453.15 and 441.18 ps on the router's. ``flat-timing`` on sign-off's SPEFs of both levels read no
+miss: setup +27.1 ps at SS (inside a tile) and hold +5.2 ps at FF (inside the top), in ``func`` and
+``capture``.
+
+The ECO now writes its database as DEF, extracts it in OpenROAD with its session's via
+resistances (``scripts/extract_def.tcl``) and reads the SPEF back, at each of its extractions.
+``flat-timing`` and ``tile-budgets`` read sign-off's SPEFs (``272d4a8``).
