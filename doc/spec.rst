@@ -1026,7 +1026,7 @@ because sign-off read these paths about 13 ps worse than the session did.
 
 The top then held 3,276 hold buffers, 7.72% of its cell area. With the west rows kept out of global
 placement, the egress stages moved (see `Floorplan`_), two buffers ahead of the pulse gate and the
-shift-mode session, it holds 2,275, 5.49% on the layout of ``60599e1`` (``make targets``). The
+shift-mode session, it holds 2,117, 5.16% on the layout of ``47f6ecd`` (``make targets``). The
 tile's flow keeps the padding repair with a margin of 12 ps (see `Hold margins`_); its 3,940 hold
 buffers are 3.86% of its cell area.
 

@@ -98,3 +98,35 @@ miss: setup +27.1 ps at SS (inside a tile) and hold +5.2 ps at FF (inside the to
 The ECO now writes its database as DEF, extracts it in OpenROAD with its session's via
 resistances (``scripts/extract_def.tcl``) and reads the SPEF back, at each of its extractions.
 ``flat-timing`` and ``tile-budgets`` read sign-off's SPEFs (``272d4a8``).
+
+Whole run on 47f6ecd
+--------------------
+
+One ``make signoff SIGNOFF_RUN_FLAGS=--record`` on a fresh clone of ``47f6ecd`` with an empty build
+folder (8 layout threads, 8 sign-off jobs), started at 16:47. The tile's DEF is that of the run on
+``60599e1`` (md5 ``614a6e3e``), and the top's that of the last trial above (md5 ``c3afc860``): the
+flow up to detailed routing gave the same top as before, and the ECO the same edits. The top's
+synthesized netlist is the same as on ``60599e1``.
+
+- Tile: SIGNOFF PASS (28 checks), the same figures as on ``60599e1``: setup +3.6 ps, hold +8.1 ps,
+  drop 0.36% at 20.45 mW, and 0.22% at 11.87 mW in the shift-mode drop run.
+- Top: at 20:57, two hours into its sign-off run, every check that had ended had passed: lock,
+  placement, size, structure, design, lvs, crossings, routing, grid, parasitics, electrical, slack
+  (72 of 72 items), corners, macros, power, equiv, coverage, clocks, exceptions, constrained,
+  sdc, rtl, ir, bench and gatesim. Its drop analysis log reads 0.86% at 172 mW. ``drc`` had run
+  111 of its 404 windows and ``mutants`` was running, so the run had no verdict when this record
+  was written, and the top's line of ``runs/signoff.csv`` was not renewed.
+- Proofs and benches: bridge stress 200 of 200 seeds at each core clock, xcheck, ``mutant-formal``
+  (``lemma``, ``regs``), ``mutant-equiv`` and the survivors pass. ``bridge-formal`` passed
+  ``lemma_any_ratio`` in 103 s, and ``any_ratio`` stopped at its 120-minute budget at PDR frame
+  170.
+
+The run's script stage comes after the top's sign-off. The scripts on the routed levels were run
+instead on a copy of the build folder at ``ffed68f`` with the same DEFs, on sign-off's parasitics
+of the same DEFs (the tile's from the run on ``60599e1``, the top's from the slack run of the last
+trial): both equivalence proofs, the shift simulations (8 of 8 and 68 of 68 chains), the capture
+simulations (9 of 9 pulse controllers), ``make targets`` (tile 52.35%, SLVT 8.3% and 7.3%, hold
+buffers 3.86% and 5.16%), ``make flat-timing`` (no miss; +27.1 ps setup and +5.2 ps hold at
+worst), ``make tile-budgets`` (every group; timebase 481.84 and capture 467.04 ps against 500) and
+``make abstract-check`` (no pin hidden, none over the limit) pass, and so do ``make views`` (30
+files) and the top's shift-mode drop run (0.98% at 106.8 mW).

@@ -570,6 +570,29 @@ count. Area is placed standard-cell area. Records of the runs are beside this ta
      - not read
      - not read
      - "Extraction at the top's ECO"
+   * - Run 18, from an empty build folder, with ``--record``
+     - tile
+     - ``47f6ecd``
+     - whole sign-off, SIGNOFF PASS; same DEF as run 17
+     - +3.6 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - 0
+     - 0
+     - 8,186
+     - "Extraction at the top's ECO"
+   * - Run 18, from an empty build folder, with ``--record``
+     - top
+     - ``47f6ecd``
+     - sign-off without a verdict when recorded: every ended check passed, ``drc`` and ``mutants``
+       still running; same DEF as the last ECO trial
+     - +40.1 (slack run on the same DEF)
+     - 0
+     - +5.1 (slack run on the same DEF)
+     - not read
+     - not read
+     - 3,443 (top's own)
+     - "Extraction at the top's ECO"
 
 Runs that build no layout have records of their own beside this table: "Surviving mutants of the
 top settled, and the bridge's handshake limited to the specified clocks" (proofs and simulations

@@ -15,45 +15,50 @@ The die is shown on its side, north to the left: the column of eight tiles with 
 between them, and the strip of the top's own logic along the top edge of the picture, with the
 cross-connect at mid-height. [The routed tile](doc/images/posm_tile.png) and [a close-up of the
 cross-connect](doc/images/posm_top_middle.png) are beside it. The pictures are of the layouts of
-`60599e1`.
+`47f6ecd`.
 
 ## State
 
-On commit `60599e1`, one `make signoff SIGNOFF_RUN_FLAGS=--record` on a fresh clone with an empty
+On commit `47f6ecd`, one `make signoff SIGNOFF_RUN_FLAGS=--record` on a fresh clone with an empty
 build folder (8 layout threads, 8 sign-off jobs) rebuilt both levels to GDS and ran the proofs,
 the benches and the sign-off command on both levels. Its record is in [runs/](runs/runs.rst),
-"Tile utilization and the hold margin". The RTL is that of `0a54fe2`; the layout changed. Commits
-after `60599e1` change only documents, the layout pictures, `signoff/pending` and the sign-off
-record that the run wrote (`runs/signoff.csv`).
+"Extraction at the top's ECO". The RTL is that of `0a54fe2`; the tile's layout is that of
+`60599e1` (same DEF), and the top's changed in its ECO. Commits after `47f6ecd` change the ECO
+script's structure and comments (`5c26c83`, `558ef47`; the ECO on the routed top of `60599e1`
+gave the same top DEF with them), documents, the layout pictures and `signoff/pending`.
 
-- **Sign-off command:** SIGNOFF PASS at the tile (28 checks). At the top every check passed
-  but `slack`, where hold at FF misses by 0.15 ps on one endpoint in functional and capture mode
-  (`u_top_regs.resp_rdata[15]` to `u_apb_bridge.result_rdata[15]`, a path between two group roots
-  of the core clock whose capture clock is 87 ps later), so the top's run ended SIGNOFF FAIL. The
-  ECO's functional session, which loads both corners, had read every hold end above its 5 ps
-  margin. The miss now stands in [signoff/pending](signoff/pending).
+- **Sign-off command:** SIGNOFF PASS at the tile (28 checks). The top's run had not reached its
+  verdict when this was written: every check that had ended passed (among them `slack` with 72 of
+  72 items, `power`, `ir`, `electrical`, `lvs`, `equiv`, `routing`, `bench` and `gatesim`), and
+  `drc`, which samples 404 windows, and `mutants` were still running. So the top is not yet signed
+  off, and its record was not renewed. The same top DEF passed `signoff run
+  signoff/posm_top.toml --only slack` in the ECO trial of the run record, whose figures the table
+  gives.
 - **Project scripts:** all pass: equivalence of both routed levels, the shift and capture
   simulations (8 of 8 and 68 of 68 chains, 9 of 9 pulse controllers), xcheck, `make targets`
   (tile 52.35%), flat timing (no miss), `make tile-budgets` (every group) and `make
-  abstract-check`, and `make views`. The scripts on the routed levels and the views were run on a
-  copy of the run's build folder with the same commit (both DEFs equal), because the run's own
-  script stage, which comes after both sign-off runs, ends after the session; the proofs and
-  benches are the run's own.
-- **Open:** the top's hold miss above, and `make bridge-formal`, whose whole free-clock
-  comparison ran past its 120-minute budget again, as in the three whole runs before it. Both
-  stand in [signoff/pending](signoff/pending), so the design is not signed off. No release run was
-  made on these layouts: the record had to be renewed first, and a release run compares against
-  it.
-- **Changes since `0a54fe2`:**
-  - The tile's repairs keep 12 ps of hold in hand instead of 15 ps. The router's hold repair pads
-    every end, so that margin set the tile's area: 53.37% utilization before, 52.35% now, with
-    3,940 hold buffers instead of 5,695. Padding only the ends that miss, as the top does, was
-    tried and taken back; the specification's hold-margin table gives the reasons.
-  - The top's ECO reads the tile input budgets from the tile constraints, as `make tile-budgets`
-    does, instead of a copy in its settings. It puts back a step that does not make its input
-    earlier, and it measures the inputs again on its routed and extracted result and mends again
-    what is short: its estimate ahead of routing had read one input 21 ps early, and `make
-    tile-budgets` had failed on that top by 4.72 ps.
+  abstract-check`, and `make views`. The scripts on the routed levels, the views and the top's
+  shift-mode drop run were run on a copy of the build folder at a later commit with the same
+  DEFs, reading sign-off's parasitics of the same DEFs (the tile's from the run on `60599e1`, the
+  top's from the slack run above), because the run's own script stage comes after the top's
+  sign-off; the proofs, benches and the tile's runs are the run's own.
+- **Open:** the top's verdict and record, as above, which the next whole run gives; and `make
+  bridge-formal`, whose whole free-clock comparison ran past its 120-minute budget again (PDR
+  frame 170), as in the four whole runs before it, and stands in
+  [signoff/pending](signoff/pending). No release run was made: a release run compares against the
+  record, which for the top still holds the figures of `60599e1`.
+- **Changes since `60599e1`:**
+  - The top's ECO extracts its database in OpenROAD instead of the router: the router's own
+    extraction, from the same rules, read the nets' capacitances up to a third off sign-off's, and
+    the ECO had passed a hold path that sign-off failed by 0.15 ps at FF. With OpenROAD's
+    extraction and the platform's via resistances its SPEF equals sign-off's, and the ECO's 5 ps
+    hold margin came out at +5.1 ps in sign-off.
+  - The ECO gives every judged tile input a path delay limit for its setup repair, so that the
+    inputs keep 10 ps inside the tile's budgets on that extraction: `capture_start` of tile 0 had
+    arrived 25 ps past its budget, behind 14 small buffers.
+  - `make flat-timing` and `make tile-budgets` read sign-off's parasitics instead of the flow's
+    own extraction. On the layout of `60599e1`, whose run had passed `tile-budgets`, the timebase
+    and capture groups miss their budgets by 7.41 and 9.35 ps on sign-off's parasitics.
 
 ### Release 1.0
 
@@ -66,48 +71,51 @@ written for the chip team that places the block. Its RTL has the two faults mend
 
 ## Targets and figures
 
-Every figure comes from the whole run on `60599e1`: (sign-off) from its runs of
-`signoff/posm_tile.toml` and `signoff/posm_top.toml`, (drop run) from the shift-mode drop runs
-(`--only power,ir`, own `--out`), and the rest from the project script named in the row. The
-tile's drop run, the proofs and the benches ran in the whole run; the top's drop run, the scripts
-on the routed levels and the views ran on a copy of its build folder with the same commit, whose
-DEFs are equal to the run's.
+The tile's figures, the proofs and the benches come from the whole run on `47f6ecd`: (sign-off)
+from its run of `signoff/posm_tile.toml`, (drop run) from its shift-mode drop run (`--only
+power,ir`, own `--out`). The top's come from the layouts of that run, whose top DEF (md5
+`c3afc860`) is the one of the ECO trial on `a877460`: (slack run) from `signoff run
+signoff/posm_top.toml --only slack` on that DEF in the trial, (sign-off log) from the drop
+analysis and power logs of the run's top sign-off, which had not ended, and (drop run) from a
+shift-mode drop run on a copy of the build folder with the same DEFs. The rest comes from the
+project script named in the row, run on that copy.
 
 | Target | Limit | Tile | Top |
 |---|---|---|---|
-| Setup slack at SS, func / capture / shift | >= 0 | +3.6 / +3.6 / +151.1 ps (sign-off) | +38.1 / +38.1 / +139.5 ps (sign-off) |
-| Hold slack, worst of SS, TT and FF, all modes | >= 0 | +8.1 ps (sign-off) | **-0.15 ps at FF, one endpoint: missed** (sign-off) |
-| Flat timing across the tiles, setup / hold (`make flat-timing`) | >= 0 | | +22.8 / +8.2 ps in all modes at SS and FF; inside the tiles +22.8 / +9.1, across the boundary +128.6 / +41.1, the top's own +40.5 / +8.2, ports +55.2 / +10.6 ps |
+| Setup slack at SS, func / capture / shift | >= 0 | +3.6 / +3.6 / +151.1 ps (sign-off) | +40.1 / +40.1 / +185.4 ps (slack run) |
+| Hold slack, worst of SS, TT and FF, all modes | >= 0 | +8.1 ps (sign-off) | +5.1 ps at FF (slack run) |
+| Flat timing across the tiles, setup / hold (`make flat-timing`) | >= 0 | | +27.1 / +5.2 ps in all modes at SS and FF; inside the tiles +27.1 / +9.0, across the boundary +126.5 / +38.9, the top's own +39.6 / +5.2, ports +60.9 / +5.4 ps |
 | Tile Liberty view against flat timing at every tile pin (`make abstract-check`) | no violation hidden | | PASS: no pin hidden, none over the 25 ps limit, in every mode at SS, TT and FF |
-| Throughput, longest latency (bench) | 100%, <= 24 cycles | 100%, 24 cycles (sign-off) | 100%, 24 cycles (sign-off) |
-| Static IR drop, functional | <= 0.6% tile, 1.8% top | 0.36% at 20.45 mW (sign-off) | 0.86% at 171.7 mW, with each tile's 20.48 mW (sign-off) |
-| Static IR drop, shift (busiest quarter) | same | 0.22% at 11.87 mW (drop run) | 0.98% at 106.8 mW, with each tile's 12.06 mW (drop run) |
+| Throughput, longest latency (bench) | 100%, <= 24 cycles | 100%, 24 cycles (sign-off) | the `bench` check passed in the run (sign-off log) |
+| Static IR drop, functional | <= 0.6% tile, 1.8% top | 0.36% at 20.45 mW (sign-off) | 0.86% at 172 mW (sign-off log) |
+| Static IR drop, shift (busiest quarter) | same | 0.22% at 11.87 mW (drop run) | 0.98% at 106.8 mW (drop run) |
 | Routed tile utilization (`make targets`) | 52% +/- 1 | 52.35% | |
 | Tile aspect, outline | <= 1.3, die <= 16,449 um2 | 1.00, die 128.25 x 128.25 um (16,448 um2) (sign-off) | die 179.44 x 1,111.05 um |
 | Channels between tiles (`make targets`) | <= 10 um | | 9.99 um |
-| Cells | 50,000 / 32,000 | 45,277 synthesized (sign-off) | 11,675 synthesized of its own (sign-off) |
+| Cells | 50,000 / 32,000 | 45,277 synthesized (sign-off) | 11,675 synthesized of its own (the same netlist as on `60599e1`) |
 | SLVT share of cells (`make targets`) | <= 28% | 8.3% | 7.3% |
-| Hold buffers (`make targets`) | < 8% of cell area | 3.86% (3,940 cells) | 5.49% (2,275 cells, 190 of 3,455 um2) |
-| Clock insertion / skew, core_clk at SS (`make targets`) | | 317.8 / 54.8 ps, tile alone | 691.7 / 97.7 ps over all registers, tiles included |
-| DRC, LVS | clean | pass (sign-off) | pass (sign-off) |
-| Coverage, mutants | 90%, 26 of 30 / 14 of 20 | 99.6% lines, 99.0% branches, 27 of 30 / 19 of 20 (sign-off) | 99.7% lines, 99.1% branches, 28 of 30 / 17 of 20 (sign-off) |
+| Hold buffers (`make targets`) | < 8% of cell area | 3.86% (3,940 cells) | 5.16% (2,117 cells, 178 of 3,443 um2) |
+| Clock insertion / skew, core_clk at SS on sign-off's parasitics (`make targets`) | | 316.3 / 55.1 ps, tile alone | 721.7 / 120.1 ps over all registers, tiles included |
+| DRC, LVS | clean | pass (sign-off) | LVS passed in the run (sign-off log); DRC had not ended |
+| Coverage, mutants | 90%, 26 of 30 / 14 of 20 | 99.6% lines, 99.0% branches, 27 of 30 / 19 of 20 (sign-off) | coverage passed in the run (sign-off log); mutants had not ended |
 | Surviving mutants (`make survivors`) | better test or proof | searches, proofs and stress runs pass | the same |
-| Tile port budgets against the routed top (`make tile-budgets`) | top's need within the budget | rx 623 / 650 ps, time_count and time_snap 486 / 500 ps, capture_start 490 / 500 ps, APB inputs 6.42 / 6.5 ns, tx 618 / 700 ps, APB outputs 5.79 / 6.0 ns | |
+| Tile port budgets against the routed top, on sign-off's parasitics (`make tile-budgets`) | top's need within the budget | rx 623 / 650 ps, time_count and time_snap 482 / 500 ps, capture_start 467 / 500 ps, APB inputs 6.39 / 6.5 ns, tx 614 / 700 ps, APB outputs 5.79 / 6.0 ns | |
 | Equivalence to the RTL (`make tile-equiv top-equiv`) | proved | routed tile proved | routed top proved (tiles as black boxes) |
 | Scan shift, capture pulses, four-state reset (`make shift-sim shift-sim-top capture-sim xcheck`) | every chain, two pulses, no X | 8 of 8 chains | 68 of 68 chains, 9 of 9 controllers, no X |
 | APB bridge under random resets of either domain (`make bridge-stress bridge-stress-near-clocks`) | every access answered with its own result | 200 of 200 seeds with core clocks of 909 ps, 10, 13, 25 and 100 ns | same RTL |
-| Bridge proofs with free clocks (`make bridge-formal`) | proved within 120 min | `lemma_any_ratio` 98 s; `any_ratio` stopped at the 120-minute budget (PDR frame 56) | |
+| Bridge proofs with free clocks (`make bridge-formal`) | proved within 120 min | `lemma_any_ratio` 103 s; `any_ratio` stopped at the 120-minute budget (PDR frame 170) | |
 | Hand-off views (`make views`) | every view checked | PASS: Liberty at SS, TT and FF of both levels, a manifest of 30 files | |
 
 ## Known limitations
 
 - **Free-clock proof time:** the bridge's whole free-clock comparison (`make bridge-formal`) passed
   alone in 86 min 40 s and 82 min 35 s, and in 71 min 5 s beside a whole run, but ran past its
-  120-minute budget inside the last five whole runs (release 1.0, `2c4d31d`, `180f954`, `0a54fe2`
-  and `60599e1`), in the last three with the layout and sign-off steps at a lower priority. Its PDR
+  120-minute budget inside the last six whole runs (release 1.0, `2c4d31d`, `180f954`, `0a54fe2`,
+  `60599e1` and `47f6ecd`), in the last four with the layout and sign-off steps at a lower
+  priority. Its PDR
   engine takes a different course from run to run. The proof stands; its time does not. It is one of
   the rows of [signoff/pending](signoff/pending).
-- **Tile's setup and hold margins:** the tile of `60599e1` meets setup at SS by +3.6 ps in the
+- **Tile's setup and hold margins:** the tile of `47f6ecd` (the layout of `60599e1`) meets setup at SS by +3.6 ps in the
   sign-off run (release 1.0's tile by +10.9 ps), while the flow's own timing read +12.6 ps at its
   end. Its worst hold, +8.1 ps at FF on an end inside the injector, is what the 12 ps margin of
   its repairs leaves; with 15 ps the worst end inside the tile kept 13.1 ps, at 53.37% utilization.
@@ -121,7 +129,7 @@ DEFs are equal to the run's.
 - **The top ECO's slew screen:** its twin pass repeats the screen of the resize pass just above
   it, and could be one loop. Folding them changes the order of the ECO's edits and so the top's
   layout.
-- **Liberty abstract of the tile:** against flat timing at the 2,728 tile pins of `60599e1` it
+- **Liberty abstract of the tile:** against flat timing at the 2,728 tile pins of `47f6ecd` it
   is within +2.8 / -8.8 ps on setup paths timed against a clock edge, but its hold can be up to
   6.9 ps optimistic (`scan_in[5]` of tile 5 in shift mode at SS; up to 9.4 ps on earlier
   layouts), so a hold slack under 10 ps at a tile pin in a run on the views needs flat timing
@@ -130,7 +138,12 @@ DEFs are equal to the run's.
   pin checks; those pins have over 2 ns of slack. The hold of `scan_in[1]` is unconstrained in
   functional and capture mode in both analyses.
 - **Parasitics:** the kit has one set of RC rules, so the SPEF of every corner is the same
-  extraction and wire capacitance does not change with the corner.
+  extraction and wire capacitance does not change with the corner. The router's own extraction
+  reads other capacitances than sign-off's from those rules, so the flow's stages up to the ECO,
+  and the `6_final.spef` that the flow writes, time on parasitics that sign-off does not read; the
+  top's ECO and the project's timing checks use OpenROAD's or sign-off's extraction. The tile has
+  no ECO, and its Liberty views are written from the flow's own extraction, which `make
+  abstract-check` compares against flat timing on sign-off's parasitics.
 - **Sampled checks:** DRC runs on 36 of the tile's 169 windows and 404 of the top's 2,016, as the
   sign-off command draws them. The process monitor has no layout in the GDS and draws only its
   leakage.
@@ -172,7 +185,7 @@ It runs the function checks of both levels (bench, mutants, coverage), the model
 the four-state reset check, the bridge stress simulation at the specified clocks, the injector
 survivor's proof, the tile flow through placement with its floorplan and scan check, the
 equivalence proof of the placed tile against the RTL, the chain map's self-test, and the early constraint checks of both
-levels, the top's on its synthesized netlist. Other entry points:
+levels, the top's on its synthesized netlist. CI passed in 2,188 s on the landing of `df275df`. Other entry points:
 
 | Target | What it does |
 |---|---|
@@ -184,8 +197,8 @@ levels, the top's on its synthesized netlist. Other entry points:
 | `make bridge-stress bridge-stress-near-clocks` | random resets of either domain against APB reads and writes through one tile's bridge, at the specified clocks and with core clocks of 10 to 100 ns |
 | `make mutant-equiv mutant-formal bridge-formal` | proofs that surviving mutants change no output (`MUTANT_PATCH`, `MUTANT_FORMAL_PATCH` choose the mutant), the bridge's at the specified and at free clocks |
 | `make targets` | utilization, aspect, SLVT share, hold buffers, channels, clock insertion delay and skew of the routed layouts |
-| `make flat-timing` | setup and hold of the top with the eight tiles as routed netlists, in every mode at SS and FF |
-| `make tile-budgets` | what the routed top delivers to or needs from each group of tile pins, against the tile's port budgets |
+| `make flat-timing` | setup and hold of the top with the eight tiles as routed netlists, in every mode at SS and FF, on the parasitics of both levels' sign-off runs |
+| `make tile-budgets` | what the routed top delivers to or needs from each group of tile pins, against the tile's port budgets, on the parasitics of the top's sign-off run |
 | `make images` | the layout pictures in `doc/images/`: the tile, the top on its side and the cross-connect close up |
 | `make tile-loop-timing TILE_STAGE=3_place` | setup of the packer's fill-level loop and decision paths at a stage of the tile |
 | `make survivors` | the state searches, proofs and stress runs that settle the surviving mutants of the sign-off runs |
