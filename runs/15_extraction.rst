@@ -113,9 +113,10 @@ synthesized netlist is the same as on ``60599e1``.
 - Top: at 20:57, two hours into its sign-off run, every check that had ended had passed: lock,
   placement, size, structure, design, lvs, crossings, routing, grid, parasitics, electrical, slack
   (72 of 72 items), corners, macros, power, equiv, coverage, clocks, exceptions, constrained,
-  sdc, rtl, ir, bench and gatesim. Its drop analysis log reads 0.86% at 172 mW. ``drc`` had run
-  111 of its 404 windows and ``mutants`` was running, so the run had no verdict when this record
-  was written, and the top's line of ``runs/signoff.csv`` was not renewed.
+  sdc, rtl, ir, bench and gatesim, and at 21:51 mutants too. Its drop analysis log reads 0.86% at
+  172 mW. ``drc`` had run 111 of its 404 windows at 20:57 and 306 at 21:51, so the run had no
+  verdict when this record was written, and the top's line of ``runs/signoff.csv`` was not
+  renewed.
 - Proofs and benches: bridge stress 200 of 200 seeds at each core clock, xcheck, ``mutant-formal``
   (``lemma``, ``regs``), ``mutant-equiv`` and the survivors pass. ``bridge-formal`` passed
   ``lemma_any_ratio`` in 103 s, and ``any_ratio`` stopped at its 120-minute budget at PDR frame

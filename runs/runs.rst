@@ -584,8 +584,8 @@ count. Area is placed standard-cell area. Records of the runs are beside this ta
    * - Run 18, from an empty build folder, with ``--record``
      - top
      - ``47f6ecd``
-     - sign-off without a verdict when recorded: every ended check passed, ``drc`` and ``mutants``
-       still running; same DEF as the last ECO trial
+     - sign-off without a verdict when recorded: every ended check passed, ``drc`` at 306 of 404
+       windows; same DEF as the last ECO trial
      - +40.1 (slack run on the same DEF)
      - 0
      - +5.1 (slack run on the same DEF)

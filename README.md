@@ -29,9 +29,9 @@ gave the same top DEF with them), documents, the layout pictures and `signoff/pe
 
 - **Sign-off command:** SIGNOFF PASS at the tile (28 checks). The top's run had not reached its
   verdict when this was written: every check that had ended passed (among them `slack` with 72 of
-  72 items, `power`, `ir`, `electrical`, `lvs`, `equiv`, `routing`, `bench` and `gatesim`), and
-  `drc`, which samples 404 windows, and `mutants` were still running. So the top is not yet signed
-  off, and its record was not renewed. The same top DEF passed `signoff run
+  72 items, `power`, `ir`, `electrical`, `lvs`, `equiv`, `routing`, `bench`, `gatesim` and
+  `mutants`), and `drc`, which samples 404 windows, had run 306 of them. So the top is not yet
+  signed off, and its record was not renewed. The same top DEF passed `signoff run
   signoff/posm_top.toml --only slack` in the ECO trial of the run record, whose figures the table
   gives.
 - **Project scripts:** all pass: equivalence of both routed levels, the shift and capture
@@ -97,7 +97,7 @@ project script named in the row, run on that copy.
 | Hold buffers (`make targets`) | < 8% of cell area | 3.86% (3,940 cells) | 5.16% (2,117 cells, 178 of 3,443 um2) |
 | Clock insertion / skew, core_clk at SS on sign-off's parasitics (`make targets`) | | 316.3 / 55.1 ps, tile alone | 721.7 / 120.1 ps over all registers, tiles included |
 | DRC, LVS | clean | pass (sign-off) | LVS passed in the run (sign-off log); DRC had not ended |
-| Coverage, mutants | 90%, 26 of 30 / 14 of 20 | 99.6% lines, 99.0% branches, 27 of 30 / 19 of 20 (sign-off) | coverage passed in the run (sign-off log); mutants had not ended |
+| Coverage, mutants | 90%, 26 of 30 / 14 of 20 | 99.6% lines, 99.0% branches, 27 of 30 / 19 of 20 (sign-off) | coverage and mutants passed in the run (sign-off log) |
 | Surviving mutants (`make survivors`) | better test or proof | searches, proofs and stress runs pass | the same |
 | Tile port budgets against the routed top, on sign-off's parasitics (`make tile-budgets`) | top's need within the budget | rx 623 / 650 ps, time_count and time_snap 482 / 500 ps, capture_start 467 / 500 ps, APB inputs 6.39 / 6.5 ns, tx 614 / 700 ps, APB outputs 5.79 / 6.0 ns | |
 | Equivalence to the RTL (`make tile-equiv top-equiv`) | proved | routed tile proved | routed top proved (tiles as black boxes) |
