@@ -104,9 +104,9 @@ Whole run on 47f6ecd
 
 One ``make signoff SIGNOFF_RUN_FLAGS=--record`` on a fresh clone of ``47f6ecd`` with an empty build
 folder (8 layout threads, 8 sign-off jobs), started at 16:47. The tile's DEF is that of the run on
-``60599e1`` (md5 ``614a6e3e``), and the top's that of the last trial above (md5 ``c3afc860``): the
-flow up to detailed routing gave the same top as before, and the ECO the same edits. The top's
-synthesized netlist is the same as on ``60599e1``.
+``60599e1`` (md5 ``614a6e3e``), and the top's final DEF that of the last trial above (md5
+``c3afc860``); only the final DEFs were compared. The top's synthesized netlist is the same as on
+``60599e1`` (same md5).
 
 - Tile: SIGNOFF PASS (28 checks), the same figures as on ``60599e1``: setup +3.6 ps, hold +8.1 ps,
   drop 0.36% at 20.45 mW, and 0.22% at 11.87 mW in the shift-mode drop run.
