@@ -19,16 +19,16 @@ posm_tile,wire_length_um,286449
 posm_top,bench_cycles,3000
 posm_top,bench_latency_cycles,24
 posm_top,bench_throughput_pct,100
-posm_top,cell_area_um2,3454.8
+posm_top,cell_area_um2,3442.69
 posm_top,core_area_um2,196586
 posm_top,die_area_um2,199369
 posm_top,excepted_endpoints,11419
 posm_top,exceptions,36
-posm_top,hold_slack_ns,-0.00015
+posm_top,hold_slack_ns,0.005141
 posm_top,max_delays_ns,7.727
 posm_top,period_ns,0.909
-posm_top,power_mw,171.715
-posm_top,setup_slack_ns,0.038057
+posm_top,power_mw,171.712
+posm_top,setup_slack_ns,0.040112
 posm_top,synth_cells,11675
 posm_top,timed_endpoints,22706
-posm_top,wire_length_um,765905
+posm_top,wire_length_um,765958
