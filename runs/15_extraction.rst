@@ -114,9 +114,8 @@ folder (8 layout threads, 8 sign-off jobs), started at 16:47. The tile's DEF is 
   placement, size, structure, design, lvs, crossings, routing, grid, parasitics, electrical, slack
   (72 of 72 items), corners, macros, power, equiv, coverage, clocks, exceptions, constrained,
   sdc, rtl, ir, bench and gatesim, and at 21:51 mutants too. Its drop analysis log reads 0.86% at
-  172 mW. ``drc`` had run 111 of its 404 windows at 20:57 and 306 at 21:51, so the run had no
-  verdict when this record was written, and the top's line of ``runs/signoff.csv`` was not
-  renewed.
+  172 mW. ``drc`` had run 111 of its 404 windows at 20:57 and 306 at 21:51, and the run was stopped
+  there, without a verdict; the top's sign-off was run again whole on the same layouts (below).
 - Proofs and benches: bridge stress 200 of 200 seeds at each core clock, xcheck, ``mutant-formal``
   (``lemma``, ``regs``), ``mutant-equiv`` and the survivors pass. ``bridge-formal`` passed
   ``lemma_any_ratio`` in 103 s, and ``any_ratio`` stopped at its 120-minute budget at PDR frame
@@ -131,3 +130,30 @@ buffers 3.86% and 5.16%), ``make flat-timing`` (no miss; +27.1 ps setup and +5.2
 worst), ``make tile-budgets`` (every group; timebase 481.84 and capture 467.04 ps against 500) and
 ``make abstract-check`` (no pin hidden, none over the limit) pass, and so do ``make views`` (30
 files) and the top's shift-mode drop run (0.98% at 106.8 mW).
+
+The top's sign-off on the run's layouts
+---------------------------------------
+
+The top's run in the whole run above was stopped before ``drc`` ended. It was run again whole,
+``signoff run signoff/posm_top.toml -j 14 --record``, on that run's own build folder (tile DEF
+md5 ``614a6e3e``, top DEF md5 ``c3afc860``, and the tile's sign-off report of the run, which the
+``levels`` check reads), from a checkout at ``e4b0365``. The sign-off inputs of ``e4b0365`` equal
+those of ``47f6ecd`` but for the wording of the pending row of ``make bridge-formal``. The run took
+66 minutes, ``drc`` 3,968 s of it, alone on the machine. Then the top's shift-mode drop run
+(``signoff run signoff/posm_top_shift_ir.toml --only power,ir``, own ``--out``) ran on the same
+folder.
+
+::
+
+    SIGNOFF PASS posm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+- Setup at SS +40.1 / +40.1 / +185.4 ps (func / capture / shift; worst path ``time_load`` to the
+  timebase's first stage), hold +5.1 ps at FF (``resp_rdata[20]`` to the APB bridge's result
+  register), the same as the slack run on this DEF in the last ECO trial.
+- ``drc``: 0 markers judged on the 404 windows that the command draws; ``lvs``, ``routing`` and
+  ``levels`` (the tile's report says PASS) pass.
+- Drop 0.86% (VDD) and 0.78% (VSS) at 171.7 mW in the functional run; 0.98% at 106.8 mW in the
+  shift-mode drop run.
+- Coverage 99.65% of lines and 99.12% of branches; mutants 28 of 30 and 17 of 20.
+
+The top's line of ``runs/signoff.csv`` was renewed by this run (``ef94af5``).

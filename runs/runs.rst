@@ -584,11 +584,22 @@ count. Area is placed standard-cell area. Records of the runs are beside this ta
    * - Run 18, from an empty build folder, with ``--record``
      - top
      - ``47f6ecd``
-     - sign-off without a verdict when recorded: every ended check passed, ``drc`` at 306 of 404
-       windows; same DEF as the last ECO trial
+     - layouts built; the top's sign-off stopped in ``drc`` before its 404 windows ended, every
+       ended check passed; same DEF as the last ECO trial
      - +40.1 (slack run on the same DEF)
      - 0
      - +5.1 (slack run on the same DEF)
+     - not read
+     - not read
+     - 3,443 (top's own)
+     - "Extraction at the top's ECO"
+   * - Top's sign-off again on run 18's build folder, with ``--record``
+     - top
+     - ``e4b0365`` (sign-off inputs of ``47f6ecd``)
+     - whole sign-off, SIGNOFF PASS (29 checks); drop 0.86%, shift-mode drop 0.98%
+     - +40.1 (sign-off)
+     - 0
+     - +5.1 (sign-off)
      - not read
      - not read
      - 3,443 (top's own)
