@@ -14,7 +14,8 @@ empty build folder, whose layouts are byte for byte those of the tile of ``7944e
 ``d680349``. Later layouts differ from these: those of ``0a54fe2`` mend two RTL faults (a
 recovered frame of more than 65,535 bytes and the unmapped APB response during an APB reset), and
 those of ``60599e1`` keep that RTL and bring the tile back to 52% utilization, and those of
-``47f6ecd`` keep that tile and mend the top's hold at FF in its ECO. Their figures are in the run
+``47f6ecd`` keep that tile and mend the top's hold at FF in its ECO; both levels of ``47f6ecd``
+give SIGNOFF PASS. Their figures are in the run
 records "Long frames, the APB decode in reset and the top ECO's routing", "Tile utilization and the
 hold margin" and "Extraction at the top's ECO", and the views of release 1.0 still carry both
 faults. The parts

@@ -19,34 +19,34 @@ cross-connect](doc/images/posm_top_middle.png) are beside it. The pictures are o
 
 ## State
 
-On commit `47f6ecd`, one `make signoff SIGNOFF_RUN_FLAGS=--record` on a fresh clone with an empty
-build folder (8 layout threads, 8 sign-off jobs) rebuilt both levels to GDS and ran the proofs,
-the benches and the sign-off command on both levels. Its record is in [runs/](runs/runs.rst),
-"Extraction at the top's ECO". The RTL is that of `0a54fe2`; the tile's layout is that of
+Both levels give SIGNOFF PASS on the layouts that one `make signoff SIGNOFF_RUN_FLAGS=--record`
+built on a fresh clone of commit `47f6ecd` with an empty build folder (8 layout threads, 8
+sign-off jobs). That run rebuilt both levels to GDS and ran the proofs, the benches and the
+sign-off command on both levels; the top's sign-off was stopped in `drc` before it ended, and was
+run again whole, with `--record`, on the run's own build folder from a checkout at `e4b0365`,
+whose sign-off inputs equal those of `47f6ecd` but for the wording of a pending row. The records
+are in [runs/](runs/runs.rst), "Extraction at the top's ECO", and in
+[runs/signoff.csv](runs/signoff.csv). The RTL is that of `0a54fe2`; the tile's layout is that of
 `60599e1` (same DEF), and the top's changed in its ECO. Commits after `47f6ecd` change the ECO
 script's structure and comments (`5c26c83`, `558ef47`; the ECO on the routed top of `60599e1`
-gave the same top DEF with them), documents, the layout pictures and `signoff/pending`.
+gave the same top DEF with them), documents, the layout pictures, the sign-off record and
+`signoff/pending`.
 
-- **Sign-off command:** SIGNOFF PASS at the tile (28 checks). The top's run had not reached its
-  verdict when this was written: every check that had ended passed (among them `slack` with 72 of
-  72 items, `power`, `ir`, `electrical`, `lvs`, `equiv`, `routing`, `bench`, `gatesim` and
-  `mutants`), and `drc`, which samples 404 windows, had run 306 of them. So the top is not yet
-  signed off, and its record was not renewed. The same top DEF passed `signoff run
-  signoff/posm_top.toml --only slack` in the ECO trial of the run record, whose figures the table
-  gives.
+- **Sign-off command:** SIGNOFF PASS at the tile (28 checks, in the whole run) and at the top (29
+  checks, among them `drc` over the 404 windows that it draws, `lvs`, `slack` with 72 of 72 items
+  and `levels`, which reads the tile's report of the same run). The shift-mode drop runs of both
+  levels (`--only power,ir`, own `--out`) pass.
 - **Project scripts:** all pass: equivalence of both routed levels, the shift and capture
   simulations (8 of 8 and 68 of 68 chains, 9 of 9 pulse controllers), xcheck, `make targets`
   (tile 52.35%), flat timing (no miss), `make tile-budgets` (every group) and `make
-  abstract-check`, and `make views`. The scripts on the routed levels, the views and the top's
-  shift-mode drop run were run on a copy of the build folder at a later commit with the same
-  DEFs, reading sign-off's parasitics of the same DEFs (the tile's from the run on `60599e1`, the
-  top's from the slack run above), because the run's own script stage comes after the top's
-  sign-off; the proofs, benches and the tile's runs are the run's own.
-- **Open:** the top's verdict and record, as above, which the next whole run gives; and `make
-  bridge-formal`, whose whole free-clock comparison ran past its 120-minute budget again (PDR
-  frame 170), as in the four whole runs before it, and stands in
-  [signoff/pending](signoff/pending). No release run was made: a release run compares against the
-  record, which for the top still holds the figures of `60599e1`.
+  abstract-check`, and `make views`. The scripts on the routed levels and the views were run on a
+  copy of the build folder at a later commit with the same DEFs, reading sign-off's parasitics of
+  the same DEFs (the tile's from the run on `60599e1`, the top's from a slack run on the same top
+  DEF), because the run's own script stage comes after the top's sign-off; the proofs, benches
+  and the tile's runs are the run's own.
+- **Open:** `make bridge-formal`, whose whole free-clock comparison ran past its 120-minute
+  budget again (PDR frame 170), as in the four whole runs before it, and stands in
+  [signoff/pending](signoff/pending). No release run was made on these layouts.
 - **Changes since `60599e1`:**
   - The top's ECO extracts its database in OpenROAD instead of the router: the router's own
     extraction, from the same rules, read the nets' capacitances up to a third off sign-off's, and
@@ -73,21 +73,19 @@ written for the chip team that places the block. Its RTL has the two faults mend
 
 The tile's figures, the proofs and the benches come from the whole run on `47f6ecd`: (sign-off)
 from its run of `signoff/posm_tile.toml`, (drop run) from its shift-mode drop run (`--only
-power,ir`, own `--out`). The top's come from the layouts of that run, whose top DEF (md5
-`c3afc860`) is the one of the ECO trial on `a877460`: (slack run) from `signoff run
-signoff/posm_top.toml --only slack` on that DEF in the trial, (sign-off log) from the drop
-analysis and power logs of the run's top sign-off, which had not ended, and (drop run) from a
-shift-mode drop run on a copy of the build folder with the same DEFs. The rest comes from the
-project script named in the row, run on that copy.
+power,ir`, own `--out`). The top's come from the layouts of that run (top DEF md5 `c3afc860`):
+(sign-off) from the top's whole sign-off run with `--record` on that run's build folder, (drop
+run) from the shift-mode drop run after it on the same folder. The rest comes from the project
+script named in the row, run on a copy of the build folder with the same DEFs.
 
 | Target | Limit | Tile | Top |
 |---|---|---|---|
-| Setup slack at SS, func / capture / shift | >= 0 | +3.6 / +3.6 / +151.1 ps (sign-off) | +40.1 / +40.1 / +185.4 ps (slack run) |
-| Hold slack, worst of SS, TT and FF, all modes | >= 0 | +8.1 ps (sign-off) | +5.1 ps at FF (slack run) |
+| Setup slack at SS, func / capture / shift | >= 0 | +3.6 / +3.6 / +151.1 ps (sign-off) | +40.1 / +40.1 / +185.4 ps (sign-off) |
+| Hold slack, worst of SS, TT and FF, all modes | >= 0 | +8.1 ps (sign-off) | +5.1 ps at FF (sign-off) |
 | Flat timing across the tiles, setup / hold (`make flat-timing`) | >= 0 | | +27.1 / +5.2 ps in all modes at SS and FF; inside the tiles +27.1 / +9.0, across the boundary +126.5 / +38.9, the top's own +39.6 / +5.2, ports +60.9 / +5.4 ps |
 | Tile Liberty view against flat timing at every tile pin (`make abstract-check`) | no violation hidden | | PASS: no pin hidden, none over the 25 ps limit, in every mode at SS, TT and FF |
-| Throughput, longest latency (bench) | 100%, <= 24 cycles | 100%, 24 cycles (sign-off) | the `bench` check passed in the run (sign-off log) |
-| Static IR drop, functional | <= 0.6% tile, 1.8% top | 0.36% at 20.45 mW (sign-off) | 0.86% at 172 mW (sign-off log) |
+| Throughput, longest latency (bench) | 100%, <= 24 cycles | 100%, 24 cycles (sign-off) | 100%, 24 cycles (sign-off) |
+| Static IR drop, functional | <= 0.6% tile, 1.8% top | 0.36% at 20.45 mW (sign-off) | 0.86% at 171.7 mW (sign-off) |
 | Static IR drop, shift (busiest quarter) | same | 0.22% at 11.87 mW (drop run) | 0.98% at 106.8 mW (drop run) |
 | Routed tile utilization (`make targets`) | 52% +/- 1 | 52.35% | |
 | Tile aspect, outline | <= 1.3, die <= 16,449 um2 | 1.00, die 128.25 x 128.25 um (16,448 um2) (sign-off) | die 179.44 x 1,111.05 um |
@@ -96,8 +94,8 @@ project script named in the row, run on that copy.
 | SLVT share of cells (`make targets`) | <= 28% | 8.3% | 7.3% |
 | Hold buffers (`make targets`) | < 8% of cell area | 3.86% (3,940 cells) | 5.16% (2,117 cells, 178 of 3,443 um2) |
 | Clock insertion / skew, core_clk at SS on sign-off's parasitics (`make targets`) | | 316.3 / 55.1 ps, tile alone | 721.7 / 120.1 ps over all registers, tiles included |
-| DRC, LVS | clean | pass (sign-off) | LVS passed in the run (sign-off log); DRC had not ended |
-| Coverage, mutants | 90%, 26 of 30 / 14 of 20 | 99.6% lines, 99.0% branches, 27 of 30 / 19 of 20 (sign-off) | coverage and mutants passed in the run (sign-off log) |
+| DRC, LVS | clean | pass (sign-off) | pass: DRC over the 404 windows drawn, LVS (sign-off) |
+| Coverage, mutants | 90%, 26 of 30 / 14 of 20 | 99.6% lines, 99.0% branches, 27 of 30 / 19 of 20 (sign-off) | 99.65% lines, 99.12% branches, 28 of 30 / 17 of 20 (sign-off) |
 | Surviving mutants (`make survivors`) | better test or proof | searches, proofs and stress runs pass | the same |
 | Tile port budgets against the routed top, on sign-off's parasitics (`make tile-budgets`) | top's need within the budget | rx 623 / 650 ps, time_count and time_snap 482 / 500 ps, capture_start 467 / 500 ps, APB inputs 6.39 / 6.5 ns, tx 614 / 700 ps, APB outputs 5.79 / 6.0 ns | |
 | Equivalence to the RTL (`make tile-equiv top-equiv`) | proved | routed tile proved | routed top proved (tiles as black boxes) |
