@@ -195,8 +195,13 @@ in the whole run on ``2c4d31d``; run on ``4165f74``, whose RTL and proof files a
 that whole run at a load average of about 10, it passed in 71 minutes 5 s. ``make signoff`` now
 runs the layout and sign-off steps at a lower priority than the proofs, and ``any_ratio`` still
 ran out of its budget in the whole runs on ``180f954`` and ``0a54fe2``, in the second with a full
-core of its own. Its PDR engine takes a different course from run to run, so its time is not
-bounded by the budget. The
+core of its own. On ``e4b0365``, with a core of its own and a budget of 180 minutes given on the
+command line, it passed in 128 minutes 10 s. The AIG that the engine reads is the same in the runs
+on ``60599e1``, ``47f6ecd`` and ``e4b0365``, but the PDR engine's anytime schedule gives the
+outputs time slices, so its course differs from run to run, and its time is not bounded by the
+budget. With that schedule off, two runs took the same course but stayed at frame 33 for over an
+hour; with the outputs joined into one, the engine still worked in slices, and one of two such
+runs passed in 106 minutes 47 s. The
 free-clock lemma found one more fault on the way, in the first version of the new bridge (design
 review, V10). Task ``regs`` holds only the core clock, so ``lemma_any_ratio`` and ``regs``
 together prove the whole comparison at any clock ratio.

@@ -45,8 +45,9 @@ gave the same top DEF with them), documents, the layout pictures, the sign-off r
   DEF), because the run's own script stage comes after the top's sign-off; the proofs, benches
   and the tile's runs are the run's own.
 - **Open:** `make bridge-formal`, whose whole free-clock comparison ran past its 120-minute
-  budget again (PDR frame 170), as in the four whole runs before it, and stands in
-  [signoff/pending](signoff/pending). No release run was made on these layouts.
+  budget again (PDR frame 170), as in the four whole runs before it, and took 128 min on
+  `e4b0365` with a core of its own; it stands in [signoff/pending](signoff/pending). No release
+  run was made on these layouts.
 - **Changes since `60599e1`:**
   - The top's ECO extracts its database in OpenROAD instead of the router: the router's own
     extraction, from the same rules, read the nets' capacitances up to a third off sign-off's, and
@@ -110,9 +111,13 @@ script named in the row, run on a copy of the build folder with the same DEFs.
   alone in 86 min 40 s and 82 min 35 s, and in 71 min 5 s beside a whole run, but ran past its
   120-minute budget inside the last six whole runs (release 1.0, `2c4d31d`, `180f954`, `0a54fe2`,
   `60599e1` and `47f6ecd`), in the last four with the layout and sign-off steps at a lower
-  priority. Its PDR
-  engine takes a different course from run to run. The proof stands; its time does not. It is one of
-  the rows of [signoff/pending](signoff/pending).
+  priority, and took 128 min 10 s on `e4b0365` with a core of its own (a budget of 180 min given
+  on the command line). The proof's AIG is the same in every run compared, but the PDR engine's
+  anytime schedule gives its outputs time slices, so its course changes from run to run. With
+  that schedule off the course repeats exactly, but the engine stayed at frame 33 for over an
+  hour; with the outputs joined into one it still times out on slices (passed once in 106 min
+  47 s). The proof stands; its time does not. It is one of the rows of
+  [signoff/pending](signoff/pending).
 - **Tile's setup and hold margins:** the tile of `47f6ecd` (the layout of `60599e1`) meets setup at SS by +3.6 ps in the
   sign-off run (release 1.0's tile by +10.9 ps), while the flow's own timing read +12.6 ps at its
   end. Its worst hold, +8.1 ps at FF on an end inside the injector, is what the 12 ps margin of
