@@ -34,8 +34,8 @@ gave the same top DEF with them), documents, the layout pictures, the sign-off r
 
 - **Sign-off command:** SIGNOFF PASS at the tile (28 checks, in the whole run) and at the top (29
   checks, among them `drc` over the 404 windows that it draws, `lvs`, `slack` with 72 of 72 items
-  and `levels`, which reads the tile's report of the same run). The shift-mode drop runs of both
-  levels (`--only power,ir`, own `--out`) pass.
+  and `levels`, which reads the tile's report of the same run). In the shift-mode drop runs of both
+  levels (`--only power,ir`, own `--out`), the power and ir checks pass.
 - **Project scripts:** all pass: equivalence of both routed levels, the shift and capture
   simulations (8 of 8 and 68 of 68 chains, 9 of 9 pulse controllers), xcheck, `make targets`
   (tile 52.35%), flat timing (no miss), `make tile-budgets` (every group) and `make
